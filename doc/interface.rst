@@ -1,0 +1,359 @@
+Caminha-REM interface specification
+===================================
+
+Caminha-REM builds the frequency-domain grid of one cell-symbol per layer and streams it to the transforms. Allocation descriptors say which resource blocks (RB) carry data, the configuration registers say where the reference signals sit, and the block places the modulated symbols of four layers and the pilot values into the grid. This document gives everything that is seen at the ports and registers. The structure behind it is in the design plan.
+
+A cell-symbol has 273 RBs of 12 subcarriers, 3,276 subcarriers in all. Subcarrier ``k`` lies in RB ``k / 12`` at position ``k % 12`` within the RB. Each subcarrier of each layer carries one value of 16 bits: I in bits [7:0] and Q in bits [15:8], both two's complement. The block does not interpret the values.
+
+Grid words
+----------
+
+The grid of one layer is 410 words of 128 bits. Word ``w`` holds subcarriers ``8w`` to ``8w+7``, subcarrier ``8w+p`` in bits ``[16p+15:16p]``. Word 409 holds subcarriers 3,272 to 3,275 in its lower half and zero in its upper half. Every word is written once per cell-symbol, so a position that carries nothing reads as zero.
+
+The block works on windows of ``POSITIONS`` subcarriers (8 as built, 4 allowed). At 8 a window is one word. At 4 a word holds two windows, the even one in bits [63:0]. Nothing at the ports depends on ``POSITIONS`` except the throughput.
+
+Ports
+-----
+
+Every port is driven by a register or captured by one, with at most one gate between the pin and the register. All ports except ``csr_*`` belong to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 1.06 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, asserted asynchronously
+   * - ``desc_data``
+     - in
+     - 64
+     - north
+     - descriptor
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1, 1
+     - north
+     - descriptor handshake
+   * - ``symL_data`` (L = 0 to 3)
+     - in
+     - 128
+     - west
+     - eight values of layer L
+   * - ``symL_valid``, ``symL_last``, ``symL_ready``
+     - in, in, out
+     - 1 each
+     - west
+     - layer stream handshake and cell-symbol marker
+   * - ``pil_data``
+     - in
+     - 256
+     - west
+     - sixteen pilot values
+   * - ``pil_valid``, ``pil_last``, ``pil_ready``
+     - in, in, out
+     - 1 each
+     - west
+     - pilot stream handshake and cell-symbol marker
+   * - ``txL_tdata`` (L = 0 to 3)
+     - out
+     - 128
+     - east
+     - one grid word of layer L
+   * - ``txL_tvalid``, ``txL_tready``, ``txL_tlast``
+     - out, in, out
+     - 1 each
+     - east
+     - AXI4-Stream handshake, last word of the cell-symbol
+   * - ``txL_tuser``
+     - out
+     - 8
+     - east
+     - cell in [7:4] and symbol in [3:0] on the first word, zero on the others
+   * - ``tx_start``
+     - in
+     - 1
+     - east
+     - transform start request
+   * - ``tx_pending``
+     - out
+     - 1
+     - east
+     - a finished cell-symbol is ready to stream
+   * - ``csr_clk``
+     - in
+     - 1
+     - south
+     - register port clock, 125 MHz, asynchronous to ``clk``
+   * - ``csr_rst_n``
+     - in
+     - 1
+     - south
+     - register port reset, active low, asserted asynchronously
+   * - ``csr_req``, ``csr_we``
+     - in
+     - 1, 1
+     - south
+     - request and write enable
+   * - ``csr_addr``
+     - in
+     - 12
+     - south
+     - register word address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - south
+     - write data
+   * - ``csr_ack``, ``csr_err``
+     - out
+     - 1, 1
+     - south
+     - acknowledge and error response
+   * - ``csr_rdata``
+     - out
+     - 32
+     - south
+     - read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - south
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17, 17
+     - south
+     - scan chains, 16 on ``clk`` and chain 16 on ``csr_clk``
+
+The input streams are valid/ready: a beat moves in a cycle in which valid and ready are both high. ``desc_ready``, ``symL_ready`` and ``pil_ready`` are registers. A source must hold data and valid until the beat moves.
+
+Descriptors
+-----------
+
+Each cell-symbol is described by one header descriptor followed by ``count`` allocation descriptors, sorted by first RB and not overlapping. Bit 63 tells them apart. Reserved bits are ignored.
+
+Header (bit 63 = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [3:0]
+     - ``cell``
+     - cell, 0 to 15
+   * - [7:4]
+     - ``symbol``
+     - symbol in the slot, 0 to 13 (passed to ``tuser`` only)
+   * - [13:8]
+     - ``count``
+     - allocation descriptors that follow, 0 to 63
+   * - [16]
+     - ``bank``
+     - configuration bank of ``cell`` used by this cell-symbol
+   * - [20]
+     - ``dmrs``
+     - the symbol carries DMRS
+   * - [21]
+     - ``ptrs``
+     - the symbol carries PTRS
+   * - [22]
+     - ``csirs``
+     - the symbol carries CSI-RS
+   * - [23]
+     - ``ssb``
+     - the symbol carries SSB
+
+Allocation (bit 63 = 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [8:0]
+     - ``first_rb``
+     - first RB of the allocation
+   * - [24:16]
+     - ``last_rb``
+     - last RB of the allocation
+   * - [33:32]
+     - ``layers``
+     - number of layers minus one
+   * - [37:36]
+     - ``nodata``
+     - DMRS CDM groups without data: 2 means groups 0 and 1, 3 means groups 0 to 2, 0 and 1 mean group 0
+   * - [40]
+     - ``ptrs_en``
+     - the allocation carries PTRS
+   * - [48:44]
+     - ``bitmap``
+     - rate-matching bitmap index, 0 to 24
+   * - [49]
+     - ``bitmap_en``
+     - the bitmap applies
+
+The block checks each allocation against the ones accepted before it in the same cell-symbol. An allocation fails when bit 63 is set, when ``first_rb > last_rb``, when ``last_rb > 272``, when ``first_rb`` is not above the ``last_rb`` of the previous accepted allocation, or when ``bitmap_en`` is set with ``bitmap > 24``. A failing allocation is dropped and sets ``ERROR.desc``. Its RBs stay empty unless another allocation covers them. A descriptor with bit 63 clear where a header is expected is dropped and also sets ``ERROR.desc``. A header always opens a new cell-symbol, and the ``count`` descriptors that follow it belong to that cell-symbol whatever their type bit.
+
+The block holds two cell-symbols of descriptors. ``desc_ready`` is low while both are held and in cycles in which the expander reads the table, so the number of cycles between descriptors is free. A cell-symbol's descriptors are released when its last window has been coded.
+
+Position codes
+--------------
+
+For every subcarrier ``k`` and layer ``l`` of a cell-symbol the block chooses one of four codes. Data takes the next value of layer stream ``l``. Pilot takes the next value of the pilot stream. Reserved and empty write zero.
+
+The rules use the header flags, the configuration bank that the header names (see the register table) and the allocation ``A`` whose RBs contain ``rb = k / 12``, if one was accepted. Let ``s = k % 12``. The first rule that applies decides.
+
+1. SSB: ``ssb`` is set and ``ssb_first_rb <= rb <= ssb_first_rb + 19``. Pilot if bit ``l`` of ``ssb_layers`` is set, else reserved inside ``A`` and empty outside.
+2. NZP CSI-RS: ``csirs`` is set, ``csi_first_rb <= rb <= csi_last_rb`` and bit ``s`` of ``nzp_mask`` is set. Pilot if bit ``l`` of ``nzp_layers`` is set, else reserved inside ``A`` and empty outside.
+3. Outside every allocation: empty.
+4. Unused layer: ``l > A.layers``. Reserved, so an unused layer never takes a value from any stream here.
+5. ZP CSI-RS: ``csirs`` is set, ``csi_first_rb <= rb <= csi_last_rb`` and bit ``s`` of ``zp_mask`` is set. Reserved.
+6. Rate matching: ``A.bitmap_en`` is set and bit ``rb`` of bitmap ``A.bitmap`` is set. Reserved.
+7. DMRS: ``dmrs`` is set. The CDM group of the subcarrier is ``g = s % 2`` for DMRS type 1 and ``g = (s % 6) / 2`` for type 2. Layers 0 and 1 use group 0, layers 2 and 3 group 1. Pilot if ``g`` is the layer's own group, reserved if ``g`` is among the groups without data, else data.
+8. PTRS: ``ptrs`` and ``A.ptrs_en`` are set, ``(rb - A.first_rb) % K == 0`` with ``K`` of 2 or 4 as configured, and ``s == ptrs_offset``. Pilot on layer 0, reserved on layers 1 to 3.
+9. Otherwise data.
+
+Rule 7 decides every position of a DMRS symbol, so rule 8 only applies in symbols without DMRS.
+
+A grid word (eight subcarriers, all four layers) takes at most 16 pilots. The configuration must keep to this. Where it does not, the pilot positions of the word after the sixteenth, in stream order, become reserved and set ``ERROR.pilot_overflow``.
+
+Example: a two-layer allocation over RBs 0 to 272 in a DMRS type 1 symbol with ``nodata`` 2. On even subcarriers layers 0 and 1 are pilot, on odd subcarriers reserved. Layers 2 and 3 are reserved everywhere. The layer streams carry nothing, so each sends one padding beat, and the pilot stream carries 3,276 values.
+
+Layer and pilot streams
+-----------------------
+
+Layer stream ``l`` carries the values of the data positions of layer ``l``, in ascending subcarrier order. Value ``i`` of a beat is in bits ``[16i+15:16i]``. Each cell-symbol starts on a fresh beat and its last beat has ``symL_last`` set. Values above the cell-symbol's count in its last beat are ignored. A cell-symbol with no data positions on a layer still takes exactly one beat with ``symL_last`` set, whose values are ignored.
+
+The pilot stream carries the values of all pilot positions of the cell-symbol in ascending subcarrier order and, within one subcarrier, in ascending layer order. Value ``i`` of a beat is in bits ``[16i+15:16i]``. The order does not depend on ``POSITIONS``. The framing rules are those of the layer streams, with sixteen values per beat, so a cell-symbol without pilots takes one padding beat.
+
+Cell-symbols are taken from the streams in the order of their header descriptors. For each stream and cell-symbol the block expects ``n`` values, counted from the codes, and so ``max(1, ceil(n / 8))`` beats (16 for the pilot stream) with the marker on the last. The block takes beats up to and including the first beat with the marker. When the marker comes early, the values that are missing are written as zero. When the marker does not come on the expected beat, the beats after it are dropped up to and including the beat with the marker. Both cases set the stream's error bit (``ERROR.sym`` bit ``l`` or ``ERROR.pil``). The next cell-symbol starts with the beat after the marker in both cases, so a bad cell-symbol never shifts the next one.
+
+The block may take beats of the next cell-symbol before the current one is complete.
+
+Transform outputs
+-----------------
+
+Each finished cell-symbol is streamed on the four outputs at once. Output ``L`` sends the 410 grid words of layer ``L`` in ascending order. ``txL_tuser`` carries ``{cell, symbol}`` from the header on word 0 and zero on the others, and ``txL_tlast`` is set on word 409. Each output has its own ``txL_tready``, so the outputs can drift apart within one cell-symbol.
+
+``tx_start`` and ``tx_pending`` form a handshake. ``tx_pending`` is high while a finished cell-symbol waits, the previous cell-symbol has sent word 409 on all four outputs, and the block is ready to send. A cell-symbol starts in a cycle in which ``tx_start`` and ``tx_pending`` are both high, and ``tx_pending`` is low in the next cycle. The transform holds ``tx_start`` until it sees the start. ``tx_start`` while ``tx_pending`` is low waits and has no other effect. Word 0 is valid on every output at most 6 cycles after the start cycle. Cell-symbols are streamed in the order in which they were written.
+
+A cell-symbol is written into one of two grid halves, and the other half can be streamed at the same time. A half is released when word 409 has been sent on all four outputs. With both halves full, the write side stops and back-pressure reaches the input streams.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``csr_clk``. The requester sets ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``, and holds them until ``csr_ack`` is high. ``csr_ack`` rises with ``csr_rdata`` and ``csr_err`` valid, and stays high until ``csr_req`` is seen low, even through a core reset. The requester then drops ``csr_req``, ``csr_ack`` falls, and the next request may be raised once ``csr_ack`` is seen low. A request is executed and acknowledged exactly once. A request takes about 12 ``csr_clk`` cycles, more while the core is in reset or a table access waits for a free cycle.
+
+``csr_err`` is set for an address that is not in the table below and for a refused bitmap write. A refused or unmapped write changes nothing, and an unmapped read returns zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x52454D01
+   * - 0x001
+     - ``PARAM``
+     - read
+     - [3:0] ``POSITIONS``
+   * - 0x002
+     - ``STATUS``
+     - read
+     - [1:0] descriptor cell-symbols held, [3:2] finished grid halves waiting, [4] ``tx_pending``, [5] a cell-symbol is streaming
+   * - 0x003
+     - ``ERROR``
+     - read, write one to clear
+     - [3:0] ``sym``, [4] ``pil``, [5] ``desc``, [6] ``pilot_overflow``
+   * - 0x100 + 8c + 4b + 0
+     - ``CFG0`` of cell c, bank b
+     - read, write
+     - [0] ``dmrs_type`` (0 type 1, 1 type 2), [4] ``ptrs_k4`` (0 K = 2, 1 K = 4), [11:8] ``ptrs_offset``, [24:16] ``ssb_first_rb``, [31:28] ``ssb_layers``
+   * - 0x100 + 8c + 4b + 1
+     - ``CFG1``
+     - read, write
+     - [8:0] ``csi_first_rb``, [24:16] ``csi_last_rb``, [31:28] ``nzp_layers``
+   * - 0x100 + 8c + 4b + 2
+     - ``CFG2``
+     - read, write
+     - [11:0] ``nzp_mask``, [27:16] ``zp_mask``
+   * - 0x400 + 2e + h
+     - ``BITMAP`` entry e (0 to 127), half h
+     - read, write
+     - h = 0 bits [31:0], h = 1 bits [63:32] of table entry e
+
+Fields that are not listed read as zero. Every register resets to zero on ``rst_n``.
+
+Bitmap ``i`` is held in table entries ``5i`` to ``5i+4``, and RB ``r`` is bit ``r % 64`` of entry ``5i + r / 64``. A write to half 0 only loads a holding register. A write to half 1 writes the entry with the holding register in bits [31:0]. It is refused when a descriptor held in the table names bitmap ``e / 5`` with ``bitmap_en`` set, and the decision is taken in the cycle in which the table is written. A descriptor accepted before that cycle therefore refuses the write, and one accepted after it sees the new entry. Reads of the table return the entry as it is when the read is executed. The table is not cleared by either reset, so its content is undefined after power-up.
+
+Collisions
+----------
+
+Descriptor writes and expander reads share the descriptor table. The expander always wins, and ``desc_ready`` drops in the cycles it takes. A cell-symbol's descriptors are never changed while it is coded, because new descriptors go into the other half.
+
+Bitmap table accesses from the register port wait for a cycle in which the expander does not read the table. The expander never waits for the register port.
+
+A configuration bank is copied when its cell-symbol starts coding. A write to a bank that a held or current cell-symbol names reaches that cell-symbol or not: the order is free. Software writes the bank that no held cell-symbol names and switches to it in the next header.
+
+Two streams that carry the same cell-symbol can arrive in any order and at any rate. A register access and a descriptor never meet on one resource except through the bitmap rule above.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously to their own clock. Each must be held low for its minimum length with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - leaves alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - descriptors held, windows in flight, staged values, both grid halves, output streams, configuration, ``ERROR``, the core side of the register port
+     - the register port side, a pending request, the bitmap table
+   * - ``csr_rst_n``
+     - 4 ``csr_clk`` cycles
+     - ``csr_ack``, ``csr_rdata``, ``csr_err``, the register port side of the handshake
+     - all core state, configuration, the bitmap table
+
+While ``rst_n`` is low and for a few cycles after, every ready and ``tx_pending`` is low and every ``txL_tvalid`` is low. A cell-symbol that was being written or streamed is abandoned, so an output can end without ``txL_tlast``. After ``rst_n`` every source restarts at a cell-symbol boundary: the next descriptor is a header and the next beat of each stream is the first of a cell-symbol.
+
+A register request that has not been acknowledged when ``rst_n`` is asserted waits and is executed once after ``rst_n`` ends. A request that has been acknowledged keeps ``csr_ack`` high until ``csr_req`` falls.
+
+While ``csr_rst_n`` is low, ``csr_ack`` is low and no request is taken. A request that was in progress is abandoned and never acknowledged. If it was a write, it may or may not have taken effect. After ``csr_rst_n``, a request that is high in the first cycle is taken as a new request.
+
+When both resets are asserted together the block behaves as after each alone.
+
+Modes
+-----
+
+In functional mode ``test_mode`` and ``scan_en`` are low. In scan shift both are high, both clocks run at 100 MHz, and every clock gate is open. Until the chains are stitched after placement, ``scan_out`` is driven low and ``scan_in`` is not read.
+
+Throughput
+----------
+
+A cell-symbol enters in at most 440 cycles and leaves in at most 440 cycles at 8 positions per cycle, sustained, with every source valid and every output ready. At 4 positions both figures double. The testbench reports ``FIGURE positions``, ``FIGURE symbol_in_cycles``, ``FIGURE symbol_out_cycles`` and ``FIGURE start_latency_cycles``:
+
+- ``symbol_in_cycles`` is the largest number of cycles between the first accepted beats of consecutive cell-symbols on a layer stream, in steady state.
+- ``symbol_out_cycles`` is the same at the outputs, counted at word 0.
+- ``start_latency_cycles`` is the largest number of cycles from a start (``tx_start`` and ``tx_pending`` high) to word 0 being valid on every output.

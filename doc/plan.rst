@@ -1,0 +1,157 @@
+Caminha-REM design plan
+=======================
+
+Caminha-REM is the resource-element mapper and grid assembler of the distributed-unit SoC. It takes allocation descriptors, the modulated symbols of four layers and the pilot values, builds the frequency-domain grid of one cell-symbol per layer in SRAM, and streams each finished cell-symbol to the four transforms. One instance serves sixteen 100 MHz cells at 30 kHz spacing. The block is a single flat level named ``rem`` with top module ``rem_top``, closed on ASAP7 with the metal stack cut at M7 and a core clock of 1.06 GHz (0.943 ns).
+
+The ports, registers and every behaviour seen from outside are specified in the interface specification. This document covers how the block is built: the pipeline, memories, clocking and resets, the floorplan, the power grid and the budgets that size them.
+
+Throughput
+----------
+
+A cell-symbol is 273 RBs, 3,276 subcarriers. The write side handles ``POSITIONS`` subcarriers of all four layers per cycle, which we call a window. At 8 positions a cell-symbol is 410 windows (the last holds four subcarriers and four padding positions), and at 4 positions it is 819.
+
+With one window per cycle and about 20 cycles between cell-symbols, a cell-symbol enters in about 430 cycles, 405 ns. Sixteen cells take 6.5 us, which is 18% of the 35.7 us symbol period at 30 kHz. The read side sends one 128-bit word per cycle on each of the four outputs, so it also needs 410 cycles plus the start handshake.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - descriptor table
+     - ``rem_desc_table``
+     - checks descriptors, writes accepted allocations into the half of the table being filled, keeps the header fields in registers
+   * - expander
+     - ``rem_expander``
+     - codes every position of every layer as data, pilot, reserved or empty, owns the bitmap table
+   * - prefix count
+     - ``rem_prefix``
+     - data index per layer and pilot index in stream order, window counts, window FIFO and the stall decision
+   * - pilot staging
+     - ``rem_pilot_stage``
+     - six beats of pilot values, hands each window its pilots
+   * - layer lane (four)
+     - ``rem_lane``
+     - 48-value staging ring, scatter crossbar and grid write register of one layer
+   * - grid (four)
+     - ``rem_grid``
+     - four 256x128 macros of one layer as two halves
+   * - read sequencer
+     - ``rem_reader``
+     - half control, start handshake, prefetch and the four AXI4-Stream outputs
+   * - register port
+     - ``rem_csr``
+     - request and acknowledge on ``csr_clk``, the crossing, configuration, status and error registers
+   * - wrappers
+     - ``rem_sram_256x128``, ``rem_sram_128x64``, ``rem_clock_gate``, ``rem_sync``, ``rem_reset_sync``
+     - the only modules that name kit cells and macros
+
+A window passes six stages. E1 issues it and works out the RB and the subcarrier in the RB of each position. E2 compares the positions against the current and the next allocation (eight subcarriers touch at most two RBs, so at most two allocations) and applies the reference-signal patterns and the bitmap bit. E3 counts prefixes and pushes the window, with its codes and exact counts per layer, into a FIFO of four entries. E4 is the staging read at the head of that FIFO. The head moves on, for all four lanes and the pilot staging together, once every lane and the pilot staging hold the values that the head needs. This is the only stall point of the data path, and a window never stalls after it. E5 scatters the values into the grid word and E6 writes the macro.
+
+The front end runs ahead of the lanes by the FIFO depth. It stops only when the FIFO is full, when no cell-symbol of descriptors is held, or when no grid half is free.
+
+Staging depth. A slot that E4 frees reaches the source as a ready about four cycles later (ready register, source, port register, ring write). At eight values a window that is 32 values in flight, plus the eight the window takes and up to eight left in a partial beat, so each ring holds 48 values (six beats). The pilot staging holds six beats of sixteen values on the same reasoning.
+
+Stream framing. Each stream carries a marker on the last beat of every cell-symbol, and a cell-symbol without values on a stream takes one padding beat. The counts from the codes decide how many values a cell-symbol takes from each stream, and the marker is checked against them. A short or long stream is confined to its own cell-symbol.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - use
+   * - grid
+     - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 16
+     - four per layer: half 0 is macros 0 and 1 (words 0 to 255 and 256 to 511), half 1 is macros 2 and 3; 410 of 512 words used
+   * - descriptor table
+     - ``fakeram7_128x64``, 16.72 x 21.6 um
+     - 1
+     - two halves of 64 allocations; the header fields of each half are registers
+   * - bitmap table
+     - ``fakeram7_128x64``
+     - 1
+     - 25 rate-matching bitmaps of five words each
+
+All macros are single port. In the tables the expander always wins and the other side takes free cycles. The kit has no model of ``fakeram7_128x64`` and its model of the grid macro ORs writes into the old word, so the project has its own simulation models of both in ``sim/``. The macros have only a typical Liberty view, so their timing carries a 10% derate, and every macro figure is an estimate.
+
+Clocks and gating
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - shift
+     - domain
+   * - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - everything except the register-port side of ``rem_csr``
+   * - ``csr_clk``
+     - 8.0 ns
+     - 10 ns
+     - register-port side of ``rem_csr``
+
+The two clocks are asynchronous. The register port crosses into the core as a four-phase level handshake: the request flag passes a two-flop ``rem_sync``, while address, data and write enable are held stable in registers, and the acknowledge with the read data comes back the same way.
+
+The idle limit (standard-cell power at most 15% of full load) calls for gating at the root. The root clock gates sit in the corridor between the macro rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - open while
+   * - ``u_gate_front``
+     - descriptor table, expander, prefix count, pilot staging
+     - descriptors or pilot beats are offered or held, windows are in flight, a bitmap access waits
+   * - ``u_gate_lane0`` to ``3``
+     - one staging lane
+     - beats are offered or staged, or windows are in the lane
+   * - ``u_gate_grid0`` to ``3``
+     - the four macros of one layer
+     - that lane writes or that layer reads
+   * - ``u_gate_read0`` to ``3``
+     - the read sequencer of one layer with its output FIFO
+     - that layer prefetches or streams
+   * - ``u_gate_cfg``
+     - configuration banks
+     - a configuration write is executed
+
+Synthesis adds gates below these for register banks with a common enable. Every gate opens while its reset is asserted, because registers reset synchronously and need edges. The port ready registers, synchronizers and the small always-on control are on the free clock, and a ready is high only while the registers behind it are clocked.
+
+Resets
+------
+
+``rst_n`` and ``csr_rst_n`` each pass their own ``rem_reset_sync`` (asserted asynchronously, released after two flops) and then reset every register of their domain synchronously, since ASAP7 has no scan flop with an asynchronous reset. Only the reset synchronizers see a raw reset. The minimum lengths, 16 ``clk`` cycles and 4 ``csr_clk`` cycles, cover the two synchronizer flops, the gate latch and one reset edge with margin, and for ``csr_rst_n`` the core side of the handshake seeing the request fall.
+
+Modes and scan
+--------------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are held low by case analysis. In ``shift`` both are high, both clocks run at 10 ns and every clock gate is open through its test enable, driven by ``test_mode``. The core domain has 16 chains and the register-port domain one, so no chain mixes clocks and no lockup latch is needed. Flops are swapped for scan flops after the floorplan and chains are stitched by location after placement. No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+To be completed with the figures of the first synthesis.
+
+Power grid
+----------
+
+To be completed with the figures of the first placement.
+
+Timing budget
+-------------
+
+At SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, a register-to-register stage has about 870 ps for clock-to-output, logic and setup. A macro read takes about 300 ps of that (clock-to-output with the 10% derate and the half multiplexer), so the macro outputs are registered before any further logic. A port path has the period less its budget and the uncertainty, for example 943 - 380 - 28 = 535 ps from a layer input pin to its port register, and every port is driven or captured by a register with at most one gate in between.
+
+The two recurrences that cannot be pipelined are kept short. The staging read pointer adds a registered count to itself, and the output stage selects between holding and advancing on ``txL_tready``.
