@@ -208,7 +208,7 @@ Allocation (bit 63 = 0):
 
 The block checks each allocation against the ones accepted before it in the same cell-symbol. An allocation fails when bit 63 is set, when ``first_rb > last_rb``, when ``last_rb > 272``, when ``first_rb`` is not above the ``last_rb`` of the previous accepted allocation, or when ``bitmap_en`` is set with ``bitmap > 24``. A failing allocation is dropped and sets ``ERROR.desc``. Its RBs stay empty unless another allocation covers them. A descriptor with bit 63 clear where a header is expected is dropped and also sets ``ERROR.desc``. A header always opens a new cell-symbol, and the ``count`` descriptors that follow it belong to that cell-symbol whatever their type bit.
 
-The block holds two cell-symbols of descriptors. ``desc_ready`` is low while both are held and in cycles in which the expander reads the table, so the number of cycles between descriptors is free. A cell-symbol's descriptors are released when its last window has been coded.
+The block holds two cell-symbols of descriptors. ``desc_ready`` is low while both are held, and the port takes at most one descriptor every two cycles, so a full cell-symbol of 64 descriptors loads in about 130 cycles. A cell-symbol's descriptors are released once the expander has read its last allocation and bitmap word, which is a few windows before its last window is coded.
 
 Position codes
 --------------
@@ -247,7 +247,7 @@ The block may take beats of the next cell-symbol before the current one is compl
 Transform outputs
 -----------------
 
-Each finished cell-symbol is streamed on the four outputs at once. Output ``L`` sends the 410 grid words of layer ``L`` in ascending order. ``txL_tuser`` carries ``{cell, symbol}`` from the header on word 0 and zero on the others, and ``txL_tlast`` is set on word 409. Each output has its own ``txL_tready``, so the outputs can drift apart within one cell-symbol.
+Each finished cell-symbol is streamed on the four outputs at once. Output ``L`` sends the 410 grid words of layer ``L`` in ascending order. ``txL_tuser`` carries ``{cell, symbol}`` from the header on word 0 and zero on the others, and ``txL_tlast`` is set on word 409. Each output has its own ``txL_tready``, so the outputs can drift apart within one cell-symbol. An output sends one word per cycle while its ``txL_tready`` stays high. After a stall (cycles with ``txL_tready`` low) the output can take up to three more cycles before words flow again, because the block keeps no output FIFO and reads ahead by three words.
 
 ``tx_start`` and ``tx_pending`` form a handshake. ``tx_pending`` is high while a finished cell-symbol waits, the previous cell-symbol has sent word 409 on all four outputs, and the block is ready to send. A cell-symbol starts in a cycle in which ``tx_start`` and ``tx_pending`` are both high, and ``tx_pending`` is low in the next cycle. The transform holds ``tx_start`` until it sees the start. ``tx_start`` while ``tx_pending`` is low waits and has no other effect. Word 0 is valid on every output at most 6 cycles after the start cycle. Cell-symbols are streamed in the order in which they were written.
 
@@ -258,7 +258,7 @@ Register port
 
 The register port is a four-phase handshake on ``csr_clk``. The requester sets ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``, and holds them until ``csr_ack`` is high. ``csr_ack`` rises with ``csr_rdata`` and ``csr_err`` valid, and stays high until ``csr_req`` is seen low, even through a core reset. The requester then drops ``csr_req``, ``csr_ack`` falls, and the next request may be raised once ``csr_ack`` is seen low. A request is executed and acknowledged exactly once. A request takes about 12 ``csr_clk`` cycles, more while the core is in reset or a table access waits for a free cycle.
 
-``csr_err`` is set for an address that is not in the table below and for a refused bitmap write. A refused or unmapped write changes nothing, and an unmapped read returns zero.
+``csr_err`` is set for an address that is not in the table below and for a refused bitmap write. A refused or unmapped write changes nothing, and an unmapped read returns zero. A write to a read-only register is ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ The register port is a four-phase handshake on ``csr_clk``. The requester sets `
    * - 0x002
      - ``STATUS``
      - read
-     - [1:0] descriptor cell-symbols held, [3:2] finished grid halves waiting, [4] ``tx_pending``, [5] a cell-symbol is streaming
+     - [1:0] descriptor cell-symbols held, [3:2] finished grid halves not yet started, [4] ``tx_pending``, [5] a cell-symbol is streaming
    * - 0x003
      - ``ERROR``
      - read, write one to clear
@@ -302,12 +302,12 @@ The register port is a four-phase handshake on ``csr_clk``. The requester sets `
 
 Fields that are not listed read as zero. Every register resets to zero on ``rst_n``.
 
-Bitmap ``i`` is held in table entries ``5i`` to ``5i+4``, and RB ``r`` is bit ``r % 64`` of entry ``5i + r / 64``. A write to half 0 only loads a holding register. A write to half 1 writes the entry with the holding register in bits [31:0]. It is refused when a descriptor held in the table names bitmap ``e / 5`` with ``bitmap_en`` set, and the decision is taken in the cycle in which the table is written. A descriptor accepted before that cycle therefore refuses the write, and one accepted after it sees the new entry. Reads of the table return the entry as it is when the read is executed. The table is not cleared by either reset, so its content is undefined after power-up.
+Bitmap ``i`` is held in table entries ``5i`` to ``5i+4``, and RB ``r`` is bit ``r % 64`` of entry ``5i + r / 64``. A write to half 0 only loads a holding register. A write to half 1 writes the entry with the holding register in bits [31:0]. It is refused when an accepted allocation held in the table names bitmap ``e / 5`` with ``bitmap_en`` set (a dropped allocation holds nothing), and the decision is taken in the cycle in which the table is written. A descriptor accepted before that cycle therefore refuses the write, and one accepted after it sees the new entry. Reads of the table return the entry as it is when the read is executed. The table is not cleared by either reset, so its content is undefined after power-up. The holding register is cleared by ``rst_n``.
 
 Collisions
 ----------
 
-Descriptor writes and expander reads share the descriptor table. The expander always wins, and ``desc_ready`` drops in the cycles it takes. A cell-symbol's descriptors are never changed while it is coded, because new descriptors go into the other half.
+Descriptor writes and expander reads share the descriptor table. The expander always wins, and a descriptor waits in the port register for a free cycle. A cell-symbol's descriptors are never changed while it is coded, because new descriptors go into the other half.
 
 Bitmap table accesses from the register port wait for a cycle in which the expander does not read the table. The expander never waits for the register port.
 
@@ -338,7 +338,7 @@ Both resets are asserted asynchronously and released synchronously to their own 
 
 While ``rst_n`` is low and for a few cycles after, every ready and ``tx_pending`` is low and every ``txL_tvalid`` is low. A cell-symbol that was being written or streamed is abandoned, so an output can end without ``txL_tlast``. After ``rst_n`` every source restarts at a cell-symbol boundary: the next descriptor is a header and the next beat of each stream is the first of a cell-symbol.
 
-A register request that has not been acknowledged when ``rst_n`` is asserted waits and is executed once after ``rst_n`` ends. A request that has been acknowledged keeps ``csr_ack`` high until ``csr_req`` falls.
+A register request that the core has not yet executed when ``rst_n`` is asserted waits and is executed once after ``rst_n`` ends. A request that the core executed shortly before ``rst_n`` is not run again, and its acknowledge can arrive while ``rst_n`` is still low, up to about two ``csr_clk`` cycles after it falls. A configuration write acknowledged then has been cleared by the reset, like every other configuration register, so software writes the configuration again after every core reset. A request that has been acknowledged keeps ``csr_ack`` high until ``csr_req`` falls.
 
 While ``csr_rst_n`` is low, ``csr_ack`` is low and no request is taken. A request that was in progress is abandoned and never acknowledged. If it was a write, it may or may not have taken effect. After ``csr_rst_n``, a request that is high in the first cycle is taken as a new request.
 
@@ -354,6 +354,6 @@ Throughput
 
 A cell-symbol enters in at most 440 cycles and leaves in at most 440 cycles at 8 positions per cycle, sustained, with every source valid and every output ready. At 4 positions both figures double. The testbench reports ``FIGURE positions``, ``FIGURE symbol_in_cycles``, ``FIGURE symbol_out_cycles`` and ``FIGURE start_latency_cycles``:
 
-- ``symbol_in_cycles`` is the largest number of cycles between the first accepted beats of consecutive cell-symbols on a layer stream, in steady state.
+- ``symbol_in_cycles`` is the largest number of cycles between the first accepted beats of consecutive cell-symbols on a layer stream, in steady state, over a run of full-band four-layer data cell-symbols. Streams that carry only padding beats are left out, because the block takes those early.
 - ``symbol_out_cycles`` is the same at the outputs, counted at word 0.
 - ``start_latency_cycles`` is the largest number of cycles from a start (``tx_start`` and ``tx_pending`` high) to word 0 being valid on every output.
