@@ -1,0 +1,159 @@
+# Caminha-REM build
+
+# ---------------------------------------------------------------------------
+# Implementation flow: stack, synthesis, floorplan, power grid, placement
+# ---------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+NUM_CORES ?= 8
+
+BUILD ?= build/rem
+PLATFORM_COPY := build/platform/asap7_m7
+
+# RTL file list, from design.json when it exists
+RTL_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/rem_pkg.sv $(filter-out rtl/rem_pkg.sv,$(wildcard rtl/*.sv)))
+
+# The platform sets DONT_USE_CELLS with '=', so the flops without a scan
+# twin (DFFHQx4) can only be added on the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_ENV := \
+  REM_ROOT=$(ROOT) \
+  REM_BUILD=$(ROOT)/$(BUILD) \
+  PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  TMPDIR=/tmp
+
+ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(ROOT)/$(BUILD)/orfs \
+  REM_ROOT=$(ROOT) \
+  REM_PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) \
+  REM_RTL_FILES="$(abspath $(RTL_FILES))" \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/rem/base
+
+# A stage runs only when the hash of its inputs' content and settings
+# differs from the one recorded beside its output.
+# $(call stage,OUTPUT,INPUT FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(BUILD)/logs
+	@hash=$$( { sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$hash" = "$$(cat $(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(1).sha256; \
+	  $(4); \
+	  test -f $(1); \
+	  echo "$$hash" > $(1).sha256; \
+	fi
+endef
+
+FLOW_SETTINGS := $(FLOW_HOME) $(NUM_CORES) $(DONT_USE_CELLS)
+COMMON_TCL := flow/setup.tcl constraints/rem_flow.sdc constraints/rem_common.tcl $(PLATFORM_COPY)/.inputs.sha256
+
+openroad_stage = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
+
+.PHONY: stack synth floorplan pdn place ci-flow check-floorplan
+
+stack:
+	tclsh flow/stack.tcl $(PLATFORM_COPY)
+
+synth: stack
+	$(call stage,$(BUILD)/1_synth.odb,$(RTL_FILES) flow/config.mk flow/synth.tcl constraints/rem_flow.sdc constraints/rem_common.tcl $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS) $(RTL_FILES),\
+	  $(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v && cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb)
+
+$(BUILD)/2_1_floorplan.odb: synth
+	$(call stage,$@,$(BUILD)/1_synth.odb flow/floorplan.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,floorplan))
+
+$(BUILD)/2_2_tapcell.odb: $(BUILD)/2_1_floorplan.odb
+	$(call stage,$@,$< flow/tapcell.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,tapcell))
+
+$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_tapcell.odb
+	$(call stage,$@,$< flow/scan_swap.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,scan_swap))
+
+floorplan: $(BUILD)/2_3_scan.odb
+
+$(BUILD)/2_4_pdn.odb: $(BUILD)/2_3_scan.odb
+	$(call stage,$@,$< flow/pdn.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,pdn))
+
+pdn: $(BUILD)/2_4_pdn.odb
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_pdn.odb
+	$(call stage,$@,$< flow/global_place.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,global_place))
+
+$(BUILD)/3_2_detail_place.odb: $(BUILD)/3_1_global_place.odb
+	$(call stage,$@,$< flow/detail_place.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,detail_place))
+
+place: $(BUILD)/3_2_detail_place.odb
+
+# The stage targets are files whose rules always run their hash test, so
+# they are forced like phony targets.
+.PHONY: $(BUILD)/2_1_floorplan.odb $(BUILD)/2_2_tapcell.odb $(BUILD)/2_3_scan.odb \
+        $(BUILD)/2_4_pdn.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_detail_place.odb
+
+check-floorplan: place
+	$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_2_detail_place.odb CHECK_LEGAL=1 \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/check_floorplan.log \
+	  flow/check_floorplan.tcl
+
+ci-flow: $(BUILD)/3_1_global_place.odb
+	for sdc in constraints/rem_flow.sdc constraints/rem_func.sdc constraints/rem_shift.sdc; do \
+	  $(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_1_global_place.odb CHECK_SDC=$$sdc \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/check_flow_$$(basename $$sdc .sdc).log \
+	    flow/check_flow.tcl; \
+	done
+	$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_1_global_place.odb \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/check_floorplan.log \
+	  flow/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Verification and sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF ?= signoff
+CONFIG := signoff/rem.toml
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-early bench bench-other-positions signoff
+
+# Bench, lock and design description, as CI runs them
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The bench on a copy of the project at the other POSITIONS value, outside sign-off
+OTHER_POSITIONS_DIR := build/other-positions
+bench-other-positions:
+	rm -rf $(OTHER_POSITIONS_DIR) && mkdir -p $(OTHER_POSITIONS_DIR)
+	cp -r design.json signoff rtl sim tb model $(OTHER_POSITIONS_DIR)/
+	sed -i -E 's/(localparam int POSITIONS = )4;/\18;/; t; s/(localparam int POSITIONS = )8;/\14;/' $(OTHER_POSITIONS_DIR)/rtl/rem_pkg.sv
+	! cmp -s rtl/rem_pkg.sv $(OTHER_POSITIONS_DIR)/rtl/rem_pkg.sv
+	cd $(OTHER_POSITIONS_DIR) && $(SIGNOFF) run signoff/rem.toml --only design,bench --out out | tee bench.log
+	grep -q '^PASS  bench' $(OTHER_POSITIONS_DIR)/bench.log
+
+ci-function:
+	mkdir -p $(CI_OUT)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/function | tee $(CI_OUT)/function.log
+	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/function.log
+
+ci-early: ci-flow
+	mkdir -p $(CI_OUT)
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_1_global_place.odb --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
+	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/early.log
+
+ci:
+	mkdir -p $(CI_OUT)
+	$(PYTHON_EXE) flow/ci_steps.py "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early"
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out build/signoff/rem

@@ -1,0 +1,34 @@
+# Repair and detailed placement
+
+source $::env(REM_ROOT)/flow/setup.tcl
+open_stage 3_1_global_place.odb
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Tie cells
+# The scan-input ties stay shared until the chains are stitched.
+set_dont_touch [get_nets scan_si_tie_*]
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+unset_dont_touch [get_nets scan_si_tie_*]
+
+# Electrical and setup repair at both corners
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# Legalization
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+# Cells added by repair need their supplies.
+global_connect
+save_stage 3_2_detail_place.odb
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_design_area

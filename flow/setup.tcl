@@ -1,0 +1,48 @@
+# Session setup shared by the stages after synthesis
+
+set_thread_count $::env(NUM_CORES)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# Corners
+# The macros have a typical view only; it serves both corners.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT} {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+  read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
+}
+
+proc open_stage {database} {
+  read_db $::env(REM_BUILD)/$database
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # Clock nets are estimated on M5 rather than with the platform's
+  # average, which is about 2.7 times M5's resistance.
+  set_wire_rc -clock -layer M5
+  read_sdc $::env(REM_ROOT)/constraints/rem_flow.sdc
+  foreach pattern $::env(DONT_USE_CELLS) {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] > 0} {
+      set_dont_use $cells
+    }
+  }
+}
+
+proc save_stage {database} {
+  write_db $::env(REM_BUILD)/$database
+}
+
+proc find_instance {path} {
+  set block [ord::get_db_block]
+  foreach name [list $path [string map {. /} $path]] {
+    set instance [$block findInst $name]
+    if {$instance ne "NULL"} {
+      return $instance
+    }
+  }
+  error "no instance $path in the netlist"
+}
