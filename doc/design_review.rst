@@ -18,22 +18,22 @@ Bench runs are named by their plusargs (``test=NAME``). The runs are listed in `
      - high
      - The issue stage decided from ring occupancy before the window's counts existed. A rank-2 burst that ends with no more traffic hung, and a full-band rank-4 symbol ran at about 615 cycles per cell-symbol with a 32-value ring.
      - The front end runs ahead into a window FIFO of four entries with exact counts per layer. The only stall is at the FIFO head. Rings of 48 values per layer and six pilot beats.
-     - PENDING
+     - ``test=rank``: a rank-2 burst that ends in silence is read out whole; full-band rank-4 plain and four-layer DMRS cell-symbols at full input rate, each held to 440 cycles at 8 positions
    * - R2
      - high
      - A configuration write reached the core about 25 cycles later, so it could land a cell-symbol early or late, or half applied. A bitmap rewrite outlasts a cell-symbol.
      - Two configuration banks per cell, chosen by the header. A bitmap write to an index that a held descriptor names is refused with ``csr_err``.
-     - PENDING
+     - ``test=registers``: a bank switch under full traffic takes effect at the named cell-symbol, writes to the idle bank change nothing in flight, and a bitmap write to an index in use returns ``csr_err`` and leaves the table unchanged
    * - R3
      - high
      - A gated register bank with its enable low gets no edge during a synchronous reset, so an output FIFO could leave reset with a random valid.
      - Every clock gate opens while its reset is asserted. Input readies are registered on the free clock. Minimum reset lengths cover the synchronizer, the gate latch and the handshake clear.
-     - PENDING
+     - ``test=reset_core`` and ``test=reset_both`` at the minimum lengths. The sign-off gate simulation from random starts and the four-state Icarus run belong to the first full pass and do not exist yet
    * - R4
      - medium
      - The grid macros hung on the lane gates, so the last cell-symbol before idle could not be read. A bitmap write while idle never got a cycle.
      - Each layer's macros are on a gate that is open while that lane writes or that layer reads. The front-end gate opens while a bitmap access waits.
-     - PENDING
+     - ``test=rank`` (the write side idles for 1,500 cycles before the last two cell-symbols are streamed out whole) and ``test=idle`` (a bitmap write after 2,500 idle cycles completes)
    * - R5
      - medium
      - The output figure was held to 440 cycles flat, which 4 positions per cycle can never meet.
@@ -43,44 +43,44 @@ Bench runs are named by their plusargs (``test=NAME``). The runs are listed in `
      - medium
      - The streams carried no cell-symbol boundary, so one bad descriptor shifted every later cell-symbol of a layer until reset, silently.
      - ``last`` markers and padding beats, confinement of short and long streams, descriptor checks with sticky error bits, restart at a boundary after ``rst_n``.
-     - PENDING
+     - ``test=errors``: short, long and padding-beat stream faults and every descriptor fault, each followed by a correct cell-symbol, with the grid and ``ERROR`` checked; ``test=reset_core``: restart after ``rst_n`` alone
    * - R7
      - medium
      - At 4 positions the 819th window has no partner, so word 409 was written with the next cell-symbol's data or never.
      - The last window is flagged at issue and a lone last window is written with its upper half zero. A half is complete when word 409 is written.
-     - PENDING
+     - every bench run at 4 positions, the built value, and ``make bench-other-positions`` at 8
    * - R8
      - medium
      - No VSS feed lay within 50 um of the west or south edge, and a mesh estimate gave 5.6% drop with the west region at 2 W/mm2.
      - Both rails are fed along every core edge, M6 and M7 straps widen over the west region, and the feed pitch halves there if the placed design shows more than 2.5%.
-     - PENDING
+     - the static IR-drop run on the placed design (runs record of the first placement at 4 positions); the sign-off ir check and the strap-share report of the routed block come with the first full pass
    * - R9
      - low
      - The scan, clock tree and repair row left out about 6,000 hold buffers.
      - Estimate raised to 54,000 cells at 8 positions; the trial synthesis sets ``POSITIONS``.
-     - PENDING
+     - the trial synthesis record in runs/, with the cell counts at both sizes
    * - N1
      - high
      - A stream with no values in a cell-symbol has no beat to mark. Sending nothing shifts the next cell-symbol's values; sending a padding beat that the block does not expect does the same.
      - Every layer and pilot stream carries exactly one marker per cell-symbol, and a cell-symbol without values takes one padding beat that the block consumes and ignores.
-     - PENDING
+     - ``test=directed`` case (a): a cell-symbol without pilots before one with DMRS, and layer streams of allocations with fewer than four layers; ``test=rank`` sends only padding beats on the silent layers
    * - N2
      - high
      - A two-layer allocation in a DMRS symbol left the DMRS positions of layers 2 and 3 as pilots, so they either took the next window's pilots or transmitted DMRS on unscheduled layers.
      - Data, DMRS and PTRS positions of a layer above the allocation's layer count are reserved and take no value. Mapped SSB and CSI-RS are unaffected.
-     - PENDING
+     - ``test=directed`` case (b): layers 2 and 3 of a two-layer DMRS type 1 allocation read zero and take no pilot
    * - N3
      - medium
      - The order of pilots across layers within a window was not defined and changed with ``POSITIONS``, with no error bit to show a mismatch.
      - The pilot stream is ordered by ascending subcarrier, then ascending layer, independent of ``POSITIONS``.
-     - PENDING
+     - ``test=directed`` case (c): four-layer DMRS type 1 pilots land by ascending subcarrier, then layer
    * - N4
      - medium
      - A start request while the previous cell-symbol was still leaving could be lost (a hang) or remembered (first beat far beyond 6 cycles).
      - ``tx_start`` and ``tx_pending`` are a handshake. ``tx_pending`` rises only when the previous cell-symbol has left all four outputs and the next is ready, and latency counts from the handshake.
-     - PENDING
+     - ``test=directed`` case (d): with ``tx3_tready`` low for 100 cycles ``tx_pending`` stays low until all four outputs sent word 409, and word 0 of the next cell-symbol is valid within 6 cycles of the start
    * - N5
      - medium
      - A core reset while ``csr_req`` and ``csr_ack`` were both high cleared the acknowledge, so the held request ran again and its acknowledge was taken for the next request.
      - ``csr_ack`` stays high until ``csr_req`` is seen low, through a core reset. A new request is taken only after ``csr_req`` was seen low.
-     - PENDING
+     - ``test=registers``: a slow requester holds ``csr_req`` after ``csr_ack`` through ``rst_n`` and the request is not repeated; ``test=reset_core`` sweeps ``rst_n`` over every cycle of a write

@@ -247,7 +247,7 @@ The block may take beats of the next cell-symbol before the current one is compl
 Transform outputs
 -----------------
 
-Each finished cell-symbol is streamed on the four outputs at once. Output ``L`` sends the 410 grid words of layer ``L`` in ascending order. ``txL_tuser`` carries ``{cell, symbol}`` from the header on word 0 and zero on the others, and ``txL_tlast`` is set on word 409. Each output has its own ``txL_tready``, so the outputs can drift apart within one cell-symbol. An output sends one word per cycle while its ``txL_tready`` stays high. After a stall (cycles with ``txL_tready`` low) the output can take up to three more cycles before words flow again, because the block keeps no output FIFO and reads ahead by three words.
+Each finished cell-symbol is streamed on the four outputs at once. Output ``L`` sends the 410 grid words of layer ``L`` in ascending order. ``txL_tuser`` carries ``{cell, symbol}`` from the header on word 0 and zero on the others, and ``txL_tlast`` is set on word 409. Each output has its own ``txL_tready``, so the outputs can drift apart within one cell-symbol. An output sends one word per cycle while its ``txL_tready`` stays high. After a stall (cycles with ``txL_tready`` low) the output can take up to three more cycles before words flow again, because the block reads the grid ahead speculatively behind an output register and two spare registers and reads a word again when it finds no room.
 
 ``tx_start`` and ``tx_pending`` form a handshake. ``tx_pending`` is high while a finished cell-symbol waits, the previous cell-symbol has sent word 409 on all four outputs, and the block is ready to send. A cell-symbol starts in a cycle in which ``tx_start`` and ``tx_pending`` are both high, and ``tx_pending`` is low in the next cycle. The transform holds ``tx_start`` until it sees the start. ``tx_start`` while ``tx_pending`` is low waits and has no other effect. Word 0 is valid on every output at most 6 cycles after the start cycle. Cell-symbols are streamed in the order in which they were written.
 

@@ -152,6 +152,6 @@ To be completed with the figures of the first placement.
 Timing budget
 -------------
 
-At SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, a register-to-register stage has about 870 ps for clock-to-output, logic and setup. A macro read takes about 300 ps of that (clock-to-output with the 10% derate and the half multiplexer), so the macro outputs are registered before any further logic. A port path has the period less its budget and the uncertainty, for example 943 - 380 - 28 = 535 ps from a layer input pin to its port register, and every port is driven or captured by a register with at most one gate in between.
+At SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, a register-to-register stage has about 870 ps for clock-to-output, logic and setup. A macro read takes about 300 ps of that (clock-to-output with the 10% derate and a two-way multiplexer), so each half's two macros sit side by side in one row and their outputs pass a two-way multiplexer into a row register next to the row, before the half select. On the write side every macro pin is driven straight from a register in the grid, one transport stage after the lane's grid write register. A read therefore returns its word four cycles after it is issued, and the read sequencer reads far enough ahead to keep one word per cycle. A port path has the period less its budget and the uncertainty, for example 943 - 380 - 28 = 535 ps from a layer input pin to its port register, and every port is driven or captured by a register with at most one gate in between.
 
 The two recurrences that cannot be pipelined are kept short. The staging read pointer adds a registered count to itself, and the output stage selects between holding and advancing on ``txL_tready``.

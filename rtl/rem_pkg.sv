@@ -1,13 +1,12 @@
 package rem_pkg;
 
   // sizing
-  localparam int POSITIONS = 8;
+  localparam int POSITIONS = 4;
   localparam int LAYERS = 4;
   localparam int RBS = 273;
   localparam int SUBCARRIERS = RBS * 12;
   localparam int WINDOWS = (SUBCARRIERS + POSITIONS - 1) / POSITIONS;
   localparam int GRID_WORDS = SUBCARRIERS / 8 + ((SUBCARRIERS % 8) != 0);
-  localparam int WINDOWS_PER_WORD = 8 / POSITIONS;
 
   // stream widths
   localparam int SYMBOL_BITS = 16;

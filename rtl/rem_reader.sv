@@ -2,10 +2,12 @@
 // Halves are claimed by the expander, filled by the lanes and streamed in strict turn (0, 1, 0, ...).
 // When the previous cell-symbol has left on all four outputs, the next full half is armed: each layer
 // reads word 0 into its output register, and only then is tx_pending raised, so word 0 is valid two cycles
-// after the start. The output register is the only storage. Reads run three words ahead of it, and a
-// word that finds it held is dropped and read again. A half is freed when word 409 has left on every output.
-// Every register that depends on txL_tready or tx_start is on clk and takes it as the select of its last
-// multiplexer. The gated clocks of the read layers carry only the read pipeline.
+// after the start. A grid read takes five cycles from the request to the output register, and two spare
+// registers behind the output register cover all but three cycles of that after a stall. Reads run ahead
+// without reserving room, and a word that finds the three registers full is dropped and read again.
+// A half is freed when word 409 has left on every output.
+// Every register that depends on txL_tready or tx_start takes it as the select of its last multiplexer.
+// The gated clocks of the read layers carry only the read pipeline and the spare data.
 module rem_reader
   import rem_pkg::*;
 (
@@ -56,6 +58,9 @@ module rem_reader
     logic       port_valid;
     logic       port_last;
     logic [7:0] port_user;
+    logic [1:0] spare_valid;
+    logic [1:0] spare_last;
+    logic [1:0] spare_first;
   } layer_state_t;
 
   localparam layer_state_t LAYER_RESET = '0;
@@ -174,8 +179,8 @@ module rem_reader
     logic         read_half;
     logic [8:0]   next_addr;
     logic [8:0]   expected;
-    logic         fetch_valid;
-    logic [8:0]   fetch_addr;
+    logic [3:0]   flight_valid;
+    logic [8:0]   flight_addr [4];
     logic         in_valid;
     logic [8:0]   in_addr;
     logic         out_valid;
@@ -183,18 +188,16 @@ module rem_reader
     logic         port_last;
     logic [7:0]   port_user;
     logic [127:0] port_data;
+    logic [1:0]   spare_valid;
+    logic [1:0]   spare_last;
+    logic [1:0]   spare_first;
+    logic [127:0] spare_data [2];
     logic         want_issue;
     logic         finished_keep;
-    logic         last_leaving;
     logic         arrival;
     logic         arrival_last;
-    logic [7:0]   arrival_user;
-    logic         accept_stall;
-    logic         accept_ready;
-    logic         rewind_stall;
-    logic         rewind_ready;
-    logic         issue_stall;
-    logic         issue_ready;
+    logic         arrival_first;
+    logic [7:0]   spare_user;
 
     assign gr_en[l] = read_en;
     assign gr_addr[9*l +: 9] = read_addr;
@@ -205,88 +208,131 @@ module rem_reader
     assign tx_tdata[128*l +: 128] = port_data;
 
     assign clock_enable[l] = reading && !layer_finished[l];
-    assign grid_read_active[l] = read_en || fetch_valid;
     assign layer_loaded[l] = out_valid;
+
+    // The grid clock runs from the request to the edge that loads gr_data.
+    assign grid_read_active[l] = read_en || (|flight_valid[2:0]);
 
     // end of the layer, cleared when every layer has ended
     assign finished_keep = layer_finished[l] && !finish;
-    assign last_leaving = port_valid && port_last;
 
     // grid latency, every read carrying its word address
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        flight_valid <= '0;
+      end else begin
+        flight_valid <= {flight_valid[2:0], read_en};
+      end
+    end
+
     always_ff @(posedge gclk[l]) begin
       read_addr <= next_addr;
       read_half <= read_ptr;
-      fetch_addr <= read_addr;
-      in_addr <= fetch_addr;
+      flight_addr[0] <= read_addr;
+      flight_addr[1] <= flight_addr[0];
+      flight_addr[2] <= flight_addr[1];
+      flight_addr[3] <= flight_addr[2];
     end
 
-    always_ff @(posedge gclk[l]) begin
-      if (rst) begin
-        fetch_valid <= 1'b0;
-        in_valid <= 1'b0;
-      end else begin
-        fetch_valid <= read_en;
-        in_valid <= fetch_valid;
-      end
-    end
+    assign in_valid = flight_valid[3];
+    assign in_addr = flight_addr[3];
 
-    // A word is taken only in order and only into a free output register. When the register is held,
-    // the word is dropped and reading restarts from it. Later words still in flight no longer match.
+    // A word is taken only in order, into the output register or behind it into one of two spare
+    // registers. A word that finds all three full is dropped and reading restarts from it, so the later
+    // words still in flight no longer match.
     assign arrival = in_valid && in_addr == expected;
     assign arrival_last = in_addr == LAST_WORD;
-    assign arrival_user = in_addr == 9'd0 ? read_tag : 8'd0;
-
-    assign accept_stall = arrival && !out_valid;
-    assign accept_ready = arrival && (!out_valid || port_valid);
-    assign rewind_stall = arrival && out_valid;
-    assign rewind_ready = arrival && out_valid && !port_valid;
+    assign arrival_first = in_addr == 9'd0;
+    assign spare_user = spare_first[0] ? read_tag : 8'd0;
 
     assign want_issue = reading && !layer_finished[l] && next_addr != END_WORD;
-    assign issue_stall = want_issue && !out_valid;
-    assign issue_ready = want_issue && (!out_valid || port_valid);
 
     // Both possible next states are computed from registers alone, and txL_tready selects between them.
-    // Reset is folded into both so that it adds no gate behind the select.
-    layer_state_t state_ready;
-    layer_state_t state_stall;
-    logic [127:0] data_ready;
-    logic [127:0] data_stall;
+    // Branch 1 is taken with txL_tready high, branch 0 with it low. Reset is folded into both so that it
+    // adds no gate behind the select.
+    layer_state_t state_next [2];
+    logic [127:0] data_next [2];
+    logic [127:0] spare_next [2][2];
     layer_state_t state;
 
     always_comb begin
-      state_ready.finished = finished_keep || last_leaving;
-      state_ready.read_en = issue_ready;
-      state_ready.next_addr = rewind_ready ? expected : (issue_ready ? next_addr + 9'd1 : (last_leaving ? 9'd0 : next_addr));
-      state_ready.expected = accept_ready ? expected + 9'd1 : (last_leaving ? 9'd0 : expected);
-      state_ready.out_valid = (out_valid && !port_valid) || accept_ready;
-      state_ready.port_valid = started && state_ready.out_valid;
-      state_ready.port_last = accept_ready ? arrival_last : port_last;
-      state_ready.port_user = accept_ready ? arrival_user : port_user;
-      if (rst) begin
-        state_ready = LAYER_RESET;
+      for (int b = 0; b < 2; b++) begin
+        logic       leave;
+        logic       last_leaving;
+        logic [1:0] held;
+        logic       accept;
+        logic       rewind;
+        logic [1:0] count;
+        logic       issue;
+
+        leave = b == 1 && port_valid;
+        last_leaving = leave && port_last;
+        held = 2'(out_valid) + 2'(spare_valid[0]) + 2'(spare_valid[1]) - 2'(leave);
+        accept = arrival && held != 2'd3;
+        rewind = arrival && !accept;
+        count = held + 2'(accept);
+
+        // While the output drains, reads run ahead freely. While it is held, they stop once all three
+        // registers are taken, and a word that arrives after that is read again.
+        issue = want_issue && ((b == 1 && started) || count != 2'd3);
+
+        state_next[b].finished = finished_keep || last_leaving;
+        state_next[b].read_en = issue;
+        state_next[b].next_addr = rewind ? expected : (issue ? next_addr + 9'd1 : (last_leaving ? 9'd0 : next_addr));
+        state_next[b].expected = accept ? expected + 9'd1 : (last_leaving ? 9'd0 : expected);
+        state_next[b].out_valid = count != 2'd0;
+        state_next[b].port_valid = started && count != 2'd0;
+        state_next[b].spare_valid = {count == 2'd3, count[1]};
+
+        // queue of output register and spares after the departure, the arrival behind it
+        state_next[b].port_last = port_last;
+        state_next[b].port_user = port_user;
+        data_next[b] = port_data;
+        if (leave && spare_valid[0]) begin
+          state_next[b].port_last = spare_last[0];
+          state_next[b].port_user = spare_user;
+          data_next[b] = spare_data[0];
+        end else if (accept && held == 2'd0) begin
+          state_next[b].port_last = arrival_last;
+          state_next[b].port_user = arrival_first ? read_tag : 8'd0;
+          data_next[b] = gr_data[128*l +: 128];
+        end
+
+        state_next[b].spare_last = spare_last;
+        state_next[b].spare_first = spare_first;
+        spare_next[b][0] = spare_data[0];
+        spare_next[b][1] = spare_data[1];
+        if (leave) begin
+          state_next[b].spare_last[0] = spare_last[1];
+          state_next[b].spare_first[0] = spare_first[1];
+          spare_next[b][0] = spare_data[1];
+        end
+        if (accept && held == 2'd1) begin
+          state_next[b].spare_last[0] = arrival_last;
+          state_next[b].spare_first[0] = arrival_first;
+          spare_next[b][0] = gr_data[128*l +: 128];
+        end
+        if (accept && held == 2'd2) begin
+          state_next[b].spare_last[1] = arrival_last;
+          state_next[b].spare_first[1] = arrival_first;
+          spare_next[b][1] = gr_data[128*l +: 128];
+        end
+
+        if (rst) begin
+          state_next[b] = LAYER_RESET;
+        end
       end
     end
-
-    always_comb begin
-      state_stall.finished = finished_keep;
-      state_stall.read_en = issue_stall;
-      state_stall.next_addr = rewind_stall ? expected : (issue_stall ? next_addr + 9'd1 : next_addr);
-      state_stall.expected = accept_stall ? expected + 9'd1 : expected;
-      state_stall.out_valid = out_valid || accept_stall;
-      state_stall.port_valid = started && state_stall.out_valid;
-      state_stall.port_last = accept_stall ? arrival_last : port_last;
-      state_stall.port_user = accept_stall ? arrival_user : port_user;
-      if (rst) begin
-        state_stall = LAYER_RESET;
-      end
-    end
-
-    assign data_ready = accept_ready ? gr_data[128*l +: 128] : port_data;
-    assign data_stall = accept_stall ? gr_data[128*l +: 128] : port_data;
 
     always_ff @(posedge clk) begin
-      state <= tx_tready[l] ? state_ready : state_stall;
-      port_data <= tx_tready[l] ? data_ready : data_stall;
+      state <= tx_tready[l] ? state_next[1] : state_next[0];
+      port_data <= tx_tready[l] ? data_next[1] : data_next[0];
+    end
+
+    // The spares are used only while the layer reads, so they sit on the read clock.
+    always_ff @(posedge gclk[l]) begin
+      spare_data[0] <= tx_tready[l] ? spare_next[1][0] : spare_next[0][0];
+      spare_data[1] <= tx_tready[l] ? spare_next[1][1] : spare_next[0][1];
     end
 
     assign layer_finished[l] = state.finished;
@@ -297,6 +343,9 @@ module rem_reader
     assign port_valid = state.port_valid;
     assign port_last = state.port_last;
     assign port_user = state.port_user;
+    assign spare_valid = state.spare_valid;
+    assign spare_last = state.spare_last;
+    assign spare_first = state.spare_first;
   end
 
 endmodule

@@ -104,6 +104,7 @@ module rem_top (
   logic [3:0]         read_enable;
   logic               cfg_enable;
   logic [3:0]         grid_write_active;
+  logic [3:0]         grid_transport_active;
   logic [3:0]         grid_read_active;
   logic               gclk_front;
   logic [3:0]         gclk_lane;
@@ -172,6 +173,7 @@ module rem_top (
   logic [35:0]        gw_addr;
   logic [511:0]       gw_data;
   logic [3:0]         gw_last;
+  logic [3:0]         write_done;
   logic [3:0]         sym_error;
 
   logic [3:0]         gr_en;
@@ -257,28 +259,28 @@ module rem_top (
 
   rem_clock_gate u_gate_grid0 (
     .clk         (clk),
-    .enable      (grid_write_active[0] | grid_read_active[0] | rst),
+    .enable      (grid_write_active[0] | grid_transport_active[0] | grid_read_active[0] | rst),
     .test_enable (test_mode),
     .gclk        (gclk_grid[0])
   );
 
   rem_clock_gate u_gate_grid1 (
     .clk         (clk),
-    .enable      (grid_write_active[1] | grid_read_active[1] | rst),
+    .enable      (grid_write_active[1] | grid_transport_active[1] | grid_read_active[1] | rst),
     .test_enable (test_mode),
     .gclk        (gclk_grid[1])
   );
 
   rem_clock_gate u_gate_grid2 (
     .clk         (clk),
-    .enable      (grid_write_active[2] | grid_read_active[2] | rst),
+    .enable      (grid_write_active[2] | grid_transport_active[2] | grid_read_active[2] | rst),
     .test_enable (test_mode),
     .gclk        (gclk_grid[2])
   );
 
   rem_clock_gate u_gate_grid3 (
     .clk         (clk),
-    .enable      (grid_write_active[3] | grid_read_active[3] | rst),
+    .enable      (grid_write_active[3] | grid_transport_active[3] | grid_read_active[3] | rst),
     .test_enable (test_mode),
     .gclk        (gclk_grid[3])
   );
@@ -429,16 +431,19 @@ module rem_top (
   );
 
   rem_grid u_grid0 (
-    .clk     (gclk_grid[0]),
-    .rst     (rst),
-    .gw_en   (gw_en[0]),
-    .gw_half (gw_half[0]),
-    .gw_addr (gw_addr[0*9 +: 9]),
-    .gw_data (gw_data[0*128 +: 128]),
-    .gr_en   (gr_en[0]),
-    .gr_half (gr_half[0]),
-    .gr_addr (gr_addr[0*9 +: 9]),
-    .gr_data (gr_data[0*128 +: 128])
+    .clk          (gclk_grid[0]),
+    .rst          (rst),
+    .gw_en        (gw_en[0]),
+    .gw_half      (gw_half[0]),
+    .gw_addr      (gw_addr[0*9 +: 9]),
+    .gw_data      (gw_data[0*128 +: 128]),
+    .gw_last      (gw_last[0]),
+    .write_active (grid_transport_active[0]),
+    .write_done   (write_done[0]),
+    .gr_en        (gr_en[0]),
+    .gr_half      (gr_half[0]),
+    .gr_addr      (gr_addr[0*9 +: 9]),
+    .gr_data      (gr_data[0*128 +: 128])
   );
 
   rem_lane #(
@@ -474,16 +479,19 @@ module rem_top (
   );
 
   rem_grid u_grid1 (
-    .clk     (gclk_grid[1]),
-    .rst     (rst),
-    .gw_en   (gw_en[1]),
-    .gw_half (gw_half[1]),
-    .gw_addr (gw_addr[1*9 +: 9]),
-    .gw_data (gw_data[1*128 +: 128]),
-    .gr_en   (gr_en[1]),
-    .gr_half (gr_half[1]),
-    .gr_addr (gr_addr[1*9 +: 9]),
-    .gr_data (gr_data[1*128 +: 128])
+    .clk          (gclk_grid[1]),
+    .rst          (rst),
+    .gw_en        (gw_en[1]),
+    .gw_half      (gw_half[1]),
+    .gw_addr      (gw_addr[1*9 +: 9]),
+    .gw_data      (gw_data[1*128 +: 128]),
+    .gw_last      (gw_last[1]),
+    .write_active (grid_transport_active[1]),
+    .write_done   (write_done[1]),
+    .gr_en        (gr_en[1]),
+    .gr_half      (gr_half[1]),
+    .gr_addr      (gr_addr[1*9 +: 9]),
+    .gr_data      (gr_data[1*128 +: 128])
   );
 
   rem_lane #(
@@ -519,16 +527,19 @@ module rem_top (
   );
 
   rem_grid u_grid2 (
-    .clk     (gclk_grid[2]),
-    .rst     (rst),
-    .gw_en   (gw_en[2]),
-    .gw_half (gw_half[2]),
-    .gw_addr (gw_addr[2*9 +: 9]),
-    .gw_data (gw_data[2*128 +: 128]),
-    .gr_en   (gr_en[2]),
-    .gr_half (gr_half[2]),
-    .gr_addr (gr_addr[2*9 +: 9]),
-    .gr_data (gr_data[2*128 +: 128])
+    .clk          (gclk_grid[2]),
+    .rst          (rst),
+    .gw_en        (gw_en[2]),
+    .gw_half      (gw_half[2]),
+    .gw_addr      (gw_addr[2*9 +: 9]),
+    .gw_data      (gw_data[2*128 +: 128]),
+    .gw_last      (gw_last[2]),
+    .write_active (grid_transport_active[2]),
+    .write_done   (write_done[2]),
+    .gr_en        (gr_en[2]),
+    .gr_half      (gr_half[2]),
+    .gr_addr      (gr_addr[2*9 +: 9]),
+    .gr_data      (gr_data[2*128 +: 128])
   );
 
   rem_lane #(
@@ -564,16 +575,19 @@ module rem_top (
   );
 
   rem_grid u_grid3 (
-    .clk     (gclk_grid[3]),
-    .rst     (rst),
-    .gw_en   (gw_en[3]),
-    .gw_half (gw_half[3]),
-    .gw_addr (gw_addr[3*9 +: 9]),
-    .gw_data (gw_data[3*128 +: 128]),
-    .gr_en   (gr_en[3]),
-    .gr_half (gr_half[3]),
-    .gr_addr (gr_addr[3*9 +: 9]),
-    .gr_data (gr_data[3*128 +: 128])
+    .clk          (gclk_grid[3]),
+    .rst          (rst),
+    .gw_en        (gw_en[3]),
+    .gw_half      (gw_half[3]),
+    .gw_addr      (gw_addr[3*9 +: 9]),
+    .gw_data      (gw_data[3*128 +: 128]),
+    .gw_last      (gw_last[3]),
+    .write_active (grid_transport_active[3]),
+    .write_done   (write_done[3]),
+    .gr_en        (gr_en[3]),
+    .gr_half      (gr_half[3]),
+    .gr_addr      (gr_addr[3*9 +: 9]),
+    .gr_data      (gr_data[3*128 +: 128])
   );
 
   // read sequencer
@@ -588,7 +602,7 @@ module rem_top (
     .half_claim       (half_claim),
     .claim_cell       (claim_cell),
     .claim_symbol     (claim_symbol),
-    .write_done       (gw_en & gw_last),
+    .write_done       (write_done),
     .gr_en            (gr_en),
     .gr_half          (gr_half),
     .gr_addr          (gr_addr),
