@@ -64,7 +64,7 @@ COMMON_TCL := flow/setup.tcl constraints/rem_flow.sdc constraints/rem_common.tcl
 
 openroad_stage = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: stack synth floorplan pdn place ci-flow check-floorplan
+.PHONY: stack synth floorplan pdn place ir ci-flow check-floorplan
 
 stack:
 	tclsh flow/stack.tcl $(PLATFORM_COPY)
@@ -97,10 +97,17 @@ $(BUILD)/3_2_detail_place.odb: $(BUILD)/3_1_global_place.odb
 
 place: $(BUILD)/3_2_detail_place.odb
 
+# Static IR drop at the planned feed points, before routing
+$(BUILD)/reports/ir.rpt: $(BUILD)/3_2_detail_place.odb
+	$(call stage,$@,$< $(BUILD)/power_sources.toml flow/ir.tcl constraints/rem_func.sdc constraints/rem_common.tcl $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),$(call openroad_stage,ir))
+
+ir: $(BUILD)/reports/ir.rpt
+
 # The stage targets are files whose rules always run their hash test, so
 # they are forced like phony targets.
 .PHONY: $(BUILD)/2_1_floorplan.odb $(BUILD)/2_2_tapcell.odb $(BUILD)/2_3_scan.odb \
-        $(BUILD)/2_4_pdn.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_detail_place.odb
+        $(BUILD)/2_4_pdn.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_detail_place.odb \
+        $(BUILD)/reports/ir.rpt
 
 check-floorplan: place
 	$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_2_detail_place.odb CHECK_LEGAL=1 \

@@ -10,7 +10,7 @@ Throughput
 
 A cell-symbol is 273 RBs, 3,276 subcarriers. The write side handles ``POSITIONS`` subcarriers of all four layers per cycle, which we call a window. At 8 positions a cell-symbol is 410 windows (the last holds four subcarriers and four padding positions), and at 4 positions it is 819.
 
-With one window per cycle and about 20 cycles between cell-symbols, a cell-symbol enters in about 430 cycles, 405 ns. Sixteen cells take 6.5 us, which is 18% of the 35.7 us symbol period at 30 kHz. The read side sends one 128-bit word per cycle on each of the four outputs, so it also needs 410 cycles plus the start handshake.
+The block is built with 4 positions, the size whose placed cell count comes nearer to the planned 48,000 (trial synthesis record in runs/). With one window per cycle a cell-symbol enters in about 821 cycles, 774 ns, and sixteen cells take 12.4 us, 35% of the 35.7 us symbol period at 30 kHz. That is inside the two fifths that the L1 timeline allows. The read side sends one 128-bit word per cycle on each of the four outputs, so a cell-symbol leaves in 410 cycles plus the start handshake, and in steady state it leaves at the rate it enters. At 8 positions both sides take about 425 cycles.
 
 Units and pipeline
 ------------------
@@ -49,7 +49,7 @@ Units and pipeline
      - ``rem_sram_256x128``, ``rem_sram_128x64``, ``rem_clock_gate``, ``rem_sync``, ``rem_reset_sync``
      - the only modules that name kit cells and macros
 
-A window passes six stages. E1 issues it and works out the RB and the subcarrier in the RB of each position. E2 compares the positions against the current and the next allocation (eight subcarriers touch at most two RBs, so at most two allocations) and applies the reference-signal patterns and the bitmap bit. E3 counts prefixes and pushes the window, with its codes and exact counts per layer, into a FIFO of four entries. E4 is the staging read at the head of that FIFO. The head moves on, for all four lanes and the pilot staging together, once every lane and the pilot staging hold the values that the head needs. This is the only stall point of the data path, and a window never stalls after it. E5 scatters the values into the grid word and E6 writes the macro.
+A window passes six stages. E1 issues it and works out the RB and the subcarrier in the RB of each position. E2 compares the positions against the current and the next allocation (eight subcarriers touch at most two RBs, so at most two allocations) and applies the reference-signal patterns and the bitmap bit. E3 counts prefixes and pushes the window, with its codes and exact counts per layer, into a FIFO of three entries and a registered head. E4 is the staging read at the head of that FIFO. The head moves on, for all four lanes and the pilot staging together, once every lane and the pilot staging hold the values that the head needs. This is the only stall point of the data path, and a window never stalls after it. E5 scatters the values into the grid word and E6 writes the macro.
 
 The front end runs ahead of the lanes by the FIFO depth. It stops only when the FIFO is full, when no cell-symbol of descriptors is held, or when no grid half is free.
 
@@ -142,12 +142,80 @@ In ``func`` mode ``test_mode`` and ``scan_en`` are held low by case analysis. In
 Floorplan
 ---------
 
-To be completed with the figures of the first synthesis.
+The outline is a rectangle of 1.6 to 1, long east-west, sized for 48% starting utilization. Utilization is counted as the standard-cell area after the scan flop swap plus the macro area, over the core area. The figures below are those of the placement record for commit ec7f093 (runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard cells after scan swap
+     - floorplan stage
+     - 7,445 um2
+   * - macros
+     - 16 x 16.72 x 84.0 + 2 x 16.72 x 21.6
+     - 23,194 um2
+   * - core area
+     - (7,445 + 23,194) / 0.48
+     - 63,827 um2
+   * - core height
+     - sqrt(63,827 / 1.6), rounded up to 2.16 um so the macro pins sit on M4 tracks
+     - 198.72 um
+   * - core width
+     - 63,827 / 198.72
+     - 321.19 um
+   * - corridor
+     - 198.72 - 2 x 84.0, less the row halos
+     - 30.7 um
+   * - macro field
+     - four slabs of two 16.72 um columns and a 20 um channel, with small gaps
+     - about 225 um
+   * - west region
+     - what is left west of the field after a 25 um east strip
+     - 70.4 um
+
+The die adds a 2.16 um margin on every side, 325.5 x 203.0 um. The aspect ratio is 1.617 rather than 1.6 because the height is rounded to the macro pin grid.
+
+The 16 grid macros stand upright in eight columns, one row flush with the north core edge and one with the south edge. Each layer has a slab of two columns, lane 0 westmost. The west column of a slab is mirrored (MY) so that both columns have their pins on the 20 um channel between them. The two macros of one grid half sit side by side in one row, half 0 in the north row and half 1 in the south row, so a half's read multiplexer and its row register are local to that row. The channels carry soft placement blockages, so they stay free for the pin escapes.
+
+The west region holds the input registers next to their pins, the pilot staging, the four staging lanes and the front end. The descriptor and bitmap tables stand in the north-west corner beside the descriptor pins. Each grid's write transport and row registers sit where its channel meets the corridor. The read sequencer and the output registers sit along the corridor and in the east strip next to their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``sym*``, ``pil_*``
+   * - east
+     - ``tx*``
+   * - north
+     - ``desc_*``
+   * - south
+     - ``csr_*``, ``scan_*``, ``test_mode``, ``clk``, ``rst_n``
 
 Power grid
 ----------
 
-To be completed with the figures of the first placement.
+The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over every macro (at least two on each macro's M4 supply pins), M6 horizontal and M7 vertical straps. The statement of work caps the straps at 30% of the tracks on M6 and on M7, because the buses need the rest. We keep them near 15% over the macro field and widen M7 to about 25% over the west region, where most of the current is drawn. The M6 and M7 vias use a cut pitch that keeps the deck's via spacing.
+
+The feed points sit on the M7 straps on a 50 um grid for each rail, VDD offset by 25 um from VSS, and both rails are also fed along every core edge at that pitch. ``flow/pdn.tcl`` writes them from the strap positions, so they follow any change of the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - west region
+     - macro field
+   * - M6
+     - 14.3%
+     - 14.3%
+   * - M7
+     - 25.5%
+     - 14.8%
+
+The first static IR-drop estimate on the placed design (``make ir``, placement record for commit ec7f093) used the planned feeds, 1.8 mW per grid macro, 0.9 mW per table macro and the cells' power at the timer's default activity. It gave at most 15.1 mV on VSS at SS, 2.39% of 0.63 V, against the limit of 3% and the 2.5% at which the feed pitch over the west region would halve. M6 is not yet widened over the west region, since pdngen cannot narrow a horizontal strap set to part of one grid. The figure must be repeated with the workload's activity, the clock tree and extracted parasitics.
 
 Timing budget
 -------------

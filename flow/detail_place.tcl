@@ -32,3 +32,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_design_area
+
+# Path reports
+# Hold is judged at the fast corner here but repaired only after the
+# clock tree is built.
+set reports $::env(REM_BUILD)/reports
+file mkdir $reports
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} \
+  > $reports/3_2_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout slew} \
+  > $reports/3_2_hold.rpt
