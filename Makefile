@@ -142,7 +142,7 @@ bench:
 OTHER_POSITIONS_DIR := build/other-positions
 bench-other-positions:
 	rm -rf $(OTHER_POSITIONS_DIR) && mkdir -p $(OTHER_POSITIONS_DIR)
-	cp -r design.json signoff rtl sim tb model $(OTHER_POSITIONS_DIR)/
+	cp -r design.json signoff rtl sim tb model doc flow constraints $(OTHER_POSITIONS_DIR)/
 	sed -i -E 's/(localparam int POSITIONS = )4;/\18;/; t; s/(localparam int POSITIONS = )8;/\14;/' $(OTHER_POSITIONS_DIR)/rtl/rem_pkg.sv
 	! cmp -s rtl/rem_pkg.sv $(OTHER_POSITIONS_DIR)/rtl/rem_pkg.sv
 	cd $(OTHER_POSITIONS_DIR) && $(SIGNOFF) run signoff/rem.toml --only design,bench --out out | tee bench.log
