@@ -27,4 +27,9 @@ Three mutants survived::
     survivor 97 (control): rtl/rem_pilot_stage.sv:312: u_pilot_stage.flush_drop inverted in the logic of u_pilot_stage.clock_enable
     survivor 108 (control): rtl/rem_grid.sv:46: u_grid0.write_active stuck at 0
 
-All three only change when a clock gate opens. Survivors 30 and 97 drop the flush term of a lane's or the pilot staging's enable, which other terms of the same enable nearly always cover while a long stream is flushed. Survivor 108 takes the transport stage out of the grid gate's enable. The bench saw no wrong word, which suggests that the last write waits in the macro input registers and is completed at the next open edge, before the word is read. This was not traced in a waveform. No test yet shows any of them at the ports. They stay listed as open: the next bench revision needs a long pilot and layer stream that is flushed while every other enable term is low, and a reset or read pattern that exposes a late grid write.
+All three only change when a clock gate opens. Each was applied by hand to a copy of the RTL and run against a long stream followed by a pause in the descriptors, comparing the port traces with the real RTL, and the code around each was read.
+
+- Survivor 108 makes no difference at the ports. ``write_active`` only holds layer 0's grid gate open for the transport stage. Without it the last write of a burst waits in the macro input registers until the gate next opens, at the next write or the first read of that half. The macro takes the waiting write on that edge before the read lands, so every word reads back right, and the half is declared complete in the same cycle because all four lanes report together.
+- Survivors 30 and 97 let a staging ring stop its clock while it is still dropping the surplus beats of a long stream. The ring then waits instead of emptying, and resumes as soon as a beat is offered or a window waits, so no beat, value, marker or error bit changes. The only difference seen at the ports was ``pil_ready`` moving by one cycle at two points for survivor 97. The first window of the next cell-symbol can start up to about two cycles later.
+
+The specification gives no timing for the readies outside reset, so a test of those cycles would test behaviour that is not specified. The three survivors stay listed. Killing 30 and 97 would first need a rule in the specification, for example that the surplus beats of a long stream are taken within a stated number of cycles whether or not the next cell-symbol's descriptors have arrived.

@@ -26,7 +26,7 @@ The figures below come from commit ec7f093 (runs records `03_placement` and `04_
 
 Closed: the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the full-size RTL at 4 positions, the reference model and the testbench with eleven runs, which pass the bench and mutants checks of sign-off, the constraints for `func` and `shift`, and the flow through detailed placement with setup met at SS before the clock tree.
 
-Open: scan stitching, the clock tree, hold repair, routing, antenna repair, fill, GDS, the full sign-off run in both modes, the own checks of the first full pass (scan shift simulation, four-state simulation, GDS layers, strap share from the routed block, SLVT share, idle power), coverage, M6 widening over the west region, and three surviving mutants (runs record `04_bench_and_mutants`).
+Open: scan stitching, the clock tree, hold repair, routing, antenna repair, fill, GDS, the full sign-off run in both modes, the own checks of the first full pass (scan shift simulation, four-state simulation, GDS layers, strap share from the routed block, SLVT share, idle power), coverage, M6 widening over the west region, and three surviving mutants that change only clock-gate timing (runs record `04_bench_and_mutants`).
 
 ## Tools
 
