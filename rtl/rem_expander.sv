@@ -476,7 +476,7 @@ module rem_expander
         end
         PORT_ARBITRATE: begin
           if (port_go) begin
-            port_state <= bm_we ? PORT_WAIT : PORT_ACCESS;
+            port_state <= port_state_t'(bm_we ? PORT_WAIT : PORT_ACCESS);
           end
         end
         PORT_ACCESS: port_state <= PORT_RETURN;

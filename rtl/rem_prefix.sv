@@ -191,11 +191,17 @@ module rem_prefix
     end
   end
 
+  logic [P*4-1:0] stored_preceding;
+
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      stored_preceding[p * 4 +: 4] = preceding[p * 5 +: 4];
+    end
+  end
+
   always_comb begin
     stored.code = kept_code;
-    for (int p = 0; p < P; p++) begin
-      stored.preceding[p * 4 +: 4] = preceding[p * 5 +: 4];
-    end
+    stored.preceding = stored_preceding;
     stored.pilot_count = kept_count;
     stored.first = p1_first;
     stored.last = p1_last;
@@ -261,6 +267,8 @@ module rem_prefix
   logic [LAYERS*P*3-1:0]       data_index;
   logic [LAYERS*4-1:0]         data_count;
   logic [LAYERS*P*4-1:0]       pilot_index;
+  logic [CODE_BITS-1:0]        head_code;
+  logic [P*4-1:0]              head_preceding;
 
   always_comb begin
     head = '0;
@@ -268,6 +276,9 @@ module rem_prefix
       head = head | (fifo[i] & {ENTRY_BITS{fifo_read[i]}});
     end
   end
+
+  assign head_code = head.code;
+  assign head_preceding = head.preceding;
 
   // data positions before each position, summed by pairs and quads as in P1
   always_comb begin
@@ -277,7 +288,7 @@ module rem_prefix
       logic [QUADS*3-1:0] quad;
       logic [3:0]         count;
       for (int p = 0; p < P; p++) begin
-        data[p] = (head.code[(l * P + p) * 2 +: 2] == CODE_DATA);
+        data[p] = (head_code[(l * P + p) * 2 +: 2] == CODE_DATA);
       end
       for (int j = 0; j < PAIRS; j++) begin
         pair[j * 2 +: 2] = {1'b0, data[2 * j]} + {1'b0, data[2 * j + 1]};
@@ -307,10 +318,10 @@ module rem_prefix
     end
     for (int p = 0; p < P; p++) begin
       logic [3:0] index;
-      index = head.preceding[p * 4 +: 4];
+      index = head_preceding[p * 4 +: 4];
       for (int l = 0; l < LAYERS; l++) begin
         pilot_index[(l * P + p) * 4 +: 4] = index;
-        index = index + {3'b0, head.code[(l * P + p) * 2 +: 2] == CODE_PILOT};
+        index = index + {3'b0, head_code[(l * P + p) * 2 +: 2] == CODE_PILOT};
       end
     end
   end

@@ -60,7 +60,6 @@ module rem_reader
     logic [7:0] port_user;
     logic [1:0] spare_valid;
     logic [1:0] spare_last;
-    logic [1:0] spare_first;
   } layer_state_t;
 
   localparam layer_state_t LAYER_RESET = '0;
@@ -190,14 +189,12 @@ module rem_reader
     logic [127:0] port_data;
     logic [1:0]   spare_valid;
     logic [1:0]   spare_last;
-    logic [1:0]   spare_first;
     logic [127:0] spare_data [2];
     logic         want_issue;
     logic         finished_keep;
     logic         arrival;
     logic         arrival_last;
     logic         arrival_first;
-    logic [7:0]   spare_user;
 
     assign gr_en[l] = read_en;
     assign gr_addr[9*l +: 9] = read_addr;
@@ -243,7 +240,6 @@ module rem_reader
     assign arrival = in_valid && in_addr == expected;
     assign arrival_last = in_addr == LAST_WORD;
     assign arrival_first = in_addr == 9'd0;
-    assign spare_user = spare_first[0] ? read_tag : 8'd0;
 
     assign want_issue = reading && !layer_finished[l] && next_addr != END_WORD;
 
@@ -264,6 +260,7 @@ module rem_reader
         logic       rewind;
         logic [1:0] count;
         logic       issue;
+        layer_state_t branch;
 
         leave = b == 1 && port_valid;
         last_leaving = leave && port_last;
@@ -276,51 +273,50 @@ module rem_reader
         // registers are taken, and a word that arrives after that is read again.
         issue = want_issue && ((b == 1 && started) || count != 2'd3);
 
-        state_next[b].finished = finished_keep || last_leaving;
-        state_next[b].read_en = issue;
-        state_next[b].next_addr = rewind ? expected : (issue ? next_addr + 9'd1 : (last_leaving ? 9'd0 : next_addr));
-        state_next[b].expected = accept ? expected + 9'd1 : (last_leaving ? 9'd0 : expected);
-        state_next[b].out_valid = count != 2'd0;
-        state_next[b].port_valid = started && count != 2'd0;
-        state_next[b].spare_valid = {count == 2'd3, count[1]};
+        branch.finished = finished_keep || last_leaving;
+        branch.read_en = issue;
+        branch.next_addr = rewind ? expected : (issue ? next_addr + 9'd1 : (last_leaving ? 9'd0 : next_addr));
+        branch.expected = accept ? expected + 9'd1 : (last_leaving ? 9'd0 : expected);
+        branch.out_valid = count != 2'd0;
+        branch.port_valid = started && count != 2'd0;
+        branch.spare_valid = {count == 2'd3, count[1]};
 
         // queue of output register and spares after the departure, the arrival behind it
-        state_next[b].port_last = port_last;
-        state_next[b].port_user = port_user;
+        branch.port_last = port_last;
+        branch.port_user = port_user;
         data_next[b] = port_data;
         if (leave && spare_valid[0]) begin
-          state_next[b].port_last = spare_last[0];
-          state_next[b].port_user = spare_user;
+          // Word 0 always lands in the empty output register, so a
+          // spare never holds a first word.
+          branch.port_last = spare_last[0];
+          branch.port_user = 8'd0;
           data_next[b] = spare_data[0];
         end else if (accept && held == 2'd0) begin
-          state_next[b].port_last = arrival_last;
-          state_next[b].port_user = arrival_first ? read_tag : 8'd0;
+          branch.port_last = arrival_last;
+          branch.port_user = arrival_first ? read_tag : 8'd0;
           data_next[b] = gr_data[128*l +: 128];
         end
 
-        state_next[b].spare_last = spare_last;
-        state_next[b].spare_first = spare_first;
+        branch.spare_last = spare_last;
         spare_next[b][0] = spare_data[0];
         spare_next[b][1] = spare_data[1];
         if (leave) begin
-          state_next[b].spare_last[0] = spare_last[1];
-          state_next[b].spare_first[0] = spare_first[1];
+          branch.spare_last[0] = spare_last[1];
           spare_next[b][0] = spare_data[1];
         end
         if (accept && held == 2'd1) begin
-          state_next[b].spare_last[0] = arrival_last;
-          state_next[b].spare_first[0] = arrival_first;
+          branch.spare_last[0] = arrival_last;
           spare_next[b][0] = gr_data[128*l +: 128];
         end
         if (accept && held == 2'd2) begin
-          state_next[b].spare_last[1] = arrival_last;
-          state_next[b].spare_first[1] = arrival_first;
+          branch.spare_last[1] = arrival_last;
           spare_next[b][1] = gr_data[128*l +: 128];
         end
 
         if (rst) begin
-          state_next[b] = LAYER_RESET;
+          branch = LAYER_RESET;
         end
+        state_next[b] = branch;
       end
     end
 
@@ -345,7 +341,6 @@ module rem_reader
     assign port_user = state.port_user;
     assign spare_valid = state.spare_valid;
     assign spare_last = state.spare_last;
-    assign spare_first = state.spare_first;
   end
 
 endmodule

@@ -1045,6 +1045,15 @@ module rem_tb;
     return a;
   endfunction
 
+  // Sixty-three one-RB allocations that name two bitmaps in turn, so that the expander
+  // reads the bitmap table in each of the first 63 RBs.
+  function automatic cell_symbol bitmap_walk(int cell_number, int first_bitmap, int second_bitmap);
+    alloc_t allocs[$];
+    for (int n = 0; n < 63; n++)
+      allocs.push_back(allocation(n, n, 3, 0, 0, n % 2 ? second_bitmap : first_bitmap, 1));
+    return stim.make(cell_number, 3, 0, 4'b0000, allocs);
+  endfunction
+
   // A write that a reset may have cut off: the register must read either value, and the
   // model takes what it reads.
   task automatic adopt_register(logic [11:0] addr, logic [31:0] old_value, logic [31:0] new_value);
@@ -1257,6 +1266,30 @@ module rem_tb;
       send(stim.realistic(5, n + 1, 0, MIX_RANDOM));
       wait_drained();
       check_error(expect_bits, $sformatf("stream case %0d", n));
+    end
+
+    // Early markers where the windows do not line up with the beats. PTRS takes one value
+    // from every layer in every second or fourth RB, so the cut falls inside a window.
+    for (int n = 0; n < 2; n++) begin
+      bit [6:0] expect_bits;
+      allocs.delete();
+      allocs.push_back(allocation(0, 272, 3, 0, 1));
+      cs = new(stim.next_id);
+      stim.next_id++;
+      cs.words.push_back(header_word('{cell_number: 5, symbol: 8, count: 1, bank: 0, dmrs: 0,
+                                       ptrs: 1, csirs: 0, ssb: 0}));
+      cs.words.push_back(alloc_word(allocs[0]));
+      cs.layer_shift[0] = -1 - 4 * n;
+      cs.layer_shift[1] = -2 - 4 * n;
+      cs.layer_shift[2] = -3 - 4 * n;
+      cs.layer_shift[3] = -4 - 4 * n;
+      cs.build(registers.bank(5, 0), registers, rng);
+      expect_bits = cs.errors;
+      if (expect_bits != 7'h0F) fail($sformatf("model: early markers give errors %h", expect_bits));
+      send(cs);
+      send(stim.realistic(5, 9, 0, MIX_RANDOM));
+      wait_drained();
+      check_error(expect_bits, $sformatf("early markers %0d", n));
     end
 
     // a layer without data gets a padding beat, so a longer stream is an error too
@@ -1583,6 +1616,24 @@ module rem_tb;
     wait_drained();
     check_error('0, "bitmap refusal");
 
+    // Table reads and writes from the register port while the expander reads the table,
+    // so that some of them wait for a free cycle.
+    for (int n = 0; n < 8; n++) send(bitmap_walk(n % 4, index_used, index_free));
+    fork
+      wait_drained();
+      for (int n = 0; n < 40; n++) begin
+        int e;
+        e = 5 * index_off + n % 5;
+        if (n % 4 == 3) begin
+          csr_write(bitmap_addr(e, 0), rng.word32());
+          csr_write(bitmap_addr(e, 1), rng.word32());
+        end else begin
+          csr_read(bitmap_addr(e, n % 2));
+        end
+      end
+    join
+    check_error('0, "table collisions");
+
     // (e) slow requester: csr_req stays high after csr_ack, and rst_n comes and goes
     begin
       int id;
@@ -1771,6 +1822,24 @@ module rem_tb;
     end
     sweep_transfer(0, 1, 1, 150);
     if (done >= sent.size()) note("traffic drained before the sweep ended");
+
+    // csr_rst_n in the csr_clk cycle after the port has taken a table read, while the
+    // expander keeps reading the table, so that the read can still be waiting in the core
+    // when its request is withdrawn. It must never be answered, and the first request after
+    // the reset must get its own response.
+    sustained();
+    for (int n = 0; n < 24; n++) send(bitmap_walk(n % 8, stim.bitmaps_ready[0], stim.bitmaps_ready[1]));
+    for (int n = 0; n < 100; n++) begin
+      int id;
+      csr_result_t r;
+      id = csr_post(0, bitmap_addr(5 * stim.bitmaps_ready[2] + rng.below(5), rng.below(2)), '0);
+      while (!csr_req) @(posedge csr_clk);
+      @(posedge csr_clk);
+      #(csr_period_ns * 0.1 * rng.between(1, 8));
+      csr_reset();
+      check_first_request();
+      csr_wait(id, r);
+    end
     wait_drained(80000);
     check_error('0, "csr_rst_n");
   endtask
