@@ -64,7 +64,7 @@ COMMON_TCL := flow/setup.tcl constraints/rem_flow.sdc constraints/rem_common.tcl
 
 openroad_stage = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: stack synth floorplan pdn place ir ci-flow check-floorplan
+.PHONY: stack synth floorplan pdn place cts route final ir ci-flow check-floorplan
 
 stack:
 	tclsh flow/stack.tcl $(PLATFORM_COPY)
@@ -92,13 +92,61 @@ pdn: $(BUILD)/2_4_pdn.odb
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_pdn.odb
 	$(call stage,$@,$< flow/global_place.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,global_place))
 
-$(BUILD)/3_2_detail_place.odb: $(BUILD)/3_1_global_place.odb
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb
+	$(call stage,$@,$< flow/scan_stitch.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,scan_stitch))
+
+$(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_scan_stitch.odb
 	$(call stage,$@,$< flow/detail_place.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,detail_place))
 
-place: $(BUILD)/3_2_detail_place.odb
+place: $(BUILD)/3_3_detail_place.odb
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_detail_place.odb
+	$(call stage,$@,$< flow/cts.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts))
+
+$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb
+	$(call stage,$@,$< flow/cts_repair.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
+
+cts: $(BUILD)/4_2_cts_repair.odb
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_cts_repair.odb
+	$(call stage,$@,$< flow/global_route.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,global_route))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb
+	$(call stage,$@,$< flow/detail_route.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,detail_route))
+
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb
+	$(call stage,$@,$< flow/route_extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,route_extract))
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef
+	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,eco))
+
+route: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb
+	$(call stage,$@,$< flow/final.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,final))
+
+# GDS: the routed DEF merged with the cells' layouts. The fakeram
+# macros have no layout and stay empty cells, as sign-off expects.
+# Placement blockages are left out of the stream, because the platform's
+# technology file would write them to a layer that the kit lacks.
+GDS_LEFS := $(addprefix $(PLATFORM_COPY)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_128x64.lef)
+GDS_CELLS := $(addprefix $(ROOT)/$(PLATFORM_COPY)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(call stage,$@,$< $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_COPY)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(abspath $(GDS_LEFS)) --reference-dir $(BUILD) && \
+	  sed -i 's#<produce-placement-blockages>true#<produce-placement-blockages>false#' $(BUILD)/klayout.lyt && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rem_top -rd in_def=$(ROOT)/$(BUILD)/6_final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(ROOT)/$(BUILD)/6_final.gds \
+	    -rd tech_file=$(ROOT)/$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(BUILD)/logs/gds.log 2>&1)
+
+final: $(BUILD)/6_final.gds
 
 # Static IR drop at the planned feed points, before routing
-$(BUILD)/reports/ir.rpt: $(BUILD)/3_2_detail_place.odb
+$(BUILD)/reports/ir.rpt: $(BUILD)/3_3_detail_place.odb
 	$(call stage,$@,$< $(BUILD)/power_sources.toml flow/ir.tcl constraints/rem_func.sdc constraints/rem_common.tcl $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),$(call openroad_stage,ir))
 
 ir: $(BUILD)/reports/ir.rpt
@@ -106,23 +154,29 @@ ir: $(BUILD)/reports/ir.rpt
 # The stage targets are files whose rules always run their hash test, so
 # they are forced like phony targets.
 .PHONY: $(BUILD)/2_1_floorplan.odb $(BUILD)/2_2_tapcell.odb $(BUILD)/2_3_scan.odb \
-        $(BUILD)/2_4_pdn.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_detail_place.odb \
+        $(BUILD)/2_4_pdn.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_scan_stitch.odb \
+        $(BUILD)/3_3_detail_place.odb $(BUILD)/4_1_cts.odb $(BUILD)/4_2_cts_repair.odb \
+        $(BUILD)/5_1_global_route.odb \
+        $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(BUILD)/5_3_eco.odb \
+        $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
         $(BUILD)/reports/ir.rpt
 
 check-floorplan: place
-	$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_2_detail_place.odb CHECK_LEGAL=1 \
+	$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_3_detail_place.odb CHECK_LEGAL=1 \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/check_floorplan.log \
 	  flow/check_floorplan.tcl
 
-ci-flow: $(BUILD)/3_1_global_place.odb
+ci-flow: $(BUILD)/3_2_scan_stitch.odb
 	for sdc in constraints/rem_flow.sdc constraints/rem_func.sdc constraints/rem_shift.sdc; do \
-	  $(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_1_global_place.odb CHECK_SDC=$$sdc \
+	  $(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_2_scan_stitch.odb CHECK_SDC=$$sdc \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/check_flow_$$(basename $$sdc .sdc).log \
 	    flow/check_flow.tcl; \
 	done
-	$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_1_global_place.odb \
+	$(FLOW_ENV) CHECK_DATABASE=$(BUILD)/3_2_scan_stitch.odb \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/check_floorplan.log \
 	  flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(BUILD)/3_2_scan_stitch.odb \
+	  SCAN_SHIFT_OUT=build/scan_shift/ci
 
 # ---------------------------------------------------------------------------
 # Verification and sign-off
@@ -150,17 +204,35 @@ bench-other-positions:
 
 ci-function:
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/function | tee $(CI_OUT)/function.log
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function | tee $(CI_OUT)/function.log
 	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/function.log
 
 ci-early: ci-flow
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_1_global_place.odb --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_2_scan_stitch.odb --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
 	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/early.log
 
 ci:
 	mkdir -p $(CI_OUT)
 	$(PYTHON_EXE) flow/ci_steps.py "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early"
 
+# Full sign-off: the flow to GDS and the hand-off views, then the sign-off
+# command in full and the project's own checks. Each check runs to its end
+# and the last line counts them; signoff/pending lists what is still open.
+OWN_CHECKS := four-state scan-shift gds-layers strap-share slvt-share clock-report idle-power
+
 signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out build/signoff/rem
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory views
+	mkdir -p build/signoff
+	$(PYTHON_EXE) flow/ci_steps.py \
+	  "$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem 2>&1 | tee build/signoff/rem.log" \
+	  $(foreach check,$(OWN_CHECKS),"$(MAKE) --no-print-directory $(check) 2>&1 | tee build/signoff/$(check).log") \
+	  | tee build/signoff/summary.log
+
+# Own checks and hand-off views
+include tests/four_state/four_state.mk
+include tests/scan_shift/scan_shift.mk
+include tests/layout/layout.mk
+include tests/power/power.mk
+include flow/views.mk

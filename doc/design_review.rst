@@ -28,7 +28,7 @@ Bench runs are named by their plusargs (``test=NAME``). The runs are listed in `
      - high
      - A gated register bank with its enable low gets no edge during a synchronous reset, so an output FIFO could leave reset with a random valid.
      - Every clock gate opens while its reset is asserted. Input readies are registered on the free clock. Minimum reset lengths cover the synchronizer, the gate latch and the handshake clear.
-     - ``test=reset_core`` and ``test=reset_both`` at the minimum lengths. The sign-off gate simulation from random starts and the four-state Icarus run belong to the first full pass and do not exist yet
+     - ``test=reset_core`` and ``test=reset_both`` at the minimum lengths; the sign-off gatesim check, every run on the synthesized and the final netlist from three random starts and from all ones; ``make four-state``, the Icarus run in which every clock gate passes edges during ``rst_n`` and no control output is unknown after both resets at their minimum lengths (runs record of the first full pass)
    * - R4
      - medium
      - The grid macros hung on the lane gates, so the last cell-symbol before idle could not be read. A bitmap write while idle never got a cycle.
@@ -53,7 +53,7 @@ Bench runs are named by their plusargs (``test=NAME``). The runs are listed in `
      - medium
      - No VSS feed lay within 50 um of the west or south edge, and a mesh estimate gave 5.6% drop with the west region at 2 W/mm2.
      - Both rails are fed along every core edge, M6 and M7 straps widen over the west region, and the feed pitch halves there if the placed design shows more than 2.5%.
-     - the static IR-drop run on the placed design (runs record of the first placement at 4 positions); the sign-off ir check and the strap-share report of the routed block come with the first full pass
+     - the static IR-drop run on the placed design (runs record of the first placement at 4 positions); the sign-off ir check and ``make strap-share`` on the routed block (runs record of the first full pass)
    * - R9
      - low
      - The scan, clock tree and repair row left out about 6,000 hold buffers.

@@ -37,14 +37,13 @@ if {[catch {read_sdc $sdc} message]} {
 }
 
 # Unconstrained endpoints and the rest of check_setup
-# Until the chains are stitched the scan inputs are tied low, which in
-# shift mode leaves the data pins and all they drive untimed, so shift
-# mode then skips the unconstrained endpoints.
+# OpenSTA passes no clock edge through an ICG whose test enable is held
+# at 1, so in shift mode every gated register would read as unclocked.
+# This check frees test_mode again in shift mode, so that those
+# registers are clocked through their gates as sign-off times them.
 set setup_checks {}
-set unstitched [llength [get_nets -quiet scan_si_tie_*]]
-if {$unstitched > 0 && [string match *shift* [file tail $sdc]]} {
-  set setup_checks {-multiple_clock -no_clock -no_input_delay -no_output_delay -loops -generated_clocks}
-  puts "check_flow: chains not stitched, unconstrained endpoints not judged in shift mode"
+if {[string match *shift* [file tail $sdc]]} {
+  unset_case_analysis [get_ports test_mode]
 }
 set report [file join $::env(REM_BUILD) logs check_setup_[file rootname [file tail $sdc]].txt]
 if {![check_setup -verbose {*}$setup_checks > $report]} {

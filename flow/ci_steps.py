@@ -10,7 +10,7 @@ failed = 0
 for step in steps:
     start = time.time()
     print(f"== {step}", flush=True)
-    result = subprocess.run(step, shell=True)
+    result = subprocess.run(["bash", "-o", "pipefail", "-c", step])
     minutes = (time.time() - start) / 60
     if result.returncode == 0:
         passed += 1

@@ -1,16 +1,13 @@
 # Repair and detailed placement
 
 source $::env(REM_ROOT)/flow/setup.tcl
-open_stage 3_1_global_place.odb
+open_stage 3_2_scan_stitch.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Tie cells
-# The scan-input ties stay shared until the chains are stitched.
-set_dont_touch [get_nets scan_si_tie_*]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
-unset_dont_touch [get_nets scan_si_tie_*]
 
 # Electrical and setup repair at both corners
 estimate_parasitics -placement
@@ -24,7 +21,7 @@ detailed_placement
 optimize_mirroring
 # Cells added by repair need their supplies.
 global_connect
-save_stage 3_2_detail_place.odb
+save_stage 3_3_detail_place.odb
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -39,6 +36,6 @@ report_design_area
 set reports $::env(REM_BUILD)/reports
 file mkdir $reports
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} \
-  > $reports/3_2_setup.rpt
+  > $reports/3_3_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout slew} \
-  > $reports/3_2_hold.rpt
+  > $reports/3_3_hold.rpt

@@ -7,7 +7,14 @@ set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.27
 
-# Outline from the starting utilization
+# Outline, fixed at RTL freeze
+# The core was sized from the frozen RTL's synthesized netlist at 48%
+# starting utilization (standard cells and macros over the core) and
+# 1.6:1. The height is a multiple of 2.16 um, which is both a row count
+# and a multiple of the 0.048 um M4 pitch, so that a macro standing on
+# the north core edge has its pins on tracks; the width keeps the area.
+set core_width 320.760
+set core_height 198.720
 set cell_area 0.0
 set macro_area 0.0
 foreach instance [$block getInsts] {
@@ -19,17 +26,9 @@ foreach instance [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.48
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-# The height is a multiple of 2.16 um, which is both a row count and a
-# multiple of the 0.048 um M4 pitch, so that a macro standing on the north
-# core edge has its pins on tracks. The width keeps the area.
-set height_step 2.16
-set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # The core sits 40 sites and 8 rows inside the die.
 set margin 2.16
@@ -142,7 +141,10 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $core_x0 $field_x0] \
   -pin_names [get_ports {csr_* scan_* test_mode rst_n}]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $clock_x [expr {$clock_x + $channel}]] \
   -pin_names [get_ports clk]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
+# Pins stand at least three tracks apart, which spreads the 783 stream
+# pins over the whole west edge below the tables; packed at two tracks
+# they took only its middle 75 um and overflowed M2 and M4 beside it.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
 
 report_design_area
 save_stage 2_1_floorplan.odb

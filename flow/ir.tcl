@@ -19,7 +19,7 @@ foreach {corner tag} {typical TT slow SS} {
   read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
 }
 
-read_db $::env(REM_BUILD)/3_2_detail_place.odb
+read_db $::env(REM_BUILD)/3_3_detail_place.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc $::env(REM_ROOT)/constraints/rem_func.sdc
 estimate_parasitics -placement

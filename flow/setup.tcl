@@ -17,13 +17,18 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
 }
 
-proc open_stage {database} {
+proc open_stage {database {clock_tree 0}} {
   read_db $::env(REM_BUILD)/$database
   source $::env(PLATFORM_DIR)/setRC.tcl
   # Clock nets are estimated on M5 rather than with the platform's
   # average, which is about 2.7 times M5's resistance.
   set_wire_rc -clock -layer M5
+  # With a built tree the port budgets count from the mean arrival.
+  set ::clock_tree_built $clock_tree
   read_sdc $::env(REM_ROOT)/constraints/rem_flow.sdc
+  if {$clock_tree} {
+    set_propagated_clock [all_clocks]
+  }
   foreach pattern $::env(DONT_USE_CELLS) {
     set cells [get_lib_cells -quiet */$pattern]
     if {[llength $cells] > 0} {

@@ -1,0 +1,96 @@
+# Timing ECO on the routed database
+# Hold and setup repair on extracted parasitics, then routing of the nets
+# that the repair touched. Extraction drops the router's patches, so it
+# runs in a session of its own (route_extract.tcl) and this one reads its
+# SPEF into a fresh copy of the routed database.
+
+source $::env(REM_ROOT)/flow/setup.tcl
+open_stage 5_2_route.odb 1
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set reports $::env(REM_BUILD)/reports
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REM_BUILD)/5_2_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [sta::worst_slack_cmd max]
+if {$hold_slack >= 0 && $setup_slack >= 0} {
+  puts "eco: nothing to repair"
+  save_stage 5_3_eco.odb
+  exit
+}
+
+# Connections before the repair
+# A net whose pins change loses its wires and is routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before [$net getName] [net_pins $net]
+}
+set placed [dict create]
+foreach instance [$block getInsts] {
+  dict set placed [$instance getName] [$instance getLocation]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 2 -max_buffer_percent 10
+detailed_placement
+global_connect
+
+# Nets with new pins or moved cells
+set moved {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] ne [$instance getLocation]} {
+    lappend moved $instance
+  }
+}
+set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach instance $moved {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [llength $moved] cells moved, [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
+
+detailed_route \
+  -output_drc $reports/5_3_route_drc.rpt \
+  -or_seed 1 \
+  -verbose 1
+save_stage 5_3_eco.odb

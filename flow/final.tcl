@@ -1,0 +1,14 @@
+# Fill and the final database
+
+source $::env(REM_ROOT)/flow/setup.tcl
+open_stage 5_3_eco.odb 1
+
+# Fill cells only; decap cells added after routing can break spacing
+# to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+save_stage 6_final.odb
+write_def $::env(REM_BUILD)/6_final.def
+write_verilog $::env(REM_BUILD)/6_final.v
