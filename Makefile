@@ -145,6 +145,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 
 final: $(BUILD)/6_final.gds
 
+# Layout picture of the final GDS (runs/routed.png is a copy of it)
+.PHONY: picture
+picture: final
+	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd lyp=$(PLATFORM_COPY)/KLayout/asap7.lyp \
+	  -rd png=$(BUILD)/routed.png -r flow/picture.py
+
 # Static IR drop at the planned feed points, before routing
 $(BUILD)/reports/ir.rpt: $(BUILD)/3_3_detail_place.odb
 	$(call stage,$@,$< $(BUILD)/power_sources.toml flow/ir.tcl constraints/rem_func.sdc constraints/rem_common.tcl $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),$(call openroad_stage,ir))
@@ -216,18 +222,17 @@ ci:
 	mkdir -p $(CI_OUT)
 	$(PYTHON_EXE) flow/ci_steps.py "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early"
 
-# Full sign-off: the flow to GDS and the hand-off views, then the sign-off
-# command in full and the project's own checks. Each check runs to its end
-# and the last line counts them; signoff/pending lists what is still open.
-OWN_CHECKS := four-state scan-shift gds-layers strap-share slvt-share clock-report idle-power
+# Full sign-off: the flow to GDS, then side by side the sign-off command in
+# full, the hand-off views and the project's own checks. Each runs to its
+# end and the last line counts them; signoff/pending lists what is open.
+OWN_CHECKS := views four-state scan-shift gds-layers strap-share slvt-share clock-report idle-power
 
 signoff:
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory views
 	mkdir -p build/signoff
-	$(PYTHON_EXE) flow/ci_steps.py \
-	  "$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem 2>&1 | tee build/signoff/rem.log" \
-	  $(foreach check,$(OWN_CHECKS),"$(MAKE) --no-print-directory $(check) 2>&1 | tee build/signoff/$(check).log") \
+	$(PYTHON_EXE) flow/ci_steps.py --parallel \
+	  "$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem > build/signoff/rem.log 2>&1" \
+	  $(foreach check,$(OWN_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1") \
 	  | tee build/signoff/summary.log
 
 # Own checks and hand-off views

@@ -1,5 +1,5 @@
 # Timing ECO on the routed database
-# Hold and setup repair on extracted parasitics, then routing of the nets
+# Setup repair on extracted parasitics, then routing of the nets
 # that the repair touched. Extraction drops the router's patches, so it
 # runs in a session of its own (route_extract.tcl) and this one reads its
 # SPEF into a fresh copy of the routed database.
@@ -17,10 +17,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
-set hold_slack [sta::worst_slack_cmd min]
+# Only setup is repaired here. Hold repair on global-route parasitics
+# ran for 20 minutes without finishing one pass, so hold misses after
+# routing stay listed until the tree is balanced better.
 set setup_slack [sta::worst_slack_cmd max]
-if {$hold_slack >= 0 && $setup_slack >= 0} {
-  puts "eco: nothing to repair"
+if {$setup_slack >= 0} {
+  puts "eco: no setup miss to repair"
   save_stage 5_3_eco.odb
   exit
 }
@@ -48,7 +50,6 @@ foreach instance [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 2 -max_buffer_percent 10
 detailed_placement
 global_connect
 

@@ -1,32 +1,29 @@
 # Caminha-REM
 
-Caminha-REM is the resource-element mapper and grid assembler of a 5G distributed-unit SoC. It takes allocation descriptors, the modulated symbols of four layers and the pilot values, builds the frequency-domain grid of each cell-symbol in SRAM, and streams it to the four transforms. One instance serves sixteen 100 MHz cells at 30 kHz spacing. The block is implemented on ASAP7 with the metal stack cut at M7, at 1.06 GHz, with about 48,000 placed cells and 18 SRAM macros.
+Caminha-REM is the resource-element mapper and grid assembler of a 5G distributed-unit SoC. It takes allocation descriptors, the modulated symbols of four layers and the pilot values, builds the frequency-domain grid of each cell-symbol in SRAM, and streams it to the four transforms. One instance serves sixteen 100 MHz cells at 30 kHz spacing. The block is implemented on ASAP7 with the metal stack cut at M7, at 1.06 GHz, with 18 SRAM macros.
 
-![placed design](runs/placed.png)
+![routed design](runs/routed.png)
 
-The figures below come from commit ec7f093 (runs records `03_placement` and `04_bench_and_mutants`). The design is not signed off: no run has yet reached the clock tree, routing or GDS.
+**The design is not signed off.** The first full pass (runs record `06_first_full_pass`) has taken it to GDS and through the whole sign-off run; every miss is listed in `signoff/pending` with its figure. The figures below come from that run unless the table names another.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| core clock at SS, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +47 ps setup after detailed placement, ideal clocks | `03_placement` |
-| hold at FF | slack >= 0 | -16 ps before the clock tree (macro inputs, repaired after the tree) | `03_placement` |
-| placed cells | about 48,000 | 49,438 (no taps) | `03_placement` |
-| positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `04_bench_and_mutants` |
-| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `04_bench_and_mutants` |
-| start latency | <= 6 cycles | 2 | `04_bench_and_mutants` |
-| SLVT share of placed cells | <= 35% | 6.6% | `03_placement` |
-| static IR drop per rail | <= 3% | 2.39% (VSS at SS), estimate with default activity | `03_placement` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 25.5% west and 14.8% field, from the placed grid | `03_placement` |
-| starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.617:1 (321.2 x 198.7 um core) | `03_placement` |
-| idle standard-cell power | <= 15% of full load | not measured yet | |
-| no shape above M7 in the GDS | none | no GDS yet | |
+RESULTS_TABLE
 
-## Closed and open
+## RTL freeze
 
-Closed: the interface specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the full-size RTL at 4 positions, the reference model and the testbench with eleven runs, which pass the bench and mutants checks of sign-off, the constraints for `func` and `shift`, and the flow through detailed placement with setup met at SS before the clock tree.
+The RTL is frozen as of the first full pass. Later RTL changes need a reason from a report, a review or a failing test, and the runs record that makes the change names it. The outline that 48% starting utilization and 1.6:1 give is fixed in `flow/floorplan.tcl`:
 
-Open: scan stitching, the clock tree, hold repair, routing, antenna repair, fill, GDS, the full sign-off run in both modes, the own checks of the first full pass (scan shift simulation, four-state simulation, GDS layers, strap share from the routed block, SLVT share, idle power), coverage, M6 widening over the west region, and three surviving mutants that change only clock-gate timing (runs record `04_bench_and_mutants`).
+| item | value |
+|---|---|
+| core (width x height) | 320.760 x 198.720 um, 63,741 um2 |
+| die (width x height) | 325.080 x 203.040 um, 66,004 um2, core 2.16 um inside on every side |
+| aspect, core | 1.614 : 1 |
+| starting utilization | 48.0% = (7,403.1 um2 of synthesized standard cells + 23,194.0 um2 of macros) / core area, before scan insertion, taps and repair |
+
+The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros on the north core edge have their pins on tracks.
+
+## Open items
+
+OPEN_ITEMS
 
 ## Tools
 
@@ -38,16 +35,29 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/rem.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (`make ci-flow`), and `signoff run --early` on the placed database. It prints a closing line of passed and failed steps.
+It runs `signoff run signoff/rem.toml --only lock,design,bench,coverage,mutants`, the flow through scan stitching with its checks (`make ci-flow`: unconstrained endpoints and unmatched constraints in every SDC, macros, supplies, floorplan and pin targets, and the scan shift simulation on the stitched database), and `signoff run --early` on that database. It prints a closing line of passed and failed steps.
 
 | target | does |
 |---|---|
 | `make stack` | derives the M1 to M7 platform copy from the installed kit under `build/platform` |
-| `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each writing a database under `build/rem` and rerun only when its inputs' content changes |
-| `make ir` | static IR drop and strap share of the placed design |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | the flow stages, each writing a database under `build/rem` and rerun only when its inputs' content changes; `final` also streams `build/rem/6_final.gds` |
+| `make views` | hand-off views in `build/rem/views`: GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC per mode |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/rem.toml` in full and the project's own checks below, with a closing count |
+| `make ir` | static IR drop of the placed design at the planned feed points |
 | `make bench` | lock, design and bench checks of sign-off |
 | `make bench-other-positions` | the bench on a copy of the RTL at the other value of `POSITIONS` |
-| `make signoff` | the whole sign-off run |
+
+The project's own checks, each of which has a planted bad input under `tests/cases` and a `-faults` or `-fault` target that shows it failing:
+
+| target | checks |
+|---|---|
+| `make four-state` | Icarus, four-state: every clock gate passes edges during `rst_n`, and no control output is unknown after both resets at their minimum lengths |
+| `make scan-shift` | traces the 17 chains in the final database and shifts a random pattern through all of them in Icarus on the netlist |
+| `make gds-layers` | no shape above M7, and no unknown layer, in the final GDS |
+| `make strap-share` | supply straps take at most 30% of the M6 and M7 tracks, over the core, the west region and the macro field |
+| `make slvt-share` | SLVT cells are at most 35% of the placed standard cells |
+| `make clock-report` | utilization, and insertion delay and skew of every register and macro clock pin at both corners |
+| `make idle-power` | standard-cell power of the idle run at most 15% of the workload run, both from sign-off's power check |
 
 `NUM_CORES` sets the thread count of every tool (default 8). It is part of each stage's inputs, so changing it reruns the flow.
 
@@ -59,7 +69,8 @@ It runs `signoff run signoff/rem.toml --only lock,design,bench,mutants`, the flo
 | `sim/` | simulation models of the two macros |
 | `model/`, `tb/` | reference model and testbench |
 | `constraints/` | SDC by mode |
-| `flow/` | stack script, ORFS configuration and the flow's own Tcl stages and checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | stack script, ORFS configuration, the flow's own Tcl stages, view writers and CI checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `tests/` | the project's own checks and their bad inputs |
 | `doc/` | specification, plan and design review |
 | `runs/` | run records and the table of runs |
