@@ -15,7 +15,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 estimate_parasitics -placement
 # The margin covers the change of clock skew from placement estimates to
 # global routes (up to 45 ps in the first routed run), because hold
-# repair on global-route parasitics ran for over half an hour.
+# repair on global-route parasitics ran for 20 minutes without finishing.
 repair_timing -hold -hold_margin 30 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring

@@ -5,7 +5,7 @@ open_stage 5_3_eco.odb 1
 
 # Fill cells only; decap cells added after routing can break spacing
 # to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Times are at SS with placement parasitics and ideal clocks unless the record says otherwise. No run has reached the clock tree or routing yet, so overflow and DRC have no figure.
+One row per run that decided something. Setup is at SS and hold at FF. Up to ``03_placement`` the figures use placement parasitics and ideal clocks; later rows say which parasitics they use.
 
 .. list-table::
    :header-rows: 1
@@ -52,4 +52,23 @@ One row per run that decided something. Times are at SS with placement parasitic
      - 
      - 
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``.
+   * - ``05_clock_tree``
+     - 51e5564, before the fixes of its record
+     - global route
+     - -10 ps (global route)
+     - 
+     - -86 ps (global route)
+     - 3,174
+     - 
+     - 33,655 (after the tree)
+   * - ``06_first_full_pass``
+     - 25b8b85 and the fill-cell fix
+     - GDS, full sign-off
+     - +3.5 ps (extracted, flow); sign-off in the record
+     - 0
+     - -108 ps (extracted, flow); sign-off in the record
+     - 0
+     - 0 router markers; deck in the record
+     - 34,074 (standard cells without fill and taps, and macros)
+
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement`` and ``routed.png`` the final GDS of ``06_first_full_pass``, drawn by ``flow/picture.py`` (``make picture``).

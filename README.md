@@ -6,7 +6,24 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 **The design is not signed off.** The first full pass (runs record `06_first_full_pass`) has taken it to GDS and through the whole sign-off run; every miss is listed in `signoff/pending` with its figure. The figures below come from that run unless the table names another.
 
-RESULTS_TABLE
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +3.5 ps worst, both modes, extracted | `06_first_full_pass` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | **-104 ps** at SS, -78 ps at FF, about 1,000 endpoints (pending) | `06_first_full_pass` |
+| port registers near the mean clock arrival | 47 ps | **84 ps** at SS, 313 of 2,043 registers over (pending) | `06_first_full_pass` |
+| clock-pin slew at TT | 60 ps | **85 ps** on 6 pins (pending) | `06_first_full_pass` |
+| placed cells | about 48,000 | **74,335** standard cells, fill and taps aside (14,825 hold buffers) | `06_first_full_pass` |
+| positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
+| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `06_first_full_pass` |
+| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `06_first_full_pass` |
+| start latency | <= 6 cycles | 2 | `06_first_full_pass` |
+| SLVT share of placed cells | <= 35% | 7.5% (`make slvt-share`) | `06_first_full_pass` |
+| static IR drop per rail | <= 3% | 0.76% (5.3 mV), sign-off ir check fed at the block's M7 supply pins (the planned feed points are not yet in `signoff/rem.toml`) | `06_first_full_pass` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `06_first_full_pass` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `06_first_full_pass` |
+| idle standard-cell power | <= 15% of full load | **24.75%**, 5.556 of 22.45 mW at TT (pending; the idle run ends with traffic) | `06_first_full_pass` |
+| DRC, LVS, routing | clean | clean | `06_first_full_pass` |
+| starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
 ## RTL freeze
 
@@ -23,7 +40,15 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-OPEN_ITEMS
+The sign-off run ended `SIGNOFF FAIL` with 25 checks passed and three failed: slack (hold), clocks (port-register window and clock slew) and electrical (13 unbuffered register-port inputs). Each stands in `signoff/pending` with its figure, together with the idle-power check. In order of the next work:
+
+- The clock tree spreads 108 ps at FF across gated branches, which cost 14,825 hold buffers after the tree and still leaves hold misses after routing; the port registers must sit within 47 ps of the mean. A better balanced tree comes before any hold repair after routing, which `flow/eco.tcl` does not yet do.
+- The flow buffers no input port, so 13 register-port inputs meet logic directly.
+- The idle run of the testbench ends with a cell-symbol of traffic, which the power check averages in; a power window around its quiet part is needed before the 24.75% measures the specification's idle.
+- The placed design holds 74,335 standard cells against about 48,000 planned, mostly hold buffers.
+- Three surviving mutants change only clock-gate timing (runs record `04_bench_and_mutants`).
+- M6 is not widened over the west region (pdngen limit); the strap share and the IR drop pass without it. The sign-off ir check feeds the grid at the block's supply pins; the planned feed points that `flow/pdn.tcl` writes to `build/rem/power_sources.toml` are not yet given to it as `[power] sources`.
+- The locked limits set `cells = 96000`, twice the planned size, so the size check would pass a synthesized netlist of up to 144,000 cells.
 
 ## Tools
 
