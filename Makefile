@@ -103,12 +103,15 @@ place: $(BUILD)/3_3_detail_place.odb
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_detail_place.odb
 	$(call stage,$@,$< flow/cts.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts))
 
-$(BUILD)/4_2_cts_repair.odb: $(BUILD)/4_1_cts.odb
+$(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb
+	$(call stage,$@,$< flow/cts_balance.tcl flow/clock_balance.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_balance))
+
+$(BUILD)/4_3_cts_repair.odb: $(BUILD)/4_2_balance.odb
 	$(call stage,$@,$< flow/cts_repair.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
 
-cts: $(BUILD)/4_2_cts_repair.odb
+cts: $(BUILD)/4_3_cts_repair.odb
 
-$(BUILD)/5_1_global_route.odb: $(BUILD)/4_2_cts_repair.odb
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_3_cts_repair.odb
 	$(call stage,$@,$< flow/global_route.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,global_route))
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb
@@ -145,11 +148,16 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 
 final: $(BUILD)/6_final.gds
 
-# Layout picture of the final GDS (runs/routed.png is a copy of it)
-.PHONY: picture
-picture: final
-	klayout -zz -rd gds=$(BUILD)/6_final.gds -rd lyp=$(PLATFORM_COPY)/KLayout/asap7.lyp \
-	  -rd png=$(BUILD)/routed.png -r flow/picture.py
+# Layout and clock tree pictures of the final database (runs/routed.png
+# is a copy of the layout picture)
+PICTURE_ODB ?= $(BUILD)/6_final.odb
+
+.PHONY: picture clock-picture
+picture: $(PICTURE_ODB)
+	$(OPENROAD) -no_init -python -exit flow/picture.py $(PICTURE_ODB) $(BUILD)/routed.png
+
+clock-picture: $(PICTURE_ODB)
+	$(OPENROAD) -no_init -python -exit flow/clock_picture.py $(PICTURE_ODB) $(BUILD)/clock_tree.png
 
 # Static IR drop at the planned feed points, before routing
 $(BUILD)/reports/ir.rpt: $(BUILD)/3_3_detail_place.odb
@@ -161,7 +169,7 @@ ir: $(BUILD)/reports/ir.rpt
 # they are forced like phony targets.
 .PHONY: $(BUILD)/2_1_floorplan.odb $(BUILD)/2_2_tapcell.odb $(BUILD)/2_3_scan.odb \
         $(BUILD)/2_4_pdn.odb $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_scan_stitch.odb \
-        $(BUILD)/3_3_detail_place.odb $(BUILD)/4_1_cts.odb $(BUILD)/4_2_cts_repair.odb \
+        $(BUILD)/3_3_detail_place.odb $(BUILD)/4_1_cts.odb $(BUILD)/4_2_balance.odb $(BUILD)/4_3_cts_repair.odb \
         $(BUILD)/5_1_global_route.odb \
         $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(BUILD)/5_3_eco.odb \
         $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
@@ -225,7 +233,7 @@ ci:
 # Full sign-off: the flow to GDS, then side by side the sign-off command in
 # full, the hand-off views and the project's own checks. Each runs to its
 # end and the last line counts them; signoff/pending lists what is open.
-OWN_CHECKS := views four-state scan-shift gds-layers strap-share slvt-share clock-report idle-power
+OWN_CHECKS := views-checks four-state scan-shift gds-layers strap-share slvt-share clock-report idle-power
 
 signoff:
 	$(MAKE) --no-print-directory final
@@ -240,4 +248,6 @@ include tests/four_state/four_state.mk
 include tests/scan_shift/scan_shift.mk
 include tests/layout/layout.mk
 include tests/power/power.mk
+include tests/views/views.mk
 include flow/views.mk
+include flow/power_sources.mk

@@ -55,6 +55,15 @@ foreach instance [$block getInsts] {
   incr root_gates
 }
 puts "cts: $root_gates root gates moved into the corridor"
+
+# Root gates sized for a tree
+# An ICGx1 drives the root of its subtree with about 90 ps of slew at SS.
+set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach instance [$block getInsts] {
+  if {[regexp {^u_gate_\w+\.u_icg$} [$instance getName]]} {
+    $instance swapMaster $root_gate_master
+  }
+}
 detailed_placement
 
 # Macros off the tree
@@ -83,19 +92,9 @@ clock_tree_synthesis \
 
 # Macros back on their branch
 # Each pair of macros whose clock pins meet at a channel end gets its own
-# buffer there, hung on the first level of its branch below the gate. The
-# macros are then clocked about one leaf level ahead of the registers
-# that drive their inputs, which covers most of their 50 ps hold time.
-proc branch_first_level {root} {
-  foreach iterm [$root getITerms] {
-    set instance [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match clkbuf_0_* [$instance getName]]} {
-      return [[$instance findITerm Y] getNet]
-    }
-  }
-  return $root
-}
-
+# buffer there, driven straight from its gate. The macros then arrive
+# well ahead of the registers, and the balance below delays them to
+# their planned offset.
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -128,7 +127,7 @@ set core_box [$block getCoreArea]
 set macro_buffers 0
 foreach group $groups {
   lassign $group net x y members
-  set source_net [branch_first_level $net]
+  set source_net $net
   set name clkbuf_macro_$macro_buffers
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set output_net [odb::dbNet_create $block ${name}_net]
@@ -148,125 +147,6 @@ foreach group $groups {
     [join [lmap member $members {$member getName}] ", "] [$source_net getName]]
 }
 
-# Constraints again on the built tree
-# Port budgets count from the mean arrival, which only exists now.
-set ::clock_tree_built 1
-read_sdc $::env(REM_ROOT)/constraints/rem_flow.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Ungated registers just ahead of the mean arrival
-# The tree builder delays the ungated registers to the latest gated
-# branch through a chain of delay buffers. Most of them are the input
-# port registers, whose inputs have a minimum delay of zero from the mean
-# arrival. Clocked later than the mean, each of the 783 stream inputs
-# needs hold buffers at the west edge, which then overflows. Buffers
-# therefore leave that chain until the ungated mean is at least 20 ps
-# ahead of the mean at the slow corner, which keeps it well inside the
-# window that port registers must keep around the mean.
-proc free_registers {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set instance [$iterm getInst]
-      set master_name [[$instance getMaster] getName]
-      if {[string match BUF* $master_name]} {
-        # Dummy loads of the tree builder drive nothing.
-        set output [[$instance findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^(SDFH|DFF)} $master_name]} {
-        lappend pins "[$instance getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $pins
-}
-
-proc driver_instance {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc mean_offset {clock free} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set sum 0.0
-  set count 0
-  dict for {pin corners} $pins {
-    if {[dict exists $free [sta::get_full_name $pin]]} {
-      set sum [expr {$sum + [dict get $corners slow]}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "cts: no ungated registers of $clock found"
-  }
-  return [expr {($sum / $count - [dict get $means slow]) * 1e12}]
-}
-
-foreach clock {clk csr_clk} {
-  set regs_net [$block findNet ${clock}_regs]
-  if {$regs_net eq "NULL"} {
-    puts "cts: $clock has no separate register tree"
-    continue
-  }
-  set free [dict create]
-  foreach pin [free_registers $regs_net] {
-    dict set free $pin 1
-  }
-  set removed 0
-  while 1 {
-    set offset [mean_offset $clock $free]
-    # The next buffer up the chain, just above the register tree
-    set chain_net [[[driver_instance $regs_net] findITerm A] getNet]
-    set buffer [driver_instance $chain_net]
-    if {$buffer eq "NULL" || ![string match delaybuf_* [$buffer getName]] || [llength [$chain_net getITerms]] != 2} {
-      break
-    }
-    if {$offset <= -20.0} {
-      break
-    }
-    set input_net [[$buffer findITerm A] getNet]
-    foreach iterm [$chain_net getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $chain_net
-    incr removed
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %d delay buffers taken out of the %s register tree, ungated mean %+.1f ps from the mean at the slow corner" \
-    $removed $clock $offset]
-}
-
-set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-
 global_connect
 save_stage 4_1_cts.odb
-
-set reports $::env(REM_BUILD)/reports
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} \
-  > $reports/4_1_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -fields {fanout slew} \
-  > $reports/4_1_hold.rpt
-report_clock_skew > $reports/4_1_skew.rpt

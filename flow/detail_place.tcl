@@ -5,6 +5,11 @@ open_stage 3_2_scan_stitch.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Port buffers
+# Every switching port gets a buffer at its pin, so that no port meets
+# logic or a register directly. Clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # Tie cells
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H

@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
-# Setup repair on extracted parasitics, then routing of the nets
-# that the repair touched. Extraction drops the router's patches, so it
+# Setup and hold repair on extracted parasitics, then routing of the
+# nets that the repair touched. Extraction drops the router's patches, so it
 # runs in a session of its own (route_extract.tcl) and this one reads its
 # SPEF into a fresh copy of the routed database.
 
@@ -17,12 +17,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
-# Only setup is repaired here. Hold repair on global-route parasitics
-# ran for 20 minutes without finishing one pass, so hold misses after
-# routing stay listed until the tree is balanced better.
+# Paths before the ECO
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} \
+  > $reports/5_3_setup_before.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout slew} \
+  > $reports/5_3_hold_before.rpt
+
 set setup_slack [sta::worst_slack_cmd max]
-if {$setup_slack >= 0} {
-  puts "eco: no setup miss to repair"
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: no setup or hold miss to repair"
   save_stage 5_3_eco.odb
   exit
 }
@@ -48,8 +52,16 @@ foreach instance [$block getInsts] {
   dict set placed [$instance getName] [$instance getLocation]
 }
 
+# Repair
+# Hold is repaired at SS and FF together, with the flow constraints
+# leaving scan_en free so that shift paths are covered, and only where
+# setup keeps its margin at SS. The small hold margin covers the
+# difference between this extraction and sign-off's.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 10
 detailed_placement
 global_connect
 
@@ -95,3 +107,9 @@ detailed_route \
   -or_seed 1 \
   -verbose 1
 save_stage 5_3_eco.odb
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} \
+  > $reports/5_3_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout slew} \
+  > $reports/5_3_hold.rpt

@@ -1,7 +1,7 @@
 # Global routing and repair on its parasitics
 
 source $::env(REM_ROOT)/flow/setup.tcl
-open_stage 4_2_cts_repair.odb 1
+open_stage 4_3_cts_repair.odb 1
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

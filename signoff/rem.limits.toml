@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 48,000 placed cells planned; ceiling at twice that
-cells = 96000
+# about 48,000 placed cells planned; the size check allows synthesis 1.5 times that
+cells = 48000
 
 [limits]
 ir_drop_pct = 3.0
@@ -111,3 +111,10 @@ max = 440.0
 [[goal]]
 figure = "bench_start_latency_cycles"
 max = 6.0
+
+# outline fixed at RTL freeze: die 325.080 x 203.040 um, core 320.760 x 198.720 um,
+# 1.6:1 at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 66004.0
+max = 66004.5
