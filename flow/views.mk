@@ -19,7 +19,9 @@ VIEWS_CONSTRAINTS := constraints/rem_common.tcl /opt/signoff/sdc.tcl
 views_session = $(FLOW_ENV) VIEWS_DATABASE=$(abspath $(VIEWS_DATABASE)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(3) \
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(VIEWS_DIR)/logs/$(1).log flow/$(2).tcl
 
-.PHONY: views
+# The view files run their hash test every time, as the flow stages do,
+# so that a changed script or constraint rebuilds them.
+.PHONY: views $(VIEWS_DIR)/rem_top.lef $(VIEWS_LIBS) $(VIEWS_SDCS)
 
 views: $(VIEWS_FILES)
 	for file in $(VIEWS_FILES); do \

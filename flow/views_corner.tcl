@@ -30,6 +30,9 @@ write_spef $views/rem_top_$corner.spef
 read_spef $views/rem_top_$corner.spef
 
 # Timing model
+# write_timing_model leaves the derates of the constraints out, so the
+# model carries no OCV of its own. model-check measures what that costs
+# at the ports.
 set ::clock_tree_built 1
 read_sdc $::env(REM_ROOT)/flow/views_model.sdc
 write_timing_model -library_name rem_top_func_$corner -cell_name rem_top $views/rem_top_func_$corner.lib

@@ -1,0 +1,280 @@
+Caminha-REM integration notes
+=============================
+
+Caminha-REM (``rem_top``) is a hard block of 325.080 x 203.040 um on the ASAP7 stack cut at M7. It takes descriptors on the north edge, the layer and pilot streams on the west edge, streams the finished grid out on the east edge, and has its register port, scan, clock and resets on the south edge. The block uses every layer from M1 to M7 for its own signals and its power grid, and it is fed on M7. These notes give what the chip team needs to place, connect, time and power it. Behaviour at the ports is specified in the interface specification.
+
+The block is not signed off yet. Every figure below comes from the first full pass (runs record ``06_first_full_pass``) unless a row names another run, and will be replaced by the figures of the release run.
+
+Outline and keep-outs
+---------------------
+
+The die is 325.080 x 203.040 um with its origin at the lower left corner, and the core sits 2.16 um inside it on every side. The LEF abstract has exactly that size. It obstructs M1 to M7 over the whole outline (and the threshold-voltage implant layers), because the block's own wiring and straps occupy every layer and the cost-reduced stack has nothing above M7 to cross it with. Top-level nets therefore route around the block and reach its pins from outside the outline.
+
+Pins
+----
+
+Pins are 0.024 x 0.084 um shapes on the die edge, at least three tracks (0.144 um) apart. West and east pins are on M4, north and south pins on M5. The spans below are the pin regions that the floorplan gives the pin placer, and the centres are where run 06 placed them (``make lef-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - planned span (um)
+     - pin centres (um)
+   * - ``sym0_*`` to ``sym3_*``, ``pil_*``
+     - west
+     - M4
+     - 783
+     - y 2.160 to 153.680
+     - y 41.052 to 153.660
+   * - ``tx0_*`` to ``tx3_*``, ``tx_start``, ``tx_pending``
+     - east
+     - M4
+     - 558
+     - whole edge
+     - y 64.380 to 144.588
+   * - ``desc_*``
+     - north
+     - M5
+     - 66
+     - x 18.880 to 72.160
+     - x 62.796 to 72.156
+   * - ``csr_*``, ``scan_*``, ``test_mode``, ``rst_n``
+     - south
+     - M5
+     - 119
+     - x 2.160 to 72.160
+     - x 2.172 to 72.156
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - x 146.320 to 166.320
+     - x 162.588
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock pin to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of run 06 (``make model-check``). Sign-off counts from the clock edge at the port and adds the BUFx4 driver that the constraints put there, about 17 ps at SS and 8 ps at FF, so it reports a mean of 491.7 ps at SS and 296.0 ps at FF for ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS mean
+     - SS range
+     - FF mean
+     - FF range
+   * - ``clk``
+     - 14,449 registers
+     - 474.2 ps
+     - 390.0 to 549.6 ps
+     - 287.9 ps
+     - 235.4 to 338.4 ps
+   * - ``clk``
+     - 18 SRAM macros (estimate)
+     - 416.2 ps
+     - 342.0 to 452.2 ps
+     - 249.5 ps
+     - 214.3 to 274.6 ps
+   * - ``csr_clk``
+     - 88 registers
+     - 123.3 ps
+     - 107.1 to 141.2 ps
+     - 75.7 ps
+     - 66.0 to 84.5 ps
+
+Every port budget counts from the mean arrival of its clock at the block's registers, macros left out. A top-level register that launches into the block must therefore be clocked as if it sat at that mean, which at SS is 474 ps after the clock reaches the ``clk`` pin, and its data must reach the pin within the budget after that. Outputs are budgeted the same way for the capturing register. Every port is driven or captured by a register with at most one gate between. The constraints assume a ``BUFx4_ASAP7_75t_L`` driver on every input and 5 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - input and output budget, functional
+     - minimum delay
+   * - ``desc_*``
+     - ``clk``
+     - 420 ps
+     - 0
+   * - ``sym*``, ``pil_*``
+     - ``clk``
+     - 380 ps
+     - 0
+   * - ``tx*``
+     - ``clk``
+     - 425 ps
+     - 0
+   * - ``csr_*``
+     - ``csr_clk``
+     - 4.0 ns
+     - 0
+   * - ``scan_in``, ``scan_out`` 0 to 15, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 30% of the period
+     - 0
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``csr_clk``
+     - 30% of the period
+     - 0
+
+The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (328.5 and 548.8 ps on ``clk`` at SS), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
+
+The model is not accurate enough for sign-off. ``write_timing_model`` leaves out the OCV derates of the constraints (the model written with and without them is the same file), it assumes a sharp clock edge at the pin where sign-off sees 58 ps from the BUFx4 driver at SS, and it has one clock-to-output table for early and late paths. Against the block's own timing the model is optimistic in hold at every port group, as ``make model-check`` shows (model slack less block slack, largest at any port of the group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - descriptor, layer stream and pilot inputs
+     - +28.7 ps
+     - +32.8 ps
+     - +20.0 ps
+     - +15.8 ps
+   * - ready outputs of the input streams
+     - -18.7 ps
+     - +32.0 ps
+     - -12.3 ps
+     - +22.0 ps
+   * - transform inputs (``tx*_tready``, ``tx_start``)
+     - +33.0 ps
+     - +48.5 ps
+     - +27.3 ps
+     - +26.6 ps
+   * - transform outputs
+     - -49.4 ps
+     - +64.6 ps
+     - -26.9 ps
+     - +34.1 ps
+   * - register port inputs and outputs
+     - +15.8 ps
+     - +19.4 ps
+     - +10.4 ps
+     - +13.9 ps
+   * - scan inputs and outputs
+     - +36.9 ps
+     - +40.2 ps
+     - +24.2 ps
+     - +22.9 ps
+
+The resets are off by far more (+458 ps at SS on ``rst_n``), because the model can't carry their ``set_max_delay -ignore_clock_latency`` bound. The chip should therefore be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty model used only to plan and to close the top level on the way there, with the figures above as extra margin.
+
+Resets and modes
+----------------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer inside the block, so the chip needs no timed release. Each pin is bounded to 943 ps from the pin to its synchronizer, without a hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+   * - ``csr_rst_n``
+     - ``csr_clk``
+     - 4 ``csr_clk`` cycles
+
+Both clocks must run during a reset. In functional mode ``test_mode`` and ``scan_en`` are held at 0. In scan shift both are 1, both clocks run at 100 MHz, and every clock gate is open.
+
+Scan chains
+-----------
+
+The block has 17 chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. They shift at 100 MHz and never mix clocks, so no lockup latch is needed between them at the top. The ASAP7 scan flop has only an inverted output, so a chain with an odd number of inversions delivers the complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - inverting
+   * - 0
+     - ``clk``
+     - 902
+     - no
+   * - 1 to 15
+     - ``clk``
+     - 903
+     - yes
+   * - 16
+     - ``csr_clk``
+     - 86
+     - no
+
+Supplies and power
+------------------
+
+The block has one supply pair, VDD and VSS, on 43 M7 straps each. The straps are 0.544 um wide, run from y 2.151 to 200.889 um, and repeat every 5.120 um over the west region (x below 72 um) and every 8.576 um over the macro field. The chip feeds each rail on those straps at a 50 um pitch, VDD offset by 25 um from VSS, and along every core edge at the same pitch. Run 06 places 48 VDD and 40 VSS feed points (``flow/pdn.tcl`` writes them from the straps).
+
+The specification allows 3% of static drop per rail from the supply to the cells, and the drop of the chip's grid and the block's grid add. The sign-off drop of the block, fed along the whole length of its M7 straps at the workload's power at TT (0.7 V), is 0.55% on VDD (3.8 mV) and 0.76% on VSS (5.3 mV). That leaves the chip 2.4% on VDD and 2.2% on VSS up to the feed points. Fed only at the planned points the block drops more. The first estimate on the placed design with those points was 2.39% at SS (runs record ``03_placement``), which would leave the chip 0.6%, so this share must be settled with the release run's drop at the feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load (TT, sign-off power check)
+     - total
+     - SRAM macros (estimate)
+     - standard cells
+   * - full load (``test=workload``)
+     - 96.4 mW
+     - 73.9 mW
+     - 22.45 mW
+   * - idle (``test=idle``)
+     - 45.7 mW
+     - 40.1 mW
+     - 5.56 mW
+
+The idle run ends with one cell-symbol of traffic, which the power window still counts, so the idle figure is high and open.
+
+Views
+-----
+
+``make views`` writes every view from the routed database and the GDS into ``build/rem/views`` (``VIEWS_DATABASE``, ``VIEWS_GDS`` and ``VIEWS_DIR`` move it), and rebuilds a file only when its inputs change. ``make views-checks`` builds them and then runs ``lef-check`` and ``model-check``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - use
+     - corners and modes
+   * - layout
+     - ``rem_top.gds``
+     - merging into the chip's GDS. It holds M1 to M7 only (``make gds-layers``). The 18 SRAM macros are empty cells, because the kit has no layout for them.
+     - 
+   * - abstract
+     - ``rem_top.lef``
+     - floorplan and routing of the chip
+     - 
+   * - timing model
+     - ``rem_top_func_slow.lib``, ``rem_top_func_fast.lib``
+     - timing of the chip while it is integrated, with the margins above. Each corner is written in a session of its own, from the functional constraints without driving cells.
+     - functional, SS and FF
+   * - netlist
+     - ``rem_top.v``, ``rem_top_pg.v``
+     - flat timing and simulation (taps, fill and decap left out), and LVS (every instance, with supplies)
+     - 
+   * - parasitics
+     - ``rem_top_slow.spef``, ``rem_top_fast.spef``
+     - flat timing. ASAP7 has one set of extraction rules, so both are the same extraction, and run 06's equals sign-off's.
+     - SS and FF
+   * - constraints
+     - ``rem_top_func.sdc``, ``rem_top_shift.sdc``
+     - the block's own constraints, flattened, with their reference registers named for this netlist
+     - functional and shift
+
+Estimates
+---------
+
+The SRAM macros have only a typical Liberty view, which the block's timing uses at every corner with a 10% derate. Every figure that rests on it is an estimate: the macro power, the static drop (which takes the macros' power from the same view), the arrivals at the macro clock pins, and the model's earliest internal clock path, which ends at a macro.
