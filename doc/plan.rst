@@ -198,11 +198,9 @@ The west region holds the input registers next to their pins, the pilot staging,
 Power grid
 ----------
 
-The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over every macro (at least two on each macro's M4 supply pins), M6 horizontal and M7 vertical straps. The statement of work caps the straps at 30% of the tracks on M6 and on M7, because the buses need the rest. We keep them near 15% over the macro field and widen M7 to about 25% over the west region, where most of the current is drawn. The M6 and M7 vias use a cut pitch that keeps the deck's via spacing.
+The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over every macro (at least two on each macro's M4 supply pins), M6 horizontal and M7 vertical straps. The statement of work caps the straps at 30% of the tracks on M6 and on M7, because the buses need the rest. We keep them near 15% over the macro field and widen M7 to about 25% over the west region, where most cells sit. M6 keeps one pitch over the whole core, because pdngen cannot narrow a horizontal strap set to part of one grid, and the drop below shows that the west region holds its limit without a wider M6. The M6 and M7 vias use a cut pitch that keeps the deck's via spacing.
 
-The feed points sit on the M7 straps on a 50 um grid for each rail, VDD offset by 25 um from VSS, and both rails are also fed along every core edge at that pitch. ``flow/pdn.tcl`` writes them from the strap positions, so they follow any change of the outline.
-
-.. list-table::
+.. list-table:: Strap share of the routed design (``make strap-share``, first full pass)
    :header-rows: 1
 
    * - layer
@@ -212,10 +210,30 @@ The feed points sit on the M7 straps on a 50 um grid for each rail, VDD offset b
      - 14.3%
      - 14.3%
    * - M7
-     - 25.5%
-     - 14.8%
+     - 25.6%
+     - 14.7%
 
-The first static IR-drop estimate on the placed design (``make ir``, placement record for commit ec7f093) used the planned feeds, 1.8 mW per grid macro, 0.9 mW per table macro and the cells' power at the timer's default activity. It gave at most 15.1 mV on VSS at SS, 2.39% of 0.63 V, against the limit of 3% and the 2.5% at which the feed pitch over the west region would halve. M6 is not yet widened over the west region, since pdngen cannot narrow a horizontal strap set to part of one grid. The figure must be repeated with the workload's activity, the clock tree and extracted parasitics.
+Each rail is fed on its M7 straps on a 50 um grid, VDD offset by 25 um from VSS, and along every core edge at the same pitch. That gives 48 feed points on VDD and 40 on VSS, and no point of the core is more than 35.8 um from a feed of either rail. ``make power-sources`` reads the straps from the routed database and writes the points to ``signoff/rem.sources.toml``, which the sign-off configuration includes as ``[power] sources``. The generator stops without writing when a rail has no M7 strap or a feed target has no strap of its rail within 25 um, and ``make power-sources-fault`` shows both cases. The file must be made again and committed after any change of the grid or the outline. ``flow/pdn.tcl`` writes the same points into the build folder for the estimate on the placed design (``make ir``).
+
+The sign-off ir check was run at these feed points on the databases of the first full pass (``signoff run signoff/rem.toml --only ir``). It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics, 96.4 mW at TT, and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work, which comes to 4.2 mW per grid macro and 3.3 mW per table macro. The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
+
+.. list-table:: Static drop at TT, 0.70 V, limit 3%
+   :header-rows: 1
+
+   * - rail
+     - worst
+     - where
+     - west region
+   * - VDD
+     - 16.6 mV (2.38%)
+     - clock buffer in the corridor, over lane 2 (201.8, 96.4)
+     - 11.4 mV (1.63%) at the bitmap table macro
+   * - VSS
+     - 19.7 mV (2.82%)
+     - clock buffer in the lane 1 channel at the corridor (148.8, 84.2)
+     - 16.9 mV (2.42%) at the descriptor table macro
+
+The west region holds the limit with 0.58 points (4.1 mV) to spare on VSS, and it stays under the 2.5% at which its feed pitch would halve, so the pitch stays 50 um. The smallest margin is in the corridor of the macro field, 0.18 points (1.3 mV) on VSS. The sign-off check analyses TT only. The earlier estimate on the placed design (``make ir``, placement record for commit ec7f093) gave 15.1 mV on VSS at SS, 2.39% of 0.63 V, with the timer's default activity and no clock tree.
 
 Timing budget
 -------------

@@ -1,11 +1,11 @@
 # Sign-off configuration of level rem; paths follow the implementation
-include = "signoff/rem.limits.toml"
+include = ["signoff/rem.limits.toml", "signoff/rem.sources.toml"]
 design = "design.json"
 
 [files]
-synth = "build/rem/1_synth.v"
-odb = "build/rem/6_final.odb"
-gds = "build/rem/6_final.gds"
+synth = "$databases/1_synth.v"
+odb = "$databases/6_final.odb"
+gds = "$databases/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,10 +24,14 @@ name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
 [vars]
+databases = "build/rem"
 workload = "test=workload"
+# start of the power window, a FIGURE that the run prints
+power_from = "workload_from_ns"
 
 [power]
 workload = "$workload"
+from_ns = "$power_from"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
