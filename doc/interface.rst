@@ -242,7 +242,9 @@ The pilot stream carries the values of all pilot positions of the cell-symbol in
 
 Cell-symbols are taken from the streams in the order of their header descriptors. For each stream and cell-symbol the block expects ``n`` values, counted from the codes, and so ``max(1, ceil(n / 8))`` beats (16 for the pilot stream) with the marker on the last. The block takes beats up to and including the first beat with the marker. When the marker comes early, the values that are missing are written as zero. When the marker does not come on the expected beat, the beats after it are dropped up to and including the beat with the marker. Both cases set the stream's error bit (``ERROR.sym`` bit ``l`` or ``ERROR.pil``). The next cell-symbol starts with the beat after the marker in both cases, so a bad cell-symbol never shifts the next one.
 
-The block may take beats of the next cell-symbol before the current one is complete.
+The block may take beats of the next cell-symbol before the current one is complete. It stages up to six beats of each stream, so with no descriptors held a stream can still deliver six beats ahead.
+
+The surplus beats of a long stream are dropped at one per cycle, starting in the cycle after the last window of the cell-symbol has taken its values, whether or not beats or descriptors of later cell-symbols have arrived. A long stream therefore costs no time once its marker beat has been taken and its cell-symbol has finished. The cell-symbols after it are written and started in exactly the cycles in which they would be after a correct stream. For example, when the padding beats of an empty cell-symbol are staged behind a long stream and its descriptors follow later, it starts the same number of cycles after its header as it does behind a correct stream.
 
 Transform outputs
 -----------------
@@ -348,6 +350,39 @@ Modes
 -----
 
 In functional mode ``test_mode`` and ``scan_en`` are low. In scan shift both are high, both clocks run at 100 MHz, and every clock gate is open. Until the chains are stitched after placement, ``scan_out`` is driven low and ``scan_in`` is not read.
+
+Idle
+----
+
+The block is idle when it holds no descriptors, no stream offers a beat, every beat that it has taken has been used or dropped, and no cell-symbol is being written, waiting or streaming, with both clocks running. ``STATUS`` then reads zero, and ``tx_pending`` and every ``txL_tvalid`` are low. Register accesses may go on. With no source offering anything, the block is idle at most 100 cycles after the last word of its last cell-symbol has been sent on every output.
+
+In idle the standard-cell power must be at most 15% of that at full load, the sustained workload of the testbench, both at the corner and with the extracted parasitics that sign-off uses for power. The testbench's idle run marks its quiet part with ``FIGURE idle_from_ns``, more than 100 cycles after its last cell-symbol has left, and ``FIGURE idle_to_ns`` at its end. It checks that nothing is offered and no output is valid in between, and the idle measurement counts power over that part only. The idle part holds a configuration bank write, a bitmap write and register reads.
+
+The limit rests on the root clock gates, instances of ``rem_clock_gate`` in ``rem_top``, which are closed in idle. Each gate must also be open in every cycle in which a register behind it must change, including the cycles that complete work after its cause has gone, such as dropping surplus beats or moving the last write of a cell-symbol into its macro. Synthesis also adds gates for register banks with a common enable, most of them below the root gates. Every gate is open while its reset is asserted and in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - open while
+   * - ``u_gate_front``
+     - descriptor table, expander, prefix count, pilot staging
+     - a descriptor is taken or held, windows are in flight, pilot beats are offered or staged (surplus beats until they are dropped), a bitmap access waits
+   * - ``u_gate_lane0`` to ``u_gate_lane3``
+     - the staging lane of one layer
+     - beats are offered or staged (surplus beats until they are dropped), or the lane holds windows up to its grid write register
+   * - ``u_gate_grid0`` to ``u_gate_grid3``
+     - the four macros of one layer with their input and row registers
+     - that lane writes, up to the cycle in which its last write reaches the macro, or that layer reads
+   * - ``u_gate_read0`` to ``u_gate_read3``
+     - the read sequencer of one layer
+     - that layer prefetches or streams
+   * - ``u_gate_cfg``
+     - configuration banks
+     - a configuration write is executed
+
+The gates are not seen at the ports. Where their timing shows at the ports, as for surplus beats, the testbench checks it, and the idle measurement checks that they are closed in idle.
 
 Throughput
 ----------

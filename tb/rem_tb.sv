@@ -165,6 +165,7 @@ module rem_tb;
 
   // verdict
   bit finished_run;
+  bit quiet;
 
   function automatic void fail(string reason);
     if (finished_run) return;
@@ -256,6 +257,7 @@ module rem_tb;
   int      checked_total;
   bit [6:0] cleared_mask[$];
   longint  first_beat_cycle[LAYERS][$];
+  longint  header_cycle[$];
   longint  word0_cycle[LAYERS][$];
   int      start_latency_max;
   bit [6:0] err_certain;
@@ -278,6 +280,7 @@ module rem_tb;
     started = 0;
     start_cycle.delete();
     cleared_mask.delete();
+    header_cycle.delete();
     for (int l = 0; l < LAYERS; l++) begin
       out_index[l] = 0;
       out_word[l] = 0;
@@ -414,6 +417,15 @@ module rem_tb;
     end
     if (!checking) return;
 
+    // nothing moves in the idle window
+    if (quiet) begin
+      if (tx_pending !== 1'b0) fail("tx_pending is high in the idle window");
+      for (int l = 0; l < LAYERS; l++)
+        if (tx_tvalid[l] !== 1'b0) fail($sformatf("tx%0d_tvalid is high in the idle window", l));
+      for (int s = 0; s < SOURCES; s++)
+        if (source_valid[s]) fail("a source offers a beat in the idle window");
+    end
+
     // input handshakes
     for (int l = 0; l < LAYERS; l++) begin
       source_moved[l] = sym_valid[l] && sym_ready[l] === 1'b1;
@@ -421,6 +433,7 @@ module rem_tb;
     end
     source_moved[PILOT_SOURCE] = pil_valid && pil_ready === 1'b1;
     source_moved[DESC_SOURCE] = desc_valid && desc_ready === 1'b1;
+    if (source_moved[DESC_SOURCE] && source_beat[DESC_SOURCE].first) header_cycle.push_back(cycle);
 
     // AXI4-Stream rules
     for (int l = 0; l < LAYERS; l++) begin
@@ -823,6 +836,12 @@ module rem_tb;
     return 1;
   endfunction
 
+  function automatic bit streams_taken();
+    for (int s = 0; s < SOURCES; s++)
+      if (s != DESC_SOURCE && (source_queue[s].size() > 0 || source_valid[s])) return 0;
+    return 1;
+  endfunction
+
   function automatic bit drained();
     if (done < sent.size()) return 0;
     for (int s = 0; s < SOURCES; s++)
@@ -1073,6 +1092,9 @@ module rem_tb;
   task automatic test_workload();
     int steady;
     max_cycles = 60000;
+
+    // The power window of the full-load measurement is the whole run.
+    $display("FIGURE workload_from_ns %0.3f", $realtime);
     start_run();
     program_random_cells(0);
     program_bitmaps(4);
@@ -1099,7 +1121,8 @@ module rem_tb;
     check_error('0, "workload");
   endtask
 
-  // idle: clocks only, then register traffic with the core quiet
+  // idle: a cell-symbol, then clocks only with light register traffic. The quiet part, from
+  // idle_from_ns to the end of the run, is the window of the idle power measurement.
   task automatic test_idle();
     bit rbs[RBS];
     logic [31:0] value;
@@ -1127,21 +1150,34 @@ module rem_tb;
     check_error('0, "after reset");
 
     // A bitmap write must not wait for the expander while it sleeps.
-    cycles(2500);
+    cycles(200);
     stim.random_bitmap(rbs);
     program_bitmap(12, rbs);
     for (int e = 60; e < 65; e++) begin
       csr_read(bitmap_addr(e, 0));
       csr_read(bitmap_addr(e, 1));
     end
-    cycles(2500);
-    csr_read_check(ADDR_STATUS, value);
-    if (value != 0) fail($sformatf("STATUS reads %h when idle", value));
 
     // the block still works afterwards
     stim.bitmaps_ready.push_back(12);
     send(stim.realistic(3, 4, 0, MIX_RANDOM));
     wait_drained();
+
+    // idle window
+    cycles(100);
+    csr_read_check(ADDR_STATUS, value);
+    if (value != 0) fail($sformatf("STATUS reads %h after the last cell-symbol", value));
+    quiet = 1;
+    $display("FIGURE idle_from_ns %0.3f", $realtime);
+    cycles(2500);
+    program_bank(7, 1, stim.random_bank());
+    stim.random_bitmap(rbs);
+    program_bitmap(13, rbs);
+    check_error('0, "idle");
+    cycles(2500);
+    csr_read_check(ADDR_STATUS, value);
+    if (value != 0) fail($sformatf("STATUS reads %h when idle", value));
+    $display("FIGURE idle_to_ns %0.3f", $realtime);
   endtask
 
   // stalls: random gaps, back-pressure and start timing, with register reads alongside
@@ -1214,6 +1250,21 @@ module rem_tb;
       cycles(300);
     end
     check_error('0, "rank");
+  endtask
+
+  // Cycles from the first descriptor word of an empty cell-symbol to its start, with its
+  // padding beats taken before its descriptors are offered.
+  task automatic staged_latency(int cell_number, output int latency);
+    alloc_t allocs[$];
+    int index;
+    index = sent.size();
+    source_pause[DESC_SOURCE] = 1;
+    send(stim.make(cell_number, 0, 0, 4'b0000, allocs));
+    while (!streams_taken()) @(posedge clk);
+    cycles(50);
+    source_pause[DESC_SOURCE] = 0;
+    wait_drained();
+    latency = int'(start_cycle[index] - header_cycle[index]);
   endtask
 
   // R6: broken streams and descriptors, each followed by a correct cell-symbol
@@ -1380,6 +1431,54 @@ module rem_tb;
     send(stim.realistic(5, 6, 0, MIX_RANDOM));
     wait_drained();
     check_error(cs.errors, "several faults");
+
+    // Each stream stages six beats ahead of the descriptors. A DMRS symbol and a plain one
+    // give every stream at least six beats.
+    sustained();
+    begin
+      int queued[SOURCES];
+      source_pause[DESC_SOURCE] = 1;
+      stim.full_band(3, 0, allocs);
+      send(stim.make(5, 2, 0, 4'b0001, allocs));
+      send(stim.make(5, 3, 0, 4'b0000, allocs));
+      foreach (queued[s]) queued[s] = source_queue[s].size();
+      cycles(200);
+      for (int s = 0; s < SOURCES; s++)
+        if (s != DESC_SOURCE && queued[s] - source_queue[s].size() - int'(source_valid[s]) != 6)
+          fail($sformatf("stream %0d took %0d beats ahead of its descriptors, not 6", s,
+                         queued[s] - source_queue[s].size() - int'(source_valid[s])));
+      source_pause[DESC_SOURCE] = 0;
+      wait_drained();
+      check_error('0, "staging ahead");
+    end
+
+    // Long streams with nothing behind them. Their surplus beats must be dropped while the
+    // block is otherwise quiet, so that the next cell-symbol starts at the same cycle as after
+    // a correct stream.
+    begin
+      int reference, latency;
+      for (int n = 0; n < 3; n++) begin
+        stim.full_band(3, 0, allocs);
+        cs = new(stim.next_id);
+        stim.next_id++;
+        cs.words.push_back(header_word('{cell_number: 5, symbol: 2, count: 1, bank: 0, dmrs: 1,
+                                         ptrs: 0, csirs: 0, ssb: 0}));
+        cs.words.push_back(alloc_word(allocs[0]));
+        if (n == 1) foreach (cs.layer_shift[l]) cs.layer_shift[l] = 5;
+        if (n == 2) cs.pilot_shift = 5;
+        cs.build(registers.bank(5, 0), registers, rng);
+        send(cs);
+        wait_drained();
+        cycles(200);
+        staged_latency(5, latency);
+        note($sformatf("recovery case %0d: start %0d cycles after the header", n, latency));
+        if (n == 0) reference = latency;
+        else if (latency != reference)
+          fail($sformatf("after a long %s stream the next cell-symbol starts %0d cycles after its header, not %0d",
+                         n == 1 ? "layer" : "pilot", latency, reference));
+        check_error(cs.errors, $sformatf("recovery case %0d", n));
+      end
+    end
   endtask
 
   // review cases (a) to (d)
