@@ -120,8 +120,12 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb
 	$(call stage,$@,$< flow/route_extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,route_extract))
 
+# ECO_HOLD=0 leaves hold to sign-off, because the router can stop on the
+# hold ECO's cells (runs record 08_pilot_route_and_eco).
+ECO_HOLD ?= 1
+
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef
-	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,eco))
+	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),ECO_HOLD=$(ECO_HOLD) $(call openroad_stage,eco))
 
 route: $(BUILD)/5_3_eco.odb
 

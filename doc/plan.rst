@@ -129,6 +129,52 @@ The idle limit (standard-cell power at most 15% of full load) calls for gating a
 
 Synthesis adds gates below these for register banks with a common enable. Every gate opens while its reset is asserted, because registers reset synchronously and need edges. The port ready registers, synchronizers and the small always-on control are on the free clock, and a ready is high only while the registers behind it are clocked.
 
+Clock tree
+~~~~~~~~~~
+
+The clock enters on the south edge at the mouth of the second slab's channel. The tree is built in four steps, each a stage of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - what it does
+   * - root gates
+     - ``flow/cts.tcl``
+     - Each root gate moves to the corridor point nearest the centre of its loads and is sized ICGx4, since an ICGx1 drives its subtree with about 90 ps of slew at SS. The macros' clock pins are taken off.
+   * - subtrees
+     - ``flow/cts.tcl``
+     - The tree builder builds the trunk to the gates and one subtree below each gate (BUFx12 at the root, BUFx4 to BUFx12 below, clusters of 20 sinks within 40 um, clock wires estimated on M5 and routed on M4 to M7). Each pair of macros gets a BUFx8 at its channel end, driven straight from its gate.
+   * - balance
+     - ``flow/cts_balance.tcl``
+     - The builder's delay chains come out. Late leaves are split, the leaves of each group are brought to its late end, the root gates to one arrival, and every group to one target, by BUFx2 chains as high in the tree as they serve and after a root gate rather than before it.
+   * - repair
+     - ``flow/cts_repair.tcl``
+     - Setup at SS, then hold at SS and FF with a 15 ps margin.
+
+A group is the set of registers or macros below one gate, one macro buffer or the clock pin. The builder makes each subtree well, with a spread of about 4 ps inside a group, but it balances the subtrees against each other only coarsely, which left the groups of the first full pass 39 ps apart (standard deviation) and the registers 177 ps apart at SS. The balance judges every sink by the mean of its SS arrival and its FF arrival scaled to SS, because branches with long wires slow down less from SS to FF than chains of cells, and a tree balanced at one corner alone stays spread at the other.
+
+Every sink is aimed at the common target plus a planned offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - offset
+     - reason
+   * - input port registers (the first register behind each data input)
+     - 18 ps early
+     - Input budgets count from the mean arrival with a minimum delay of zero, so a late input register needs hold buffers at the pin. At SS they come out up to twice the aim early, inside the 47 ps window.
+   * - macros
+     - 80 ps early
+     - The macros need 50 ps of hold at every corner on data that a register launches. The write paths have time to spare and the read paths gain.
+   * - all other registers
+     - none
+     - 
+
+Delay for the registers below a root gate sits right after the gate, so that in idle, with the gates closed, only the trunk, the ungated registers and their chains run. The gates that synthesis inferred keep their delay in front of their clock pins, because their enables come from registers of their own group or from the transform ready inputs, and an inferred gate clocked early would leave those paths too little time.
+
 Resets
 ------
 

@@ -229,7 +229,7 @@ proc delay_pin {block iterm count master} {
 # One buffer in front of a set of loads on a net, then a chain in front
 # of that buffer. The buffer that drives the loads can be a strong one,
 # because behind a root gate it takes over the gate's whole load.
-proc delay_loads {block iterms count master {drive_master ""}} {
+proc delay_loads {block iterms count master {drive_master ""} {source ""}} {
   upvar #0 ::balance::serial serial
   if {![info exists serial]} {
     set serial 0
@@ -237,8 +237,7 @@ proc delay_loads {block iterms count master {drive_master ""}} {
   if {$drive_master eq ""} {
     set drive_master $master
   }
-  set first [lindex $iterms 0]
-  set net [$first getNet]
+  set net [expr {$source eq "" ? [[lindex $iterms 0] getNet] : $source}]
   set name clkbal_$serial
   incr serial
   set buffer [odb::dbInst_create $block $drive_master $name]
@@ -307,10 +306,6 @@ proc leaf_reference {leaves} {
 }
 
 proc split_leaf {block point pins master} {
-  upvar #0 ::balance::serial serial
-  if {![info exists serial]} {
-    set serial 0
-  }
   set leaf_buffer [$point getInst]
   set upstream [$point getNet]
   set remaining {}
@@ -334,24 +329,7 @@ proc split_leaf {block point pins master} {
       }
     }
     set remaining $rest
-    set name clkbal_$serial
-    incr serial
-    set buffer [odb::dbInst_create $block $master $name]
-    set output_net [odb::dbNet_create $block ${name}_net]
-    $output_net setSigType CLOCK
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $output_net
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach item $members {
-      lassign $item iterm x y
-      $iterm disconnect
-      $iterm connect $output_net
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
-    $buffer setPlacementStatus PLACED
+    delay_loads $block [lmap item $members {lindex $item 0}] 1 $master $master $upstream
     incr clusters
   }
   # The old leaf buffer drives nothing now.

@@ -25,8 +25,10 @@ report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout 
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: no setup or hold miss to repair"
+set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"}]
+if {$setup_slack >= 0 && ($hold_slack >= 0 || !$repair_hold)} {
+  puts [format "eco: nothing to repair (setup %.1f ps, hold %.1f ps, hold repair %s)" \
+    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] [expr {$repair_hold ? "on" : "off"}]]
   save_stage 5_3_eco.odb
   exit
 }
@@ -48,8 +50,10 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 set placed [dict create]
+set masters [dict create]
 foreach instance [$block getInsts] {
   dict set placed [$instance getName] [$instance getLocation]
+  dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
 # Repair
@@ -61,8 +65,26 @@ global_route -start_incremental
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 10
+if {$repair_hold} {
+  repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 10
+}
+
+# Only new and resized cells move: the others are locked while the new
+# ones are legalized, which keeps the rest of the routing. Unlocked, the
+# legalizer moved 3,497 cells for 895 hold buffers.
+set locked {}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$instance getMaster] getName]
+      && [$instance getPlacementStatus] eq "PLACED"} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
 detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
 global_connect
 
 # Nets with new pins or moved cells
@@ -102,6 +124,10 @@ dict for {name net} $touched {
 puts "eco: [llength $moved] cells moved, [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
 
+# The router can stop at its start with DRT-1231 (a pin without access
+# point) on a cell beside the new hold buffers. A second call in the
+# same session then starts from no wiring at all, so a failure ends the
+# stage.
 detailed_route \
   -output_drc $reports/5_3_route_drc.rpt \
   -or_seed 1 \

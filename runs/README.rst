@@ -70,5 +70,23 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers; deck in the record
      - 34,074 (standard cells without fill and taps, and macros)
+   * - ``07_clock_tree_balance``
+     - 2a390b7
+     - global route (detailed route under way)
+     - -0.45 ps (global route)
+     - -0.45 ps
+     - -12.7 ps (global route)
+     - 0
+     - 
+     - 34,034 (after the tree and its repair)
+   * - ``08_pilot_route_and_eco``
+     - 2a390b7, a trial tree of record 07
+     - GDS, sign-off of slack, clocks and electrical
+     - met (sign-off)
+     - 0
+     - -53.4 ps at SS, -49.6 ps at FF (sign-off, no hold ECO)
+     - 0
+     - 0 router markers
+     - 
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement`` and ``routed.png`` the final GDS of ``06_first_full_pass``, drawn by ``flow/picture.py`` (``make picture``).
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed pilot of ``08_pilot_route_and_eco`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` the clock tree of the committed flow after its repair (``build/rem/4_3_cts_repair.odb`` of record 07) drawn by ``flow/clock_picture.py`` (``make clock-picture``).
