@@ -215,9 +215,9 @@ The block has 17 chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. The
 Supplies and power
 ------------------
 
-The block has one supply pair, VDD and VSS, on 43 M7 straps each. The straps are 0.544 um wide, run from y 2.151 to 200.889 um, and repeat every 5.120 um over the west region (x below 72 um) and every 8.576 um over the macro field. The chip feeds each rail on those straps at a 50 um pitch, VDD offset by 25 um from VSS, and along every core edge at the same pitch. Run 06 places 48 VDD and 40 VSS feed points (``flow/pdn.tcl`` writes them from the straps).
+The block has one supply pair, VDD and VSS, on 43 M7 straps each. The straps are 0.544 um wide, run from y 2.151 to 200.889 um, and repeat every 5.120 um over the west region (x below 72 um) and every 8.576 um over the macro field. The chip feeds each rail on those straps at a 50 um pitch, VDD offset by 25 um from VSS, and along every core edge at the same pitch. Run 06 places 48 VDD and 40 VSS feed points.
 
-The specification allows 3% of static drop per rail from the supply to the cells, and the drop of the chip's grid and the block's grid add. The sign-off drop of the block, fed along the whole length of its M7 straps at the workload's power at TT (0.7 V), is 0.55% on VDD (3.8 mV) and 0.76% on VSS (5.3 mV). That leaves the chip 2.4% on VDD and 2.2% on VSS up to the feed points. Fed only at the planned points the block drops more. The first estimate on the placed design with those points was 2.39% at SS (runs record ``03_placement``), which would leave the chip 0.6%, so this share must be settled with the release run's drop at the feed points.
+The specification allows 3% of static drop per rail from the supply to the cells, and the drop of the chip's grid and the block's grid add. Fed at the planned points (``signoff/rem.sources.toml``, written by ``make power-sources``), the sign-off drop of the block at the workload's power at TT (0.7 V) is 2.38% on VDD (16.6 mV) and 2.82% on VSS (19.7 mV), with the macros at the specification's one access per cycle. That leaves the chip 0.6% on VDD and only 0.18% on VSS up to the feed points. The worst VSS drop lies in the corridor beside the lane 1 channel, not in the west region (2.42%), so more feed points along the corridor, or a wider M6 over it, would give the chip more room.
 
 .. list-table::
    :header-rows: 1
@@ -230,12 +230,12 @@ The specification allows 3% of static drop per rail from the supply to the cells
      - 96.4 mW
      - 73.9 mW
      - 22.45 mW
-   * - idle (``test=idle``)
-     - 45.7 mW
-     - 40.1 mW
-     - 5.56 mW
+   * - idle (``test=idle``, its quiet part)
+     - not recorded
+     - not recorded
+     - 3.406 mW (15.17% of full load, against 15%)
 
-The idle run ends with one cell-symbol of traffic, which the power window still counts, so the idle figure is high and open.
+The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``). It is still 0.17 points over the limit on the tree of run 06.
 
 Views
 -----

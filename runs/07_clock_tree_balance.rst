@@ -74,7 +74,7 @@ Attempts
      - not measured
      - -37.5 ps at SS
      - the BUFx2 that took over a grid gate's load made the grid branches 40 to 100 ps late; that buffer is now a BUFx12
-   * - the flow as committed (2a390b7 with the BUFx12 fix), ``build/rem/4_2_balance.odb``
+   * - the flow as committed (2a390b7), ``build/rem/4_2_balance.odb``
      - 56.1
      - 34.9
      - +28.4 ps at SS, +15.2 ps at FF, none outside
@@ -98,7 +98,7 @@ The margin is now 15 ps (it was 30), and what routing leaves goes to the hold EC
 The flow as committed
 ---------------------
 
-``make final`` from 2a390b7 (with the BUFx12 driver behind the root gates, and ``NUM_CORES=8``) gave, with the clock report on placement estimates (``make clock-report DB=...``):
+``make final NUM_CORES=8`` with the scripts of 2a390b7 gave, with the clock report on placement estimates (``make clock-report DB=...``):
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ The flow as committed
    * - global route
      - no overflow; setup -0.45 ps and hold -12.7 ps on global-route parasitics after repair
    * - detailed route
-     - 275 markers after 14 iterations (about 80 minutes), falling by about ten an iteration; not finished when this record was written
+     - 196 markers after the 16th iteration and 1,078 after the 17th; stopped there after about 150 minutes, with the machine shared, to make room for CI. Not finished. The pilot of runs record 08 had no marker left after 82 minutes. One difference not yet checked: the balance puts each root gate's whole chain at the gate's own location, so up to a dozen buffers are legalized around one spot of the corridor.
 
 After the repair the clock report counts these placed cells:
 

@@ -41,5 +41,9 @@ After fill and GDS (825,068 fill cells), ``signoff run signoff/rem.toml -D datab
      - result
    * - slack
      - setup met in both modes at SS, TT and FF; hold -53.4 ps at SS, -53.7 ps at TT, -49.6 ps at FF (``u_grid2.macro_addr[1][2]`` to a scan-in of ``u_reader``), 805 to 990 of 31,619 endpoints, against -104 ps and 969 to 1,258 endpoints in run 06
+   * - clocks
+     - 5 of 2,043 port registers over the 47 ps window at SS (worst 51.6 ps, ``u_reader.g_layer[3].spare_last[0]``, behind ``tx3_tready``), 4 at TT (47.6 ps); clock-pin slew 81.6 ps at TT on 5 of 14,537 pins (``u_lane3.e4_data_index[3]``), against 60 ps. Run 06 had 313 registers over the window (84 ps) and 6 slew pins (85 ps).
    * - electrical
      - every port buffered: the pending row for port buffers has nothing left under it; 7 data pins over the 320 ps slew limit at SS (worst ``place8275/A``, 348 ps), which run 06 did not have
+
+The run ended ``SIGNOFF FAIL rem (not signed off): 0 passed; failed: electrical; open: slack, clocks`` with the other groups not run (``figures: setup_slack_ns=0.007405 hold_slack_ns=-0.053655``). The tree of this pilot is not the committed one: the committed tree aims at the mean of SS and scaled FF and puts its registers behind ``tx*_tready`` 28.4 ps from the mean at SS before routing, against 51.6 ps here after routing.

@@ -13,8 +13,8 @@ The picture is the routed pilot of runs record `08_pilot_route_and_eco` drawn wi
 | core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | met in both modes at every corner, extracted (sign-off) | `08_pilot_route_and_eco` |
 | hold at every corner, 8 ps uncertainty | slack >= 0 | **-53 ps** at SS, -50 ps at FF, 805 to 990 of 31,619 endpoints, before the hold ECO (sign-off, pending) | `08_pilot_route_and_eco` |
 | spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | 56.1 ps at SS, 34.9 ps at FF (placement estimates) | `07_clock_tree_balance` |
-| port registers near the mean clock arrival | 47 ps | 28.4 ps at SS, 15.2 ps at FF (placement estimates; sign-off in run 06: **84 ps**, pending) | `07_clock_tree_balance` |
-| clock-pin slew at TT | 60 ps | **85 ps** on 6 pins (pending) | `06_first_full_pass` |
+| port registers near the mean clock arrival | 47 ps | committed tree 28.4 ps at SS, 15.2 ps at FF (placement estimates); routed pilot **51.6 ps** at SS on 5 of 2,043 (sign-off, pending; 84 ps on 313 in run 06) | `07_clock_tree_balance`, `08_pilot_route_and_eco` |
+| clock-pin slew at TT | 60 ps | **81.6 ps** on 5 pins (sign-off, pending; 85 ps on 6 pins in run 06) | `08_pilot_route_and_eco` |
 | placed cells | about 48,000 | **70,640** standard cells without taps after the tree and its repair, 16,759 of them hold buffers | `07_clock_tree_balance` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
 | cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `06_first_full_pass` |
@@ -46,10 +46,10 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 Closed since the first full pass: every port has its buffer (the pilot's sign-off finds nothing under the old row), the clock tree is balanced group by group (spread 177 to 56 ps at SS, 108 to 35 ps at FF), the port registers sit inside their window before routing, the idle power is measured over the quiet part of the idle run, the sign-off IR drop is fed at the planned feed points, and the mutant that the old record called 30 is killed. Open, in order of the next work:
 
-- The committed flow has not been routed to the end: its detailed route stood at 275 markers after 14 iterations when this state was recorded. A full `make signoff` of it is the next run.
+- The committed flow has not been routed to the end: its detailed route was stopped after 17 iterations (196 markers after the 16th, 1,078 after the 17th). A full `make signoff` of it is the next run.
 - Hold. The hold ECO (`flow/eco.tcl`) repairs the routed pilot to +5 ps, but the router then stops with DRT-1231 at the start of its first iteration, and a second call in the same session starts again from no wiring (runs record `08_pilot_route_and_eco`). `ECO_HOLD=0` leaves hold to sign-off until the ECO routing runs in a session of its own.
 - 16,759 hold buffers after the tree, 5,377 of them on the stream inputs and about 10,700 behind flops and inverters, mostly scan hops between flops on different clock leaves. Chains ordered by clock leaf and a shorter insertion delay are the next steps (runs record `07_clock_tree_balance`).
-- Seven data pins of the pilot are over the 320 ps slew limit at SS.
+- In the routed pilot, 5 clock pins have 81.6 ps of slew at TT (60 ps allowed), 5 port registers behind `tx3_tready` lie 51.6 ps from the mean at SS (47 ps allowed), and 7 data pins are over the 320 ps slew limit at SS. The committed tree is still to be judged on these.
 - Idle power is 15.17% on the database of run 06; the new tree keeps its delay chains behind the root gates and is still to be measured.
 - The timing model is optimistic by up to 65 ps of hold against the block (`make model-check`), because `write_timing_model` carries no OCV (doc/integration.rst).
 - Mutants 97 and 108 still survive: one only delays the last grid write of a cell-symbol by a clock edge, the other keeps the front gate open in idle, which only power shows (runs record `04_bench_and_mutants`).
