@@ -107,7 +107,7 @@ $(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb
 	$(call stage,$@,$< flow/cts_balance.tcl flow/clock_balance.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_balance))
 
 $(BUILD)/4_3_cts_repair.odb: $(BUILD)/4_2_balance.odb
-	$(call stage,$@,$< flow/cts_repair.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
+	$(call stage,$@,$< flow/cts_repair.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
 
 cts: $(BUILD)/4_3_cts_repair.odb
 
@@ -120,12 +120,14 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb
 	$(call stage,$@,$< flow/route_extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,route_extract))
 
-# ECO_HOLD=0 leaves hold to sign-off, because the router can stop on the
-# hold ECO's cells (runs record 08_pilot_route_and_eco).
-ECO_HOLD ?= 1
+# Hold repair after routing is off by default: the router stops on pins
+# without access point beside the ECO's cells (DRT-1231, runs records
+# 08_pilot_route_and_eco and 09_hold_cells). ECO_HOLD=1 turns it on.
+ECO_HOLD ?= 0
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef
-	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),ECO_HOLD=$(ECO_HOLD) $(call openroad_stage,eco))
+	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\
+	  ECO_HOLD=$(ECO_HOLD) OPENROAD=$(OPENROAD) $(FLOW_ENV) flow/eco.sh)
 
 route: $(BUILD)/5_3_eco.odb
 

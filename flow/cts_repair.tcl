@@ -1,6 +1,7 @@
 # Setup and hold repair on the built tree
 
 source $::env(REM_ROOT)/flow/setup.tcl
+source $::env(REM_ROOT)/flow/hold_cells.tcl
 open_stage 4_2_balance.odb 1
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -27,6 +28,7 @@ estimate_parasitics -placement
 # One call can stop early with RSZ-0064 while misses remain, so the
 # repair runs again while it makes progress.
 set hold_margin 15.0
+allow_hold_cells
 set previous -1e9
 for {set round 0} {$round < 4} {incr round} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40

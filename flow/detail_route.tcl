@@ -13,6 +13,7 @@ if {![grt::have_routes]} {
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -droute_end_iter 64 \
+  -drc_report_iter_step 4 \
   -or_seed 1 \
   -verbose 1
 

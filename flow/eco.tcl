@@ -1,10 +1,13 @@
-# Timing ECO on the routed database
-# Setup and hold repair on extracted parasitics, then routing of the
-# nets that the repair touched. Extraction drops the router's patches, so it
-# runs in a session of its own (route_extract.tcl) and this one reads its
-# SPEF into a fresh copy of the routed database.
+# Timing ECO on the routed database, first session
+# Setup and hold repair on extracted parasitics, legalization of the new
+# cells, and global routes for the nets that lost their wires. Extraction
+# drops the router's patches, so it runs in a session of its own
+# (route_extract.tcl) and this one reads its SPEF into a fresh copy of
+# the routed database. Detailed routing follows in eco_route.tcl, in a
+# session of its own (see there).
 
 source $::env(REM_ROOT)/flow/setup.tcl
+source $::env(REM_ROOT)/flow/hold_cells.tcl
 open_stage 5_2_route.odb 1
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -29,7 +32,7 @@ set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"
 if {$setup_slack >= 0 && ($hold_slack >= 0 || !$repair_hold)} {
   puts [format "eco: nothing to repair (setup %.1f ps, hold %.1f ps, hold repair %s)" \
     [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] [expr {$repair_hold ? "on" : "off"}]]
-  save_stage 5_3_eco.odb
+  save_stage 5_3_eco_place.odb
   exit
 }
 
@@ -66,6 +69,7 @@ if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
 if {$repair_hold} {
+  allow_hold_cells
   repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 10
 }
 
@@ -113,6 +117,61 @@ foreach instance $moved {
     }
   }
 }
+
+# Neighbours' nets
+# The router stopped with DRT-1231 (a pin without access point) on a
+# register beside new hold buffers, whose nets kept their old wires
+# (runs record 08_pilot_route_and_eco). Every net on a cell within a
+# micron of a new or moved cell is therefore routed again as well.
+set reach [ord::microns_to_dbu 1.0]
+set bin [ord::microns_to_dbu 5.0]
+set index [dict create]
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] isBlock]} {
+    continue
+  }
+  set box [$instance getBBox]
+  dict lappend index "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $instance
+}
+set new_cells [dict create]
+foreach instance $moved {
+  dict set new_cells [$instance getName] $instance
+}
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$instance getMaster] getName]} {
+    dict set new_cells $name $instance
+  }
+}
+set near [dict create]
+dict for {name instance} $new_cells {
+  set box [$instance getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $index "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $index "$bx,$by"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+          dict set near [$other getName] $other
+        }
+      }
+    }
+  }
+}
+dict for {name instance} $near {
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -121,21 +180,6 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "eco: [llength $moved] cells moved, [dict size $touched] nets touched, $destroyed wires removed"
+puts "eco: [dict size $new_cells] new or moved cells, [dict size $near] cells near them, [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
-
-# The router can stop at its start with DRT-1231 (a pin without access
-# point) on a cell beside the new hold buffers. A second call in the
-# same session then starts from no wiring at all, so a failure ends the
-# stage.
-detailed_route \
-  -output_drc $reports/5_3_route_drc.rpt \
-  -or_seed 1 \
-  -verbose 1
-save_stage 5_3_eco.odb
-
-estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} \
-  > $reports/5_3_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout slew} \
-  > $reports/5_3_hold.rpt
+save_stage 5_3_eco_place.odb
