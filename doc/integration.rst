@@ -58,7 +58,7 @@ Pins are 0.024 x 0.084 um shapes on the die edge, at least three tracks (0.144 u
 Clocks and port budgets
 -----------------------
 
-``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock pin to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of run 06 (``make model-check``). Sign-off counts from the clock edge at the port and adds the BUFx4 driver that the constraints put there, about 17 ps at SS and 8 ps at FF, so it reports a mean of 491.7 ps at SS and 296.0 ps at FF for ``clk``.
+``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock pin to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of runs record ``09_hold_cells`` (``make model-check``). ``make clock-report``, which counts from the clock edge at the port with the constraints' BUFx4 driver and its own extraction, reports a mean of 556.7 ps at SS and 333.8 ps at FF for ``clk`` on the same database; the difference (39 ps at SS, 28 ps at FF) is larger than the driver's delay and is not yet explained.
 
 .. list-table::
    :header-rows: 1
@@ -71,24 +71,24 @@ Clocks and port budgets
      - FF range
    * - ``clk``
      - 14,449 registers
-     - 474.2 ps
-     - 390.0 to 549.6 ps
-     - 287.9 ps
-     - 235.4 to 338.4 ps
+     - 517.4 ps
+     - 474.1 to 562.4 ps
+     - 305.7 ps
+     - 279.6 to 332.6 ps
    * - ``clk``
      - 18 SRAM macros (estimate)
-     - 416.2 ps
-     - 342.0 to 452.2 ps
-     - 249.5 ps
-     - 214.3 to 274.6 ps
+     - 436.8 ps
+     - 397.9 to 460.4 ps
+     - 261.1 ps
+     - 236.7 to 280.6 ps
    * - ``csr_clk``
      - 88 registers
-     - 123.3 ps
-     - 107.1 to 141.2 ps
-     - 75.7 ps
-     - 66.0 to 84.5 ps
+     - 142.9 ps
+     - 136.0 to 159.1 ps
+     - 85.4 ps
+     - 80.3 to 97.9 ps
 
-Every port budget counts from the mean arrival of its clock at the block's registers, macros left out. A top-level register that launches into the block must therefore be clocked as if it sat at that mean, which at SS is 474 ps after the clock reaches the ``clk`` pin, and its data must reach the pin within the budget after that. Outputs are budgeted the same way for the capturing register. Every port is driven or captured by a register with at most one gate between. The constraints assume a ``BUFx4_ASAP7_75t_L`` driver on every input and 5 fF on every output.
+Every port budget counts from the mean arrival of its clock at the block's registers, macros left out. A top-level register that launches into the block must therefore be clocked as if it sat at that mean, which at SS is 517 ps after the clock reaches the ``clk`` pin, and its data must reach the pin within the budget after that. Outputs are budgeted the same way for the capturing register. Every port is driven or captured by a register with at most one gate between. The constraints assume a ``BUFx4_ASAP7_75t_L`` driver on every input and 5 fF on every output.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +122,9 @@ Every port budget counts from the mean arrival of its clock at the block's regis
      - 30% of the period
      - 0
 
-The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (328.5 and 548.8 ps on ``clk`` at SS), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
+The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (405.5 and 585.0 ps on ``clk`` at SS, runs record ``09_hold_cells``), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
 
-The model is not accurate enough for sign-off. ``write_timing_model`` leaves out the OCV derates of the constraints (the model written with and without them is the same file), it assumes a sharp clock edge at the pin where sign-off sees 58 ps from the BUFx4 driver at SS, and it has one clock-to-output table for early and late paths. Against the block's own timing the model is optimistic in hold at every port group, as ``make model-check`` shows (model slack less block slack, largest at any port of the group):
+The model is not accurate enough for sign-off. ``write_timing_model`` leaves out the OCV derates of the constraints (the model written with and without them is the same file), it assumes a sharp clock edge at the pin where sign-off sees 58 ps from the BUFx4 driver at SS, and it has one clock-to-output table for early and late paths. Against the block's own timing the model is optimistic in hold at every port group, as ``make model-check`` shows on the database of runs record ``09_hold_cells`` (model slack less block slack, largest at any port of the group):
 
 .. list-table::
    :header-rows: 1
@@ -135,37 +135,37 @@ The model is not accurate enough for sign-off. ``write_timing_model`` leaves out
      - setup FF
      - hold FF
    * - descriptor, layer stream and pilot inputs
-     - +28.7 ps
-     - +32.8 ps
-     - +20.0 ps
-     - +15.8 ps
+     - +47.1 ps
+     - +33.7 ps
+     - +29.3 ps
+     - +18.5 ps
    * - ready outputs of the input streams
-     - -18.7 ps
-     - +32.0 ps
-     - -12.3 ps
-     - +22.0 ps
+     - -17.7 ps
+     - +41.4 ps
+     - -10.8 ps
+     - +23.9 ps
    * - transform inputs (``tx*_tready``, ``tx_start``)
-     - +33.0 ps
-     - +48.5 ps
-     - +27.3 ps
-     - +26.6 ps
+     - +48.2 ps
+     - +41.2 ps
+     - +34.5 ps
+     - +21.8 ps
    * - transform outputs
-     - -49.4 ps
-     - +64.6 ps
-     - -26.9 ps
-     - +34.1 ps
+     - -18.4 ps
+     - +51.9 ps
+     - -11.1 ps
+     - +28.3 ps
    * - register port inputs and outputs
-     - +15.8 ps
-     - +19.4 ps
-     - +10.4 ps
-     - +13.9 ps
+     - +17.8 ps
+     - +29.6 ps
+     - +13.4 ps
+     - +17.7 ps
    * - scan inputs and outputs
-     - +36.9 ps
-     - +40.2 ps
-     - +24.2 ps
-     - +22.9 ps
+     - +41.2 ps
+     - +48.3 ps
+     - +28.2 ps
+     - +26.2 ps
 
-The resets are off by far more (+458 ps at SS on ``rst_n``), because the model can't carry their ``set_max_delay -ignore_clock_latency`` bound. The chip should therefore be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty model used only to plan and to close the top level on the way there, with the figures above as extra margin.
+The resets are off by far more (+532 ps at SS on ``rst_n``), because the model can't carry their ``set_max_delay -ignore_clock_latency`` bound. The chip should therefore be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty model used only to plan and to close the top level on the way there, with the figures above as extra margin.
 
 Resets and modes
 ----------------
@@ -227,15 +227,15 @@ The specification allows 3% of static drop per rail from the supply to the cells
      - SRAM macros (estimate)
      - standard cells
    * - full load (``test=workload``)
-     - 96.4 mW
-     - 73.9 mW
-     - 22.45 mW
+     - 95.73 mW
+     - 73.94 mW
+     - 21.79 mW
    * - idle (``test=idle``, its quiet part)
-     - not recorded
-     - not recorded
-     - 3.406 mW (15.17% of full load, against 15%)
+     - 36.29 mW
+     - 32.94 mW
+     - 3.356 mW (15.40% of full load, against 15%)
 
-The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``). It is still 0.17 points over the limit on the tree of run 06.
+The figures are from the routed block of runs record ``09_hold_cells`` (``make idle-power``). The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``). It is 0.40 points over the limit.
 
 Views
 -----

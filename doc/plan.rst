@@ -151,7 +151,7 @@ The clock enters on the south edge at the mouth of the second slab's channel. Th
      - The builder's delay chains come out. Late leaves are split, the leaves of each group are brought to its late end, the root gates to one arrival, and every group to one target, by BUFx2 chains as high in the tree as they serve and after a root gate rather than before it.
    * - repair
      - ``flow/cts_repair.tcl``
-     - Setup at SS, then hold at SS and FF with a 15 ps margin.
+     - Setup at SS, then hold at SS and FF with a 15 ps margin, with the HB4xp67 delay cell, which gives 2.5 times a BUFx2's delay at FF (``flow/hold_cells.tcl``).
 
 A group is the set of registers or macros below one gate, one macro buffer or the clock pin. The builder makes each subtree well, with a spread of about 4 ps inside a group, but it balances the subtrees against each other only coarsely, which left the groups of the first full pass 39 ps apart (standard deviation) and the registers 177 ps apart at SS. The balance judges every sink by the mean of its SS arrival and its FF arrival scaled to SS, because branches with long wires slow down less from SS to FF than chains of cells, and a tree balanced at one corner alone stays spread at the other.
 
@@ -174,6 +174,8 @@ Every sink is aimed at the common target plus a planned offset:
      - 
 
 Delay for the registers below a root gate sits right after the gate, so that in idle, with the gates closed, only the trunk, the ungated registers and their chains run. The gates that synthesis inferred keep their delay in front of their clock pins, because their enables come from registers of their own group or from the transform ready inputs, and an inferred gate clocked early would leave those paths too little time.
+
+The routed tree of runs record ``09_hold_cells`` on extracted parasitics (``make clock-report``): ``clk`` registers from 513.4 to 601.7 ps at SS (spread 88.3 ps) and from 307.7 to 360.7 ps at FF (53.0 ps); every port register inside its window (worst 45.0 ps at SS); macros 58.6 to 127.2 ps ahead of the registers that drive them at SS; 4,020 clock-tree cells and 8,172 hold cells.
 
 Resets
 ------

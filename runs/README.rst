@@ -88,5 +88,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers
      - 
+   * - ``09_hold_cells``
+     - 3a15416 (``make final``, ``ECO_HOLD=0``)
+     - GDS, full sign-off
+     - +7.9 ps (sign-off)
+     - 0
+     - -17.0 ps at SS, -9.9 ps at FF (sign-off, 42 to 45 endpoints)
+     - 0
+     - 0 router markers; deck passes
+     - 33,396 (10,202 standard cells without fill and taps, and macros)
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed pilot of ``08_pilot_route_and_eco`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` the clock tree of the committed flow after its repair (``build/rem/4_3_cts_repair.odb`` of record 07) drawn by ``flow/clock_picture.py`` (``make clock-picture``).
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``09_hold_cells`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

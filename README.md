@@ -4,28 +4,28 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 ![layout without fill](runs/routed.png)
 
-The picture is the routed pilot of runs record `08_pilot_route_and_eco` drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws the clock tree of the committed flow over the floorplan (`make clock-picture`).
+The picture is the routed block of runs record `09_hold_cells` drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
 
-**The design is not signed off.** The last full sign-off run is the first full pass (runs record `06_first_full_pass`, commit 25b8b85). Since then the clock tree has been rebuilt by a balance step of its own, every port has a buffer, and hold is repaired after the tree and, as a script, after routing (runs records `07_clock_tree_balance` and `08_pilot_route_and_eco`). The committed flow has been taken to global routing; its detailed route and a full sign-off run of it are still to come. What still fails stands in `signoff/pending` with its figure.
+**The design is not signed off.** The last full sign-off run is runs record `09_hold_cells`: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on the flow of commit 3a15416, taken through `make final` from the balanced clock tree with hold repair on HB4 delay cells and without a hold ECO. Sign-off ended `SIGNOFF FAIL rem (not signed off): 25 passed; failed: clocks, electrical; open: slack`. Electrical and the port-register window failed only because their pending rows had nothing left under them; those rows are removed. Still open: hold on 42 to 45 endpoints (up to 17 ps), clock-pin slew on 3 pins, idle power at 15.40% and the timing model (`signoff/pending`). Release 1.0 has not been cut.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | met in both modes at every corner, extracted (sign-off) | `08_pilot_route_and_eco` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | **-53 ps** at SS, -50 ps at FF, 805 to 990 of 31,619 endpoints, before the hold ECO (sign-off, pending) | `08_pilot_route_and_eco` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | 56.1 ps at SS, 34.9 ps at FF (placement estimates) | `07_clock_tree_balance` |
-| port registers near the mean clock arrival | 47 ps | committed tree 28.4 ps at SS, 15.2 ps at FF (placement estimates); routed pilot **51.6 ps** at SS on 5 of 2,043 (sign-off, pending; 84 ps on 313 in run 06) | `07_clock_tree_balance`, `08_pilot_route_and_eco` |
-| clock-pin slew at TT | 60 ps | **81.6 ps** on 5 pins (sign-off, pending; 85 ps on 6 pins in run 06) | `08_pilot_route_and_eco` |
-| placed cells | about 48,000 | **70,640** standard cells without taps after the tree and its repair, 16,759 of them hold buffers | `07_clock_tree_balance` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | met in both modes at every corner, +7.9 ps (sign-off) | `09_hold_cells` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | **-17.0 ps** at SS, -9.9 ps at TT and FF, 42 to 45 of 31,619 endpoints, no hold ECO (sign-off, pending) | `09_hold_cells` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | 88.3 ps at SS, 53.0 ps at FF (extracted, `make clock-report`) | `09_hold_cells` |
+| port registers near the mean clock arrival | 47 ps | within the window at every corner (sign-off); worst 45.0 ps at SS, 21.7 ps at FF (`make clock-report`) | `09_hold_cells` |
+| clock-pin slew at TT | 60 ps | **67.6 ps** on 3 of 14,537 pins (sign-off, pending) | `09_hold_cells` |
+| placed cells | about 48,000 | **62,109** standard cells without taps, 8,172 of them hold cells (`make clock-report`) | `09_hold_cells` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
 | cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `06_first_full_pass` |
 | cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `06_first_full_pass` |
 | start latency | <= 6 cycles | 2 | `06_first_full_pass` |
-| SLVT share of placed cells | <= 35% | 7.5% (`make slvt-share`) | `06_first_full_pass` |
-| static IR drop per rail | <= 3% | VDD 2.38%, VSS 2.82% (west region 2.42%), sign-off ir fed at the planned M7 feed points, workload activity, on the routed database of run 06 | `06_first_full_pass`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `06_first_full_pass` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `06_first_full_pass` |
-| idle standard-cell power | <= 15% of full load | **15.17%**, 3.406 of 22.45 mW at TT over the quiet part of the idle run (pending) | `04_bench_and_mutants`, on the database of run 06 |
-| DRC, LVS, routing | clean | clean | `06_first_full_pass` |
+| SLVT share of placed cells | <= 35% | 8.9% (`make slvt-share`) | `09_hold_cells` |
+| static IR drop per rail | <= 3% | VDD 2.33%, VSS 2.86%, sign-off ir fed at the planned M7 feed points, workload activity (west region 2.42% on run 06) | `09_hold_cells`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `09_hold_cells` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `09_hold_cells` |
+| idle standard-cell power | <= 15% of full load | **15.40%**, 3.356 of 21.79 mW at TT over the quiet part of the idle run (pending) | `09_hold_cells` |
+| DRC, LVS, routing | clean | clean (sign-off) | `09_hold_cells` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
@@ -44,16 +44,16 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Closed since the first full pass: every port has its buffer (the pilot's sign-off finds nothing under the old row), the clock tree is balanced group by group (spread 177 to 56 ps at SS, 108 to 35 ps at FF), the port registers sit inside their window before routing, the idle power is measured over the quiet part of the idle run, the sign-off IR drop is fed at the planned feed points, and the mutant that the old record called 30 is killed. Open, in order of the next work:
+Closed since the first full pass: every port has its buffer and data slew is met (sign-off finds nothing under either old row), every port register sits inside its window at every corner, the clock tree is balanced group by group, the committed flow routes with no marker, setup is met, hold misses fell from 969 to 1,258 endpoints at -104 ps to 42 to 45 at -17 ps, hold cells from 22,832 to 8,172, the sign-off IR drop is fed at the planned feed points, and the mutant that the old record called 30 is killed. Open, in order of the next work:
 
-- The committed flow has not been routed to the end: its detailed route was stopped after 17 iterations (196 markers after the 16th, 1,078 after the 17th). A full `make signoff` of it is the next run.
-- Hold. The hold ECO (`flow/eco.tcl`) repairs the routed pilot to +5 ps, but the router then stops with DRT-1231 at the start of its first iteration, and a second call in the same session starts again from no wiring (runs record `08_pilot_route_and_eco`). `ECO_HOLD=0` leaves hold to sign-off until the ECO routing runs in a session of its own.
-- 16,759 hold buffers after the tree, 5,377 of them on the stream inputs and about 10,700 behind flops and inverters, mostly scan hops between flops on different clock leaves. Chains ordered by clock leaf and a shorter insertion delay are the next steps (runs record `07_clock_tree_balance`).
-- In the routed pilot, 5 clock pins have 81.6 ps of slew at TT (60 ps allowed), 5 port registers behind `tx3_tready` lie 51.6 ps from the mean at SS (47 ps allowed), and 7 data pins are over the 320 ps slew limit at SS. The committed tree is still to be judged on these.
-- Idle power is 15.17% on the database of run 06; the new tree keeps its delay chains behind the root gates and is still to be measured.
-- The timing model is optimistic by up to 65 ps of hold against the block (`make model-check`), because `write_timing_model` carries no OCV (doc/integration.rst).
+- Hold, -17.0 ps at SS on 42 to 45 endpoints. The hold ECO repairs them to +5.1 ps on the extracted database (flow constraints; 100 cells new or moved), but its router stops with DRT-1231 (a pin without access point) on registers that the ECO did not touch, `u_csr.cfg1[1][318]` among them, on this block and on the pilot. `ECO_HOLD` therefore defaults to 0 (runs records `08_pilot_route_and_eco` and `09_hold_cells`).
+- Clock-pin slew 67.6 ps at TT on 3 pins (`u_grid3.write_done`), 60 ps allowed.
+- 8,172 hold cells, about one on each scan hop and on each stream input: the input budgets count from the mean arrival with a minimum delay of zero, and the OCV split between the two clock paths alone needs about 17 ps at FF (runs record `09_hold_cells`). Chains ordered by clock leaf are the next step.
+- The `clk` spread is 88.3 ps at SS on extraction against 56.1 ps estimated at placement; the group below `u_gate_front` arrives 27 ps ahead of the mean.
+- Idle power 15.40%; on run 06 the trunk above the root gates and the ungated registers burned most of it.
+- The timing model is optimistic by up to 51.9 ps of hold against the block (`make model-check`), because `write_timing_model` carries no OCV (doc/integration.rst).
 - Mutants 97 and 108 still survive: one only delays the last grid write of a cell-symbol by a clock edge, the other keeps the front gate open in idle, which only power shows (runs record `04_bench_and_mutants`).
-- M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points, and the plan and review finding R8 now say so.
+- M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points (run 06), and the plan and review finding R8 say so.
 
 ## Tools
 
