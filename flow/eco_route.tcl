@@ -4,8 +4,8 @@
 # a pin without access point) it keeps the wires in its own store, and a
 # second call in the same session starts from no wiring at all (runs
 # record 08_pilot_route_and_eco). Clearing the wires around the named
-# pin in a third session and routing again restarted the router from
-# about 32,000 markers (runs record 09_hold_cells), so the stage stops.
+# pins in a third session and routing again only moved the stop to
+# other registers (runs record 09_hold_cells), so the stage stops.
 
 source $::env(REM_ROOT)/flow/setup.tcl
 open_stage 5_3_eco_place.odb 1

@@ -75,7 +75,7 @@ Hold ECO
 
 The ECO was split into a repair session (``flow/eco.tcl``, which now also clears the wires of every net on a cell within 1 um of a new or moved cell) and a routing session (``flow/eco_route.tcl``), and tried on the routed pilot of record 08 with the HB cells: 1,579 new or moved cells, 10,484 cells near them, 13,359 wires removed. The router stopped at its first iteration with ``DRT-1231`` on ``u_csr.cfg1\[1\]\[318\]$_DFFE_PP_/D``, the same untouched register as in record 08. A third session that cleared the wires around that pin and routed again started from 32,216 markers, a full route, and then stopped on ``u_expander.r3_bit\[1\]$_DFF_P_/D`` at its third iteration and on ``u_lane1.e4_values\[61\]$_DFF_P_/SI`` in the next round; the three rounds took 90 minutes. That retry was dropped from the flow, and ``ECO_HOLD`` now defaults to 0: hold after routing is left to sign-off and stands in ``signoff/pending``.
 
-On this record's routed database (scratch copy, ``ECO_HOLD=1``, 6 threads) the repair found 91 endpoints under the 5 ps margin and reached +5.1 ps (flow constraints), with 100 cells new or moved, 1,644 cells near them and 2,662 wires removed. The router stopped at its first iteration with ``DRT-1231`` on ``u_csr.cfg0\[0\]\[175\]$_DFFE_PP_/SE``, ``u_csr.cfg0\[0\]\[2\]$_DFFE_PP_/SE`` and ``u_csr.cfg1\[1\]\[318\]$_DFFE_PP_/D``, none of them touched by the repair. A scratch session then removed the wires of every net on a cell within 1 um of those three, and of every net whose global-route guides cross that area (307 wires), without a new global route; the guides stay in the database. The router passed pin access after that and ran its first iteration over the whole block (8,163 markers at half of it); its end is not part of this record.
+On this record's routed database (scratch copy, ``ECO_HOLD=1``, 6 threads) the repair found 91 endpoints under the 5 ps margin and reached +5.1 ps (flow constraints), with 100 cells new or moved, 1,644 cells near them and 2,662 wires removed. The router stopped at its first iteration with ``DRT-1231`` on ``u_csr.cfg0\[0\]\[175\]$_DFFE_PP_/SE``, ``u_csr.cfg0\[0\]\[2\]$_DFFE_PP_/SE`` and ``u_csr.cfg1\[1\]\[318\]$_DFFE_PP_/D``, none of them touched by the repair. A scratch session then removed the wires of every net on a cell within 1 um of those three, and of every net whose global-route guides cross that area (307 wires), without a new global route; the guides stay in the database. The router passed pin access after that, ended its first iteration over the whole block with 14,030 markers and its second with 2,836, and stopped in the third, 37 minutes in, with ``DRT-1231`` on ``u_grid0.row_data\[0\]\[87\]$_DFFE_PP_/D``, a register far from the first three and from the new cells. Pins lose their access points while the router rips up and reroutes around existing wires, so clearing them one by one does not converge in reasonable time; this step is not in the flow. What is left to try is the trap's other remedy, every wire removed with the guides kept (a full detailed route from the ECO's guides), or fewer new cells placed next to dense register rows.
 
 Clock tree on extracted parasitics
 ----------------------------------

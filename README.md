@@ -46,7 +46,7 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 Closed since the first full pass: every port has its buffer and data slew is met (sign-off finds nothing under either old row), every port register sits inside its window at every corner, the clock tree is balanced group by group, the committed flow routes with no marker, setup is met, hold misses fell from 969 to 1,258 endpoints at -104 ps to 42 to 45 at -17 ps, hold cells from 22,832 to 8,172, the sign-off IR drop is fed at the planned feed points, and the mutant that the old record called 30 is killed. Open, in order of the next work:
 
-- Hold, -17.0 ps at SS on 42 to 45 endpoints. The hold ECO repairs them to +5.1 ps on the extracted database (flow constraints; 100 cells new or moved), but its router stops with DRT-1231 (a pin without access point) on registers that the ECO did not touch, `u_csr.cfg1[1][318]` among them, on this block and on the pilot. `ECO_HOLD` therefore defaults to 0 (runs records `08_pilot_route_and_eco` and `09_hold_cells`).
+- Hold, -17.0 ps at SS on 42 to 45 endpoints. The hold ECO repairs them to +5.1 ps on the extracted database (flow constraints; 100 cells new or moved), but its router stops with DRT-1231 (a pin without access point) on registers that the ECO did not touch, `u_csr.cfg1[1][318]` among them, on this block and on the pilot; clearing the wires around those pins only moved the stop to other registers two iterations later. `ECO_HOLD` therefore defaults to 0 (runs records `08_pilot_route_and_eco` and `09_hold_cells`). A full detailed route from the ECO's guides is the next attempt.
 - Clock-pin slew 67.6 ps at TT on 3 pins (`u_grid3.write_done`), 60 ps allowed.
 - 8,172 hold cells, about one on each scan hop and on each stream input: the input budgets count from the mean arrival with a minimum delay of zero, and the OCV split between the two clock paths alone needs about 17 ps at FF (runs record `09_hold_cells`). Chains ordered by clock leaf are the next step.
 - The `clk` spread is 88.3 ps at SS on extraction against 56.1 ps estimated at placement; the group below `u_gate_front` arrives 27 ps ahead of the mean.
