@@ -120,10 +120,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb
 	$(call stage,$@,$< flow/route_extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,route_extract))
 
-# Hold repair after routing is off by default: the router stops on pins
-# without access point beside the ECO's cells (DRT-1231, runs records
-# 08_pilot_route_and_eco and 09_hold_cells). ECO_HOLD=1 turns it on.
-ECO_HOLD ?= 0
+# Hold repair after routing; ECO_HOLD=0 leaves hold to sign-off.
+ECO_HOLD ?= 1
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef
 	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\

@@ -2,7 +2,7 @@
 
 proc clock_buffer {instance} {
   set name [[$instance getMaster] getName]
-  expr {[string match BUF* $name] || [string match INV* $name] || [string match CKINV* $name]}
+  expr {[regexp {^(BUF|HB|INV|CKINV)} $name]}
 }
 
 proc clock_gate {instance} {
@@ -196,6 +196,22 @@ proc group_mean {heads head arrivals {corner aim}} {
 }
 
 # Delay buffers in front of a pin
+# Chains are made of HB1xp67 delay cells, which give about the delay of
+# a BUFx2 for less than half its switched energy; the chains of the
+# ungated groups run while the block idles. The element that drives a
+# clock gate (2.3 fF) or a macro is a BUFx2.
+proc chain_end_master {iterm master} {
+  set instance [$iterm getInst]
+  if {[clock_gate $instance] || [[$instance getMaster] isBlock]} {
+    return [drive_master]
+  }
+  return $master
+}
+
+proc drive_master {} {
+  [ord::get_db] findMaster BUFx2_ASAP7_75t_L
+}
+
 proc delay_pin {block iterm count master} {
   upvar #0 ::balance::serial serial
   if {![info exists serial]} {
@@ -208,11 +224,13 @@ proc delay_pin {block iterm count master} {
     set y [$box yMin]
   }
   set created {}
+  set end_master [chain_end_master $iterm $master]
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
     set name clkbal_$serial
     incr serial
-    set buffer [odb::dbInst_create $block $master $name]
+    # The last one created drives the pin.
+    set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $end_master : $master}] $name]
     set output_net [odb::dbNet_create $block ${name}_net]
     $output_net setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -235,7 +253,7 @@ proc delay_loads {block iterms count master {drive_master ""} {source ""}} {
     set serial 0
   }
   if {$drive_master eq ""} {
-    set drive_master $master
+    set drive_master [drive_master]
   }
   set net [expr {$source eq "" ? [[lindex $iterms 0] getNet] : $source}]
   set name clkbal_$serial
@@ -347,7 +365,22 @@ proc split_leaf {block point pins master} {
   return $clusters
 }
 
-proc late_leaf_pass {block clock margin master} {
+# A leaf whose buffer lies more than reach um from one of its sinks is
+# split too: u_grid3.write_done, 74 um from its leaf buffer, had 67.6 ps
+# of clock slew at TT against 60 (runs record 09_hold_cells).
+proc leaf_reach {point pins} {
+  set box [[$point getInst] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set reach 0
+  foreach {iterm key} $pins {
+    set sink [[$iterm getInst] getBBox]
+    set reach [expr {max($reach, abs([$sink xMin] - $x) + abs([$sink yMin] - $y))}]
+  }
+  ord::dbu_to_microns $reach
+}
+
+proc late_leaf_pass {block clock margin reach master} {
   set heads [find_groups $block $clock]
   set arrivals [sink_arrivals]
   set split 0
@@ -356,7 +389,7 @@ proc late_leaf_pass {block clock margin master} {
     set reference [leaf_reference $leaves]
     foreach leaf $leaves {
       lassign $leaf point pins mean
-      if {$point ne "" && $mean - $reference >= $margin} {
+      if {$point ne "" && ($mean - $reference >= $margin || [leaf_reach $point $pins] > $reach)} {
         incr clusters [split_leaf $block $point $pins $master]
         incr split
       }

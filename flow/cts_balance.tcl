@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # - a leaf far later than the rest of its group is split into small
 #   clusters, and the leaves of each group are brought to its late end;
 # - the root gates are brought to one arrival;
-# - every group is brought to one target by BUFx2 chains, each as high
+# - every group is brought to one target by delay chains, each as high
 #   in the tree as it serves, and below a root gate rather than above it,
 #   so that it runs only while the gate is open.
 # Arrivals are judged by the mean of SS and scaled FF (see
@@ -50,12 +50,12 @@ foreach instance [$block getInsts] {
 }
 puts "cts: [dict size $::balance::offsets] sinks with a planned offset"
 
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach clock {clk csr_clk} {
-  lassign [late_leaf_pass $block $clock 25.0 $leaf_master] split clusters
+  lassign [late_leaf_pass $block $clock 25.0 40.0 $leaf_master] split clusters
   estimate_parasitics -placement
-  puts "cts: $split late $clock leaves split into $clusters"
+  puts "cts: $split late or wide $clock leaves split into $clusters"
   foreach step {20.0 14.0} {
     set inserted [leaf_pass $block $clock $step $delay_master]
     estimate_parasitics -placement

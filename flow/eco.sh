@@ -1,8 +1,8 @@
 #!/bin/bash
 # Timing ECO stage: repair and legalization (eco.tcl), then detailed
-# routing in a session of its own (eco_route.tcl). A router stop on a
-# pin without access point (DRT-1231) ends the stage. Environment as for
-# every stage; OPENROAD names the binary.
+# routing of the whole block from its guides in a session of its own
+# (eco_route.tcl). Environment as for every stage; OPENROAD names the
+# binary.
 set -o pipefail
 logs=$REM_BUILD/logs
 session() {

@@ -1,7 +1,7 @@
 # Timing ECO on the routed database, first session
 # Setup and hold repair on extracted parasitics, legalization of the new
-# cells, and global routes for the nets that lost their wires. Extraction
-# drops the router's patches, so it runs in a session of its own
+# cells, global routes for the changed nets, and every signal wire out.
+# Extraction drops the router's patches, so it runs in a session of its own
 # (route_extract.tcl) and this one reads its SPEF into a fresh copy of
 # the routed database. Detailed routing follows in eco_route.tcl, in a
 # session of its own (see there).
@@ -36,22 +36,7 @@ if {$setup_slack >= 0 && ($hold_slack >= 0 || !$repair_hold)} {
   exit
 }
 
-# Connections before the repair
-# A net whose pins change loses its wires and is routed again.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set before [$net getName] [net_pins $net]
-}
+# Cells before the repair
 set placed [dict create]
 set masters [dict create]
 foreach instance [$block getInsts] {
@@ -62,15 +47,15 @@ foreach instance [$block getInsts] {
 # Repair
 # Hold is repaired at SS and FF together, with the flow constraints
 # leaving scan_en free so that shift paths are covered, and only where
-# setup keeps its margin at SS. The small hold margin covers the
-# difference between this extraction and sign-off's.
+# setup keeps its margin at SS. The hold margin covers the change from
+# routing the whole block again.
 global_route -start_incremental
 if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin 5 -repair_tns 100
 }
 if {$repair_hold} {
   allow_hold_cells
-  repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
 }
 
 # Only new and resized cells move: the others are locked while the new
@@ -91,95 +76,32 @@ foreach instance $locked {
 }
 global_connect
 
-# Nets with new pins or moved cells
-set moved {}
+# All wires out, guides kept
+# On the routed block the router stopped with DRT-1231 (a pin without
+# access point) on registers that the repair had not touched, however
+# many neighbours' wires were cleared (runs records 08_pilot_route_and_eco
+# and 09_hold_cells). Every signal wire is therefore removed, and
+# eco_route.tcl routes the whole block again from the guides: the
+# untouched nets keep theirs, the changed ones get new ones here.
+set new_cells 0
 foreach instance [$block getInsts] {
   set name [$instance getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] ne [$instance getLocation]} {
-    lappend moved $instance
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$instance getMaster] getName]
+      || [dict get $placed $name] ne [$instance getLocation]} {
+    incr new_cells
   }
 }
-set touched [dict create]
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
+set destroyed 0
 foreach net [$block getNets] {
-  set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach instance $moved {
-  foreach iterm [$instance getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
-# Neighbours' nets
-# The router stopped with DRT-1231 (a pin without access point) on a
-# register beside new hold buffers, whose nets kept their old wires
-# (runs record 08_pilot_route_and_eco). Every net on a cell within a
-# micron of a new or moved cell is therefore routed again as well.
-set reach [ord::microns_to_dbu 1.0]
-set bin [ord::microns_to_dbu 5.0]
-set index [dict create]
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] isBlock]} {
-    continue
-  }
-  set box [$instance getBBox]
-  dict lappend index "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $instance
-}
-set new_cells [dict create]
-foreach instance $moved {
-  dict set new_cells [$instance getName] $instance
-}
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$instance getMaster] getName]} {
-    dict set new_cells $name $instance
-  }
-}
-set near [dict create]
-dict for {name instance} $new_cells {
-  set box [$instance getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $index "$bx,$by"]} {
-        continue
-      }
-      foreach other [dict get $index "$bx,$by"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-          dict set near [$other getName] $other
-        }
-      }
-    }
-  }
-}
-dict for {name instance} $near {
-  foreach iterm [$instance getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: [dict size $new_cells] new or moved cells, [dict size $near] cells near them, [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
+puts "eco: $new_cells new, resized or moved cells, $destroyed wires removed"
 save_stage 5_3_eco_place.odb

@@ -1,11 +1,9 @@
 # Timing ECO on the routed database, second session
-# Detailed routing of the nets that eco.tcl left without wires. It runs
-# in a session of its own: when the router stops with an error (DRT-1231,
-# a pin without access point) it keeps the wires in its own store, and a
-# second call in the same session starts from no wiring at all (runs
-# record 08_pilot_route_and_eco). Clearing the wires around the named
-# pins in a third session and routing again only moved the stop to
-# other registers (runs record 09_hold_cells), so the stage stops.
+# Detailed routing of the whole block from the guides that eco.tcl left:
+# the untouched nets keep the guides of the first route, the changed ones
+# have new ones. Routing only the changed nets beside the old wires
+# stopped with DRT-1231 on untouched registers (runs records
+# 08_pilot_route_and_eco and 09_hold_cells).
 
 source $::env(REM_ROOT)/flow/setup.tcl
 open_stage 5_3_eco_place.odb 1
@@ -28,8 +26,11 @@ puts "eco_route: $open nets to route"
 if {$open > 0} {
   detailed_route \
     -output_drc $reports/5_3_route_drc.rpt \
+    -droute_end_iter 64 \
+    -drc_report_iter_step 4 \
     -or_seed 1 \
     -verbose 1
+  check_antennas -report_file $reports/5_3_antenna.rpt
 }
 save_stage 5_3_eco.odb
 
