@@ -57,7 +57,7 @@ proc read_figures {path} {
     set fields [split $line \t]
     set kind [lindex $fields 0]
     # Field count and the fields that hold figures, by kind of line
-    set layout [dict create slack {6 {3 4}} reference {5 {3 4}} latency {9 {3 4 5 6 7 8}} port {4 {2 3}} tree {4 {2 3}}]
+    set layout [dict create slack {6 {3 4}} reference {5 {3 4}} latency {9 {3 4 5 6 7 8}} tree {4 {2 3}}]
     if {![dict exists $layout $kind] || [llength $fields] != [lindex [dict get $layout $kind] 0]} {
       stop "$path line $line_number: unparsed line '$line'"
     }
@@ -202,11 +202,13 @@ foreach row $rows {
 }
 
 # Clock latency
-# The block's figures run from the clock pin to every register and macro
-# clock pin, early and late, with the constraints' derates. The model's
-# are its internal clock tree paths.
+# Nominal arrivals from the clock edge at the source, through the
+# constraints' driver. The block's run to every register and macro clock
+# pin. The model's are its pin arrival in the wrapper plus the tree path,
+# because the tree paths start from an ideal edge at the pin (see
+# port_timing.tcl).
 puts ""
-puts "model-check: clock latency in ps from the clock pin, tolerance $tolerance ps"
+puts "model-check: nominal clock latency in ps from the clock source, tolerance $tolerance ps"
 set format "model-check: %-6s %-8s  %14s %14s %7s  %12s %12s %7s  %s"
 puts [format $format corner clock "earliest block" "earliest model" delta "latest block" "latest model" delta "misses and notes"]
 foreach corner $corners {

@@ -180,13 +180,11 @@ proc figure {value} {
 set report [open $out_dir/${side}_$corner.tsv w]
 puts $report "# $side at $corner ($tag)"
 
-# Clock arrivals
-# The reference register's arrivals count from the clock edge at the
-# port, as the port budgets do. Latencies are referred to the clock pin
-# by taking off the arrival at the first cell behind it, which holds the
-# delay of the port's driver.
-foreach {clock variable} $reference_names {
-  if {$side eq "block"} {
+# Reference registers
+# Their arrivals count from the clock edge at the port, as the port
+# budgets do.
+if {$side eq "block"} {
+  foreach {clock variable} $reference_names {
     set reference [set ::$variable]
     set pin [lindex $reference [expr {[lsearch -exact $reference -reference_pin] + 1}]]
     if {$pin eq ""} {
@@ -194,65 +192,6 @@ foreach {clock variable} $reference_names {
     }
     puts $report [join [list reference $clock [get_full_name $pin] \
       [figure [get_property $pin arrival_min_rise]] [figure [get_property $pin arrival_max_rise]]] \t]
-
-    set port_early {}
-    set port_late {}
-    foreach load [get_pins -of_objects [get_nets $clock]] {
-      lappend port_early [get_property $load arrival_min_rise]
-      lappend port_late [get_property $load arrival_max_rise]
-    }
-    if {$port_early eq {}} {
-      stop "nothing behind the $clock port"
-    }
-    set port_early [tcl::mathfunc::min {*}$port_early]
-    set port_late [tcl::mathfunc::min {*}$port_late]
-
-    # Registers and macros, clock gates aside
-    set groups [dict create registers {} macros {}]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-      if {[string match */ICG* $cell]} {
-        continue
-      }
-      set group [expr {[string match */fakeram* $cell] ? "macros" : "registers"}]
-      dict lappend groups $group [list \
-        [expr {[get_property $pin arrival_min_rise] - $port_early}] \
-        [expr {[get_property $pin arrival_max_rise] - $port_late}]]
-    }
-    dict for {group arrivals} $groups {
-      if {[llength $arrivals] == 0} {
-        continue
-      }
-      # Earliest early and latest late arrival, and the midway arrivals
-      # (between early and late) that the port budgets count from
-      set earliest [tcl::mathfunc::min {*}[lmap pair $arrivals {lindex $pair 0}]]
-      set latest [tcl::mathfunc::max {*}[lmap pair $arrivals {lindex $pair 1}]]
-      set midways [lmap pair $arrivals {expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}}]
-      puts $report [join [list latency $clock $group [llength $arrivals] [figure $earliest] \
-        [figure [tcl::mathfunc::min {*}$midways]] [figure [expr {[tcl::mathop::+ {*}$midways] / [llength $midways]}]] \
-        [figure [tcl::mathfunc::max {*}$midways]] [figure $latest]] \t]
-    }
-    puts $report [join [list port $clock [figure $port_early] [figure $port_late]] \t]
-  } else {
-    # Internal clock tree paths of the model's clock pin
-    set channel [open $views/rem_top_func_$corner.lib r]
-    set text [read $channel]
-    close $channel
-    set start [string first "pin(\"$clock\")" $text]
-    if {$start < 0} {
-      stop "no pin $clock in rem_top_func_$corner.lib"
-    }
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    set tree {}
-    foreach bound {min max} {
-      set pattern {timing_type : BOUND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
-      if {![regexp [string map [list BOUND $bound] $pattern] $body -> value]} {
-        stop "no ${bound}_clock_tree_path rise on pin $clock in rem_top_func_$corner.lib"
-      }
-      lappend tree [figure $value]
-    }
-    puts $report [join [list tree $clock {*}$tree] \t]
   }
 }
 
@@ -285,5 +224,67 @@ foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
   puts $report [join [list slack $name $direction \
     [figure [get_property $port slack_max]] [figure [get_property $port slack_min]] $estimate] \t]
 }
+
+# Clock latency
+# Both sides are nominal and count from the clock edge at the source,
+# through the constraints' driver on the clock port. write_timing_model
+# writes its tree paths without derates, and a top balances its own tree
+# to them as they stand, so derates are taken off after the slacks. The
+# tree paths start from an ideal edge at the model's pin and hold the
+# wire to the first buffer, which the block lumps into the driver's
+# delay. The model's figure is therefore its pin arrival in the wrapper
+# plus the tree path, not the tree path alone.
+unset_timing_derate
+foreach clock {clk csr_clk} {
+  if {$side eq "block"} {
+    # Registers and macros, clock gates aside
+    set groups [dict create registers {} macros {}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+      if {[string match */ICG* $cell]} {
+        continue
+      }
+      set group [expr {[string match */fakeram* $cell] ? "macros" : "registers"}]
+      dict lappend groups $group [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+    dict for {group arrivals} $groups {
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      # Earliest early and latest late arrival, and the midway arrivals
+      # (between early and late)
+      set earliest [tcl::mathfunc::min {*}[lmap pair $arrivals {lindex $pair 0}]]
+      set latest [tcl::mathfunc::max {*}[lmap pair $arrivals {lindex $pair 1}]]
+      set midways [lmap pair $arrivals {expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}}]
+      puts $report [join [list latency $clock $group [llength $arrivals] [figure $earliest] \
+        [figure [tcl::mathfunc::min {*}$midways]] [figure [expr {[tcl::mathop::+ {*}$midways] / [llength $midways]}]] \
+        [figure [tcl::mathfunc::max {*}$midways]] [figure $latest]] \t]
+    }
+  } else {
+    # Tree paths of the model's clock pin
+    set channel [open $views/rem_top_func_$corner.lib r]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$clock\")" $text]
+    if {$start < 0} {
+      stop "no pin $clock in rem_top_func_$corner.lib"
+    }
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set tree {}
+    foreach bound {min max} {
+      set pattern {timing_type : BOUND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+      if {![regexp [string map [list BOUND $bound] $pattern] $body -> value]} {
+        stop "no ${bound}_clock_tree_path rise on pin $clock in rem_top_func_$corner.lib"
+      }
+      lappend tree [figure $value]
+    }
+    set pin [get_pins u_rem/$clock]
+    lassign $tree tree_min tree_max
+    puts $report [join [list tree $clock [figure [expr {[get_property $pin arrival_min_rise] + $tree_min}]] \
+      [figure [expr {[get_property $pin arrival_max_rise] + $tree_max}]]] \t]
+  }
+}
+
 close $report
 puts "model-check: $side at $corner written to $out_dir/${side}_$corner.tsv"
