@@ -242,9 +242,9 @@ The pilot stream carries the values of all pilot positions of the cell-symbol in
 
 Cell-symbols are taken from the streams in the order of their header descriptors. For each stream and cell-symbol the block expects ``n`` values, counted from the codes, and so ``max(1, ceil(n / 8))`` beats (16 for the pilot stream) with the marker on the last. The block takes beats up to and including the first beat with the marker. When the marker comes early, the values that are missing are written as zero. When the marker does not come on the expected beat, the beats after it are dropped up to and including the beat with the marker. Both cases set the stream's error bit (``ERROR.sym`` bit ``l`` or ``ERROR.pil``). The next cell-symbol starts with the beat after the marker in both cases, so a bad cell-symbol never shifts the next one.
 
-The block may take beats of the next cell-symbol before the current one is complete. It stages up to six beats of each stream, so with no descriptors held a stream can still deliver six beats ahead.
+The block may take beats of the next cell-symbol before the current one is complete. It stages up to six beats of each stream, so with no descriptors held a stream can still deliver six beats ahead. With nothing staged, a layer or pilot stream that holds valid high has six beats taken, one in each of the six cycles after the cycle in which valid rises.
 
-The surplus beats of a long stream are dropped at one per cycle, starting in the cycle after the last window of the cell-symbol has taken its values, whether or not beats or descriptors of later cell-symbols have arrived. A long stream therefore costs no time once its marker beat has been taken and its cell-symbol has finished. The cell-symbols after it are written and started in exactly the cycles in which they would be after a correct stream. For example, when the padding beats of an empty cell-symbol are staged behind a long stream and its descriptors follow later, it starts the same number of cycles after its header as it does behind a correct stream.
+The surplus beats of a long stream are dropped at one per cycle, starting in the cycle after the last window of the cell-symbol has taken its values, whether or not beats or descriptors of later cell-symbols have arrived. This holds when nothing else happens in the block, so ``n`` staged surplus beats are gone ``n`` cycles after that window and the next beats find an empty staging. A long stream therefore costs no time once its marker beat has been taken and its cell-symbol has finished. The cell-symbols after it are written and started in exactly the cycles in which they would be after a correct stream. For example, when the padding beats of an empty cell-symbol are staged behind a long stream and its descriptors follow later, it starts the same number of cycles after its header as it does behind a correct stream.
 
 Transform outputs
 -----------------
@@ -360,6 +360,11 @@ In idle the standard-cell power must be at most 15% of that at full load, the su
 
 The limit rests on the root clock gates, instances of ``rem_clock_gate`` in ``rem_top``, which are closed in idle. Each gate must also be open in every cycle in which a register behind it must change, including the cycles that complete work after its cause has gone, such as dropping surplus beats or moving the last write of a cell-symbol into its macro. Synthesis also adds gates for register banks with a common enable, most of them below the root gates. Every gate is open while its reset is asserted and in scan shift.
 
+The gates show at the clock pins of the macros, and two rules hold there outside reset:
+
+- An access that is at a macro's pins (``ce_in`` high) in one cycle is taken at the next ``clk`` edge, so that macro's clock must have that edge. A grid write is at the pins in the cycle after the lane issues it and is in the macro at the end of that cycle. This holds for the last write of a cell-symbol as well, when nothing else uses the layer.
+- In idle the clocks of the 16 grid macros have no edge. The descriptor table and bitmap macros, which are behind ``u_gate_front``, are clocked in idle only while a register request is in progress, from ``csr_req`` rising to ``csr_ack`` falling, because a bitmap access opens that gate.
+
 .. list-table::
    :header-rows: 1
 
@@ -374,7 +379,7 @@ The limit rests on the root clock gates, instances of ``rem_clock_gate`` in ``re
      - beats are offered or staged (surplus beats until they are dropped), or the lane holds windows up to its grid write register
    * - ``u_gate_grid0`` to ``u_gate_grid3``
      - the four macros of one layer with their input and row registers
-     - that lane writes, up to the cycle in which its last write reaches the macro, or that layer reads
+     - that lane issues a write, a write is at the macro pins, or that layer reads
    * - ``u_gate_read0`` to ``u_gate_read3``
      - the read sequencer of one layer
      - that layer prefetches or streams
@@ -382,7 +387,7 @@ The limit rests on the root clock gates, instances of ``rem_clock_gate`` in ``re
      - configuration banks
      - a configuration write is executed
 
-The gates are not seen at the ports. Where their timing shows at the ports, as for surplus beats, the testbench checks it, and the idle measurement checks that they are closed in idle.
+The gates are not seen at the ports. Where their timing shows at the ports, as for surplus beats, the testbench checks it there. The two rules at the macro pins are not seen at the ports, and the testbench, which may not reach inside the design, does not check them. The idle measurement checks that the gates are closed in idle.
 
 Throughput
 ----------

@@ -1267,6 +1267,48 @@ module rem_tb;
     latency = int'(start_cycle[index] - header_cycle[index]);
   endtask
 
+  // With the descriptors held back and nothing staged, a DMRS symbol and a plain one must
+  // have each stream take six beats in the six cycles after its valid rises.
+  task automatic staged_rate(string where);
+    alloc_t allocs[$];
+    int rise[SOURCES];
+    int taken[SOURCES];
+    source_pause[DESC_SOURCE] = 1;
+    stim.full_band(3, 0, allocs);
+    foreach (rise[s]) begin
+      rise[s] = -1;
+      taken[s] = 0;
+    end
+
+    // sent at an edge, so that valid rises in cycle 0
+    @(posedge clk);
+    send(stim.make(5, 2, 0, 4'b0001, allocs));
+    send(stim.make(5, 3, 0, 4'b0000, allocs));
+    for (int n = 0; n < 40; n++) begin
+      if (n > 0) @(posedge clk);
+      #(period_ns * 0.8);
+      for (int s = 0; s < SOURCES; s++) begin
+        bit valid;
+        bit ready;
+        if (s == DESC_SOURCE) continue;
+        valid = s == PILOT_SOURCE ? pil_valid : sym_valid[s];
+        ready = s == PILOT_SOURCE ? pil_ready === 1'b1 : sym_ready[s] === 1'b1;
+        if (valid && rise[s] < 0) rise[s] = n;
+        if (valid && ready) begin
+          if (n != rise[s] + 1 + taken[s])
+            fail($sformatf("%s: stream %0d took beat %0d of an empty staging %0d cycles after valid rose, not %0d",
+                           where, s, taken[s] + 1, n - rise[s], taken[s] + 1));
+          taken[s]++;
+        end
+      end
+    end
+    for (int s = 0; s < SOURCES; s++)
+      if (s != DESC_SOURCE && taken[s] != 6)
+        fail($sformatf("%s: stream %0d took %0d beats ahead of its descriptors, not 6", where, s, taken[s]));
+    source_pause[DESC_SOURCE] = 0;
+    wait_drained();
+  endtask
+
   // R6: broken streams and descriptors, each followed by a correct cell-symbol
   task automatic test_errors();
     bank_t b;
@@ -1478,6 +1520,32 @@ module rem_tb;
                          n == 1 ? "layer" : "pilot", latency, reference));
         check_error(cs.errors, $sformatf("recovery case %0d", n));
       end
+    end
+
+    // Surplus pilot beats that fill the staging. Sixteen PTRS values use up one beat early in
+    // the band, so the six surplus beats behind it are all staged when the last window flushes
+    // them, and no beat is offered afterwards. They must still be dropped at one per cycle,
+    // leaving the staging empty for the next cell-symbols.
+    begin
+      bank_t ptrs_bank;
+      ptrs_bank = stim.random_bank();
+      ptrs_bank.ptrs_k4 = 0;
+      program_bank(7, 0, ptrs_bank);
+      sustained();
+      staged_rate("empty staging");
+      allocs.delete();
+      allocs.push_back(allocation(0, 31, 3, 0, 1));
+      allocs.push_back(allocation(32, RBS - 1));
+      cs = stim.make(7, 6, 0, 4'b0010, allocs);
+      if (cs.pilot_count != 16) fail($sformatf("full staging case: %0d pilots, not 16", cs.pilot_count));
+      cs.pilot_shift = 6;
+      cs.errors = '0;
+      cs.build(registers.bank(7, 0), registers, rng);
+      send(cs);
+      wait_drained();
+      cycles(100);
+      staged_rate("staging after a long pilot stream");
+      check_error(cs.errors, "full staging case");
     end
   endtask
 
