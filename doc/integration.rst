@@ -58,7 +58,7 @@ Pins are 0.024 x 0.084 um shapes on the die edge, at least three tracks (0.144 u
 Clocks and port budgets
 -----------------------
 
-``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock pin to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of runs record ``09_hold_cells`` (``make model-check``). ``make clock-report``, which counts from the clock edge at the port with the constraints' BUFx4 driver and its own extraction, reports a mean of 556.7 ps at SS and 333.8 ps at FF for ``clk`` on the same database; the difference (39 ps at SS, 28 ps at FF) is larger than the driver's delay and is not yet explained.
+``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock pin to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of runs record ``09_hold_cells`` (``make model-check``). ``make clock-report``, which counts from the clock edge at the port with the constraints' BUFx4 driver and its own extraction, reports a mean of 556.7 ps at SS and 333.8 ps at FF for ``clk`` on the same database; the difference (39 ps at SS, 28 ps at FF) is the BUFx4 driver and about 19 ps of wire from the pin to the first buffer, which the figures below take off.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ Every port budget counts from the mean arrival of its clock at the block's regis
 
 The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (405.5 and 585.0 ps on ``clk`` at SS, runs record ``09_hold_cells``), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
 
-The model is not accurate enough for sign-off. ``write_timing_model`` leaves out the OCV derates of the constraints (the model written with and without them is the same file), it assumes a sharp clock edge at the pin where sign-off sees 58 ps from the BUFx4 driver at SS, and it has one clock-to-output table for early and late paths. Against the block's own timing the model is optimistic in hold at every port group, as ``make model-check`` shows on the database of runs record ``09_hold_cells`` (model slack less block slack, largest at any port of the group):
+The model is not accurate enough for sign-off. ``write_timing_model`` leaves out every OCV derate, and a top derates only the model's clock-to-output arcs, so ``flow/views_corner.tcl`` raises each input's setup and hold values by what the derates cost its worst path in the block. The model is written from constraints without input drivers and output loads, because the tool would otherwise count the driver into every arc and keep the constraints' output load in its tables. It still has one clock-to-output table for early and late paths, taken from the latest path, and single setup and hold values at an ideal data edge. ``make model-check`` compares it with the block's own timing on the database of runs record ``10_delay_chains_and_eco`` (model slack less block slack, largest at any port of the group):
 
 .. list-table::
    :header-rows: 1
@@ -135,37 +135,37 @@ The model is not accurate enough for sign-off. ``write_timing_model`` leaves out
      - setup FF
      - hold FF
    * - descriptor, layer stream and pilot inputs
-     - +47.1 ps
-     - +33.7 ps
-     - +29.3 ps
-     - +18.5 ps
+     - +6.7 ps
+     - -6.6 ps
+     - +5.3 ps
+     - -5.4 ps
    * - ready outputs of the input streams
-     - -17.7 ps
-     - +41.4 ps
-     - -10.8 ps
-     - +23.9 ps
+     - -2.9 ps
+     - +38.6 ps
+     - -3.7 ps
+     - +19.5 ps
    * - transform inputs (``tx*_tready``, ``tx_start``)
-     - +48.2 ps
-     - +41.2 ps
-     - +34.5 ps
-     - +21.8 ps
+     - +6.5 ps
+     - -6.7 ps
+     - +5.3 ps
+     - -5.6 ps
    * - transform outputs
-     - -18.4 ps
-     - +51.9 ps
-     - -11.1 ps
-     - +28.3 ps
-   * - register port inputs and outputs
-     - +17.8 ps
-     - +29.6 ps
-     - +13.4 ps
-     - +17.7 ps
-   * - scan inputs and outputs
-     - +41.2 ps
+     - -3.1 ps
      - +48.3 ps
-     - +28.2 ps
-     - +26.2 ps
+     - -3.9 ps
+     - +24.4 ps
+   * - register port inputs and outputs
+     - +4.1 ps
+     - +18.5 ps
+     - +4.7 ps
+     - +11.4 ps
+   * - scan inputs and outputs
+     - +4.8 ps
+     - +37.7 ps
+     - +4.8 ps
+     - +20.7 ps
 
-The resets are off by far more (+532 ps at SS on ``rst_n``), because the model can't carry their ``set_max_delay -ignore_clock_latency`` bound. The chip should therefore be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty model used only to plan and to close the top level on the way there, with the figures above as extra margin.
+The clock latency of the model agrees with the block within 3.2 ps at both corners. The model is optimistic in hold at every output, and the resets are off by far more (+550 ps at SS on ``rst_n``), because the model can't carry their ``set_max_delay -ignore_clock_latency`` bound. The chip should therefore be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty model used only to plan and to close the top level on the way there, with the figures above as extra margin.
 
 Resets and modes
 ----------------
@@ -227,15 +227,15 @@ The specification allows 3% of static drop per rail from the supply to the cells
      - SRAM macros (estimate)
      - standard cells
    * - full load (``test=workload``)
-     - 95.73 mW
+     - 95.41 mW
      - 73.94 mW
-     - 21.79 mW
+     - 21.48 mW
    * - idle (``test=idle``, its quiet part)
-     - 36.29 mW
+     - 35.97 mW
      - 32.94 mW
-     - 3.356 mW (15.40% of full load, against 15%)
+     - 3.03 mW (14.11% of full load, against 15%)
 
-The figures are from the routed block of runs record ``09_hold_cells`` (``make idle-power``). The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``). It is 0.40 points over the limit.
+The figures are from the routed block of runs record ``10_delay_chains_and_eco`` (``make idle-power``). The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``).
 
 Views
 -----

@@ -148,7 +148,7 @@ The clock enters on the south edge at the mouth of the second slab's channel. Th
      - The tree builder builds the trunk to the gates and one subtree below each gate (BUFx12 at the root, BUFx4 to BUFx12 below, clusters of 20 sinks within 40 um, clock wires estimated on M5 and routed on M4 to M7). Each pair of macros gets a BUFx8 at its channel end, driven straight from its gate.
    * - balance
      - ``flow/cts_balance.tcl``
-     - The builder's delay chains come out. Late leaves are split, the leaves of each group are brought to its late end, the root gates to one arrival, and every group to one target, by BUFx2 chains as high in the tree as they serve and after a root gate rather than before it.
+     - The builder's delay chains come out. Late leaves, and leaves with a sink more than 40 um from their buffer, are split. The leaves of each group are brought to its late end, the root gates to one arrival, and every group to one target, by delay chains as high in the tree as they serve and after a root gate rather than before it. Chains are HB1xp67 delay cells, about a BUFx2's delay for less than half its switched energy, with a BUFx2 where a chain drives a clock gate or a macro.
    * - repair
      - ``flow/cts_repair.tcl``
      - Setup at SS, then hold at SS and FF with a 15 ps margin, with the HB4xp67 delay cell, which gives 2.5 times a BUFx2's delay at FF (``flow/hold_cells.tcl``).
@@ -176,6 +176,8 @@ Every sink is aimed at the common target plus a planned offset:
 Delay for the registers below a root gate sits right after the gate, so that in idle, with the gates closed, only the trunk, the ungated registers and their chains run. The gates that synthesis inferred keep their delay in front of their clock pins, because their enables come from registers of their own group or from the transform ready inputs, and an inferred gate clocked early would leave those paths too little time.
 
 The routed tree of runs record ``09_hold_cells`` on extracted parasitics (``make clock-report``): ``clk`` registers from 513.4 to 601.7 ps at SS (spread 88.3 ps) and from 307.7 to 360.7 ps at FF (53.0 ps); every port register inside its window (worst 45.0 ps at SS); macros 58.6 to 127.2 ps ahead of the registers that drive them at SS; 4,020 clock-tree cells and 8,172 hold cells.
+
+The tree of runs record ``10_delay_chains_and_eco``, with HB1xp67 chains, lowered idle power to 14.11% and clock-pin slew to 44.1 ps, but opened the ``clk`` spread to 143.7 ps at SS (52.0 ps at FF): the balance measures its chains before legalization, and legalized HB1xp67 cells lose about a quarter of their speed to wire at SS. 373 port registers then lie outside their window at SS.
 
 Resets
 ------

@@ -97,5 +97,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers; deck passes
      - 33,396 (10,202 standard cells without fill and taps, and macros)
+   * - ``10_delay_chains_and_eco``
+     - 4da9089 (``make signoff``, hold ECO on)
+     - GDS, full sign-off
+     - -17.0 ps at SS (sign-off, 22 endpoints)
+     - -0.22 ns
+     - +3.0 ps (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,464 (10,270 standard cells without fill and taps, and macros)
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``09_hold_cells`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``10_delay_chains_and_eco`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

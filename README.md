@@ -4,28 +4,28 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 ![layout without fill](runs/routed.png)
 
-The picture is the routed block of runs record `09_hold_cells` drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
+The picture is the routed block of runs record `10_delay_chains_and_eco` drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
 
-**The design is not signed off.** The last full sign-off run is runs record `09_hold_cells`: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on the flow of commit 3a15416, taken through `make final` from the balanced clock tree with hold repair on HB4 delay cells and without a hold ECO. Sign-off ended `SIGNOFF FAIL rem (not signed off): 25 passed; failed: clocks, electrical; open: slack`. Electrical and the port-register window failed only because their pending rows had nothing left under them; those rows are removed. Still open: hold on 42 to 45 endpoints (up to 17 ps), clock-pin slew on 3 pins, idle power at 15.40% and the timing model (`signoff/pending`). Release 1.0 has not been cut.
+**The design is not signed off.** The last full sign-off run is runs record `10_delay_chains_and_eco`: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on the flow of commit 4da9089, taken from the balanced clock tree through the hold ECO and `make final`. Sign-off ended `SIGNOFF FAIL rem (not signed off): 26 passed; failed: slack, clocks`; both groups also name a pending row (hold, clock-pin slew) that has nothing left under it, and those rows are removed. Hold is met at every corner, the hold ECO routes the whole block again with no marker, and idle power passes at 14.11%. The HB1 delay chains of the balance came out later at SS after legalization than the balance estimated, which opened the `clk` spread to 143.7 ps at SS, put 373 port registers outside their window at SS and left setup at -17.0 ps on 22 stream-input paths. Release 1.0 has not been cut.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | met in both modes at every corner, +7.9 ps (sign-off) | `09_hold_cells` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | **-17.0 ps** at SS, -9.9 ps at TT and FF, 42 to 45 of 31,619 endpoints, no hold ECO (sign-off, pending) | `09_hold_cells` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | 88.3 ps at SS, 53.0 ps at FF (extracted, `make clock-report`) | `09_hold_cells` |
-| port registers near the mean clock arrival | 47 ps | within the window at every corner (sign-off); worst 45.0 ps at SS, 21.7 ps at FF (`make clock-report`) | `09_hold_cells` |
-| clock-pin slew at TT | 60 ps | **67.6 ps** on 3 of 14,537 pins (sign-off, pending) | `09_hold_cells` |
-| placed cells | about 48,000 | **62,109** standard cells without taps, 8,172 of them hold cells (`make clock-report`) | `09_hold_cells` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | **-17.0 ps** at SS in `func`, 22 of 31,653 endpoints (`tx2_tready` to `u_reader.g_layer[2].port_data[50]`), met at TT and FF (sign-off) | `10_delay_chains_and_eco` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | met in both modes at every corner (sign-off) | `10_delay_chains_and_eco` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **143.7 ps** at SS, 52.0 ps at FF (extracted, `make clock-report`) | `10_delay_chains_and_eco` |
+| port registers near the mean clock arrival | 47 ps | **373 of 2,015 outside at SS**, worst +75.5 ps (`u_reader.g_layer[3].next_addr`, `tx3_tready`); inside at FF (`make clock-report`) | `10_delay_chains_and_eco` |
+| clock-pin slew at TT | 60 ps | 44.1 ps worst (sign-off) | `10_delay_chains_and_eco` |
+| placed cells | about 48,000 | **62,842** standard cells without taps, 8,895 of them hold cells (`make clock-report`) | `10_delay_chains_and_eco` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
 | cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `06_first_full_pass` |
 | cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `06_first_full_pass` |
 | start latency | <= 6 cycles | 2 | `06_first_full_pass` |
-| SLVT share of placed cells | <= 35% | 8.9% (`make slvt-share`) | `09_hold_cells` |
-| static IR drop per rail | <= 3% | VDD 2.33%, VSS 2.86%, sign-off ir fed at the planned M7 feed points, workload activity (west region 2.42% on run 06) | `09_hold_cells`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `09_hold_cells` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `09_hold_cells` |
-| idle standard-cell power | <= 15% of full load | **15.40%**, 3.356 of 21.79 mW at TT over the quiet part of the idle run (pending) | `09_hold_cells` |
-| DRC, LVS, routing | clean | clean (sign-off) | `09_hold_cells` |
+| SLVT share of placed cells | <= 35% | 8.9% (`make slvt-share`) | `10_delay_chains_and_eco` |
+| static IR drop per rail | <= 3% | VDD 2.36%, VSS 2.84%, sign-off ir fed at the planned M7 feed points, workload activity | `10_delay_chains_and_eco`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `10_delay_chains_and_eco` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `10_delay_chains_and_eco` |
+| idle standard-cell power | <= 15% of full load | 14.11%, 3.03 of 21.48 mW at TT over the quiet part of the idle run (`make idle-power`) | `10_delay_chains_and_eco` |
+| DRC, LVS, routing | clean | clean (sign-off) | `10_delay_chains_and_eco` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
@@ -44,15 +44,12 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Closed since the first full pass: every port has its buffer and data slew is met (sign-off finds nothing under either old row), every port register sits inside its window at every corner, the clock tree is balanced group by group, the committed flow routes with no marker, setup is met, hold misses fell from 969 to 1,258 endpoints at -104 ps to 42 to 45 at -17 ps, hold cells from 22,832 to 8,172, the sign-off IR drop is fed at the planned feed points, and the mutant that the old record called 30 is killed. Open, in order of the next work:
+Closed since the first full pass: every port has its buffer and data slew is met, hold is met at every corner after the hold ECO (from 969 to 1,258 endpoints at -104 ps in run 06), the hold ECO routes with no marker by routing the whole block again from its guides, idle power is under its limit, the committed flow routes with no marker, the sign-off IR drop is fed at the planned feed points, and mutants 30 and 97 are killed. Open, in order of the next work:
 
-- Hold, -17.0 ps at SS on 42 to 45 endpoints. The hold ECO repairs them to +5.1 ps on the extracted database (flow constraints; 100 cells new or moved), but its router stops with DRT-1231 (a pin without access point) on registers that the ECO did not touch, `u_csr.cfg1[1][318]` among them, on this block and on the pilot; clearing the wires around those pins only moved the stop to other registers two iterations later. `ECO_HOLD` therefore defaults to 0 (runs records `08_pilot_route_and_eco` and `09_hold_cells`). A full detailed route from the ECO's guides is the next attempt.
-- Clock-pin slew 67.6 ps at TT on 3 pins (`u_grid3.write_done`), 60 ps allowed.
-- 8,172 hold cells, about one on each scan hop and on each stream input: the input budgets count from the mean arrival with a minimum delay of zero, and the OCV split between the two clock paths alone needs about 17 ps at FF (runs record `09_hold_cells`). Chains ordered by clock leaf are the next step.
-- The `clk` spread is 88.3 ps at SS on extraction against 56.1 ps estimated at placement; the group below `u_gate_front` arrives 27 ps ahead of the mean.
-- Idle power 15.40%; on run 06 the trunk above the root gates and the ungated registers burned most of it.
-- The timing model is optimistic by up to 51.9 ps of hold against the block (`make model-check`), because `write_timing_model` carries no OCV (doc/integration.rst).
-- Mutants 97 and 108 still survive: one only delays the last grid write of a cell-symbol by a clock edge, the other keeps the front gate open in idle, which only power shows (runs record `04_bench_and_mutants`).
+- `clk` spread and port window at SS. The balance measures its HB1 chains stacked at one point, before legalization. Legalized, each element drives a few microns of wire, and an HB1xp67 then takes about 25 ps at SS instead of 19. On the chains of 13 to 15 elements in front of the inferred gates off the root, that makes their registers up to 90 ps late at SS (runs record `10_delay_chains_and_eco`). The balance must legalize before it measures, or place each chain in a row, and judge its last pass on legalized cells. The setup miss at SS on the stream-ready inputs comes with it.
+- The timing model is optimistic in output hold by up to 48.3 ps at SS (one clock-to-output table per edge, from the latest path), inputs are off by up to 6.7 ps and the model cannot carry the reset bound (`make model-check`, 30 misses; doc/integration.rst).
+- 8,895 hold cells, about one on each scan hop and on each stream input: the input budgets count from the mean arrival with a minimum delay of zero, and the OCV split between the two clock paths alone needs about 17 ps at FF (runs record `09_hold_cells`). Chains ordered by clock leaf are the next step.
+- Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
 - M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points (run 06), and the plan and review finding R8 say so.
 
 ## Tools
