@@ -9,6 +9,12 @@ open_stage 4_1_cts.odb 1
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+
+# Each pass legalizes before the next one measures. Stacked at one
+# point, an HB1xp67 chain element drives no wire; legalized, it drives
+# up to 0.9 fF and is about a quarter slower at SS (runs record
+# 10_delay_chains_and_eco).
+set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 
 # Delay chains out
@@ -54,15 +60,18 @@ set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach clock {clk csr_clk} {
   lassign [late_leaf_pass $block $clock 25.0 40.0 $leaf_master] split clusters
+  detailed_placement
   estimate_parasitics -placement
   puts "cts: $split late or wide $clock leaves split into $clusters"
   foreach step {20.0 14.0} {
     set inserted [leaf_pass $block $clock $step $delay_master]
+    detailed_placement
     estimate_parasitics -placement
     puts "cts: $inserted delay buffers at $clock leaves for steps of $step ps"
   }
   foreach step {20.0 12.0} {
     lassign [trunk_pass $block $clock $step $delay_master] gates latest earliest inserted
+    detailed_placement
     estimate_parasitics -placement
     puts [format "cts: %d %s trunk gates from %.1f to %.1f ps, %d delay buffers for steps of %.1f ps" \
       $gates $clock $earliest $latest $inserted $step]
@@ -77,6 +86,7 @@ foreach clock {clk csr_clk} {
   puts [format "cts: %s groups aimed at %.1f ps at SS" $clock $latest]
   foreach step {20.0 16.0 12.0} {
     set inserted [balance_pass $block $clock $latest $step $delay_master]
+    detailed_placement
     estimate_parasitics -placement
     puts "cts: $inserted delay buffers in $clock groups for steps of $step ps"
   }

@@ -145,3 +145,29 @@ Sign-off
 Own checks beside it: four-state, scan-shift, gds-layers, strap-share (M6 14.3%, M7 17.2%, west 25.6%), slvt-share (8.9% of 62,842 cells) and idle-power pass. idle-power: 3.03 of 21.48 mW, 14.11% (record 09: 3.356 of 21.79 mW, 15.40%). clock-report fails at SS on the port window; views-checks fails in ``model-check`` on 30 figures (output hold up to 48.3 ps at SS and 24.4 ps at FF, inputs up to 6.7 ps, the reset bound), and ``lef-check`` passes.
 
 The setup miss is on the stream-ready inputs whose port registers moved late at SS. The flow's ECO reported setup at +8.1 ps with the flow constraints after its repair; why sign-off sees -17.0 ps on these input paths was not traced in this record. The verdict with the new pending list was not rerun.
+
+Balance legalized before it measures
+------------------------------------
+
+``flow/cts_balance.tcl`` now runs ``detailed_placement`` after every pass, so each pass measures the chains as they will stand. That change was taken, in a scratch folder with the scripts of the change and 8 threads, from ``4_1_cts.odb`` of this record through the balance, the repair after the tree and global routing, and judged there on global-route parasitics. It has not been routed or signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - this record
+     - balance legalized
+   * - ``clk`` registers at SS (1st percentile, mean, 99th percentile, max)
+     - 604.6, 639.9, 705.3, 736.6 ps
+     - 600.2, 638.0, 668.7, 676.9 ps
+   * - ``clk`` registers at FF (1st percentile, 99th percentile)
+     - 359.7, 401.0 ps
+     - 349.0, 399.8 ps
+   * - setup after repair
+     - -9.6 ps
+     - +0.7 ps
+   * - hold (before the ECO)
+     - -16.6 ps
+     - -10.5 ps
+
+The late groups below the inferred gates off the root are gone. Whether the port window at SS closes is judged on the routed block.
