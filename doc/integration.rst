@@ -124,48 +124,13 @@ Every port budget counts from the mean arrival of its clock at the block's regis
 
 The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (405.5 and 585.0 ps on ``clk`` at SS, runs record ``09_hold_cells``), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
 
-The model is not accurate enough for sign-off. ``write_timing_model`` leaves out every OCV derate, and a top derates only the model's clock-to-output arcs, so ``flow/views_corner.tcl`` raises each input's setup and hold values by what the derates cost its worst path in the block. The model is written from constraints without input drivers and output loads, because the tool would otherwise count the driver into every arc and keep the constraints' output load in its tables. It still has one clock-to-output table for early and late paths, taken from the latest path, and single setup and hold values at an ideal data edge. ``make model-check`` compares it with the block's own timing on the database of runs record ``10_delay_chains_and_eco`` (model slack less block slack, largest at any port of the group):
+Each corner has two models of the same cell: ``rem_top_func_CORNER.lib``, the late model, for setup, and ``rem_top_func_CORNER_min.lib``, the early model, for hold, read with ``read_liberty -max`` and ``read_liberty -min`` (``set_min_library`` in other timers). ``write_timing_model`` gives each output one clock-to-output table, from its latest path, and Liberty has no second table for the early path of one arc; OpenSTA keeps the first of two equal arcs. The early model is therefore the late one with each clock-to-output table moved by the nominal spread between that output's latest and earliest path, by edge (up to 47 ps at SS). A top that reads only the late model times hold at the outputs on the latest path, which is optimistic.
 
-.. list-table::
-   :header-rows: 1
+``write_timing_model`` leaves out every OCV derate, and a top derates only the model's clock-to-output arcs, so ``flow/views_corner.tcl`` raises each input's setup and hold values by what the derates cost its worst path in the block. The models are written from constraints without a driver on the clock ports and without output loads, because the tool would otherwise count the clock driver into every arc and keep the constraints' output load in its tables. The data inputs keep their ``BUFx4`` driver, since the setup and hold values are single values and need the driver's slew at the port buffer. The resets are bounded with ``set_max_delay -ignore_clock_latency``, so their setup values are raised by the capture tree that the model takes off.
 
-   * - port group
-     - setup SS
-     - hold SS
-     - setup FF
-     - hold FF
-   * - descriptor, layer stream and pilot inputs
-     - +6.7 ps
-     - -6.6 ps
-     - +5.3 ps
-     - -5.4 ps
-   * - ready outputs of the input streams
-     - -2.9 ps
-     - +38.6 ps
-     - -3.7 ps
-     - +19.5 ps
-   * - transform inputs (``tx*_tready``, ``tx_start``)
-     - +6.5 ps
-     - -6.7 ps
-     - +5.3 ps
-     - -5.6 ps
-   * - transform outputs
-     - -3.1 ps
-     - +48.3 ps
-     - -3.9 ps
-     - +24.4 ps
-   * - register port inputs and outputs
-     - +4.1 ps
-     - +18.5 ps
-     - +4.7 ps
-     - +11.4 ps
-   * - scan inputs and outputs
-     - +4.8 ps
-     - +37.7 ps
-     - +4.8 ps
-     - +20.7 ps
+``make model-check`` compares both models with the block's own timing at each corner (model slack less block slack, largest at any port of the group). On the database of runs record ``10_delay_chains_and_eco``, every group is within 4.8 ps except ``tx0_tready``: -32.9 ps in setup and +28.6 ps in hold at SS, -14.3 and +12.4 ps at FF. That port's buffer stands 116 um from its pin (25.8 fF on the pin), and the top's driver sees the lumped capacitance where the block sees the wire. A buffer at that pin is the fix; it is open in the README.
 
-The clock latency of the model agrees with the block within 3.2 ps at both corners. The model is optimistic in hold at every output, and the resets are off by far more (+550 ps at SS on ``rst_n``), because the model can't carry their ``set_max_delay -ignore_clock_latency`` bound. The chip should therefore be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty model used only to plan and to close the top level on the way there, with the figures above as extra margin.
+The chip should still be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty models used to plan and to close the top level on the way there.
 
 Resets and modes
 ----------------
@@ -258,8 +223,8 @@ Views
      - floorplan and routing of the chip
      - 
    * - timing model
-     - ``rem_top_func_slow.lib``, ``rem_top_func_fast.lib``
-     - timing of the chip while it is integrated, with the margins above. Each corner is written in a session of its own, from the functional constraints without driving cells.
+     - ``rem_top_func_slow.lib``, ``rem_top_func_fast.lib`` (late), ``rem_top_func_slow_min.lib``, ``rem_top_func_fast_min.lib`` (early)
+     - timing of the chip while it is integrated: the late model for setup, the early one for hold. Each corner is written in a session of its own, from the functional constraints without clock drivers or output loads.
      - functional, SS and FF
    * - netlist
      - ``rem_top.v``, ``rem_top_pg.v``

@@ -83,7 +83,48 @@ proc derate_cost {port clock check edge} {
   return [expr {$nominal - $derated - ($derated_late - $nominal_late)}]
 }
 
-# Rewrite of the check values, pin by pin
+# Early model
+# write_timing_model gives each output one clock-to-output arc, from its
+# latest path, so a top would time hold at the output on the latest path
+# too (up to 48 ps optimistic at the slow corner). A second model, for
+# read_liberty -min, is the same cell with each clock-to-output delay
+# less the nominal spread between the output's latest and earliest path,
+# by edge. Liberty gives one arc no second table for early paths, and
+# OpenSTA keeps the first of two equal arcs. The load slope stays that of
+# the latest path: both end in the same port buffer.
+proc output_arrival {port delay edge} {
+  set paths [find_timing_paths -path_delay $delay -${edge}_to $port]
+  if {[llength $paths] != 1} {
+    error "no $delay $edge path to [get_full_name $port]"
+  }
+  return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+}
+
+set early_shifts {}
+foreach port [all_outputs] {
+  set shifts {}
+  foreach edge {rise fall} {
+    dict set shifts $edge [expr {[output_arrival $port min $edge] - [output_arrival $port max $edge]}]
+  }
+  dict set early_shifts [get_full_name $port] $shifts
+}
+
+# Reset inputs
+# rst_n and csr_rst_n are timed with set_max_delay -ignore_clock_latency
+# to their synchronizers, so the block's check leaves out the capture
+# tree, which the model's setup value takes off (about 550 ps at the slow
+# corner). Their values are raised by that tree again.
+set reset_latency {}
+foreach name {rst_n csr_rst_n} {
+  set paths [find_timing_paths -from [get_ports $name] -path_delay max]
+  if {[llength $paths] != 1} {
+    error "no max path from $name"
+  }
+  set clock_pin [get_property [lindex $paths 0] endpoint_clock_pin]
+  dict set reset_latency $name [get_property $clock_pin arrival_min_rise]
+}
+
+# Rewrite of the check values, and the early model, pin by pin
 set channel [open $model r]
 set lines [split [read $channel] \n]
 close $channel
@@ -91,26 +132,67 @@ set pin ""
 set clock ""
 set check ""
 set edge ""
+set table ""
 set raised 0
-set rewritten {}
+set reset_values 0
+set headers 0
+set shifted {}
+set late {}
+set early {}
 foreach line $lines {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   regexp {related_pin : "([^"]+)"} $line -> clock
   if {[regexp {timing_type : (\w+);} $line -> type]} {
     set check [expr {$type in {setup_rising hold_rising} ? [lindex [split $type _] 0] : ""}]
+    set check [expr {$type eq "rising_edge" ? "output" : $check}]
   }
   regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge
-  if {$check ne "" && $edge ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
-    set line "$head[format %.5f [expr {$value + [derate_cost $pin $clock $check $edge]}]]$tail"
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+  if {$check in {setup hold} && $edge ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
+    set value [expr {$value + [derate_cost $pin $clock $check $edge]}]
+    if {$check eq "setup" && [dict exists $reset_latency $pin]} {
+      set value [expr {$value + [dict get $reset_latency $pin]}]
+      incr reset_values
+    }
+    set line "$head[format %.5f $value]$tail"
     set edge ""
     incr raised
   }
-  lappend rewritten $line
+  if {[regexp {^library \(rem_top_func_\w+\) \{$} $line]} {
+    lappend late $line
+    lappend early [string map [list _$corner _${corner}_min] $line]
+    incr headers
+    continue
+  }
+  lappend late $line
+  if {$check eq "output" && $table in {cell_rise cell_fall}
+      && [regexp {^(\s*values\(")([-0-9.,]+)("\);)$} $line -> head values tail]} {
+    if {![dict exists $early_shifts $pin]} {
+      error "clock-to-output arc at $pin, which is no output"
+    }
+    set shift [dict get $early_shifts $pin [string range $table 5 end]]
+    set line "$head[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$tail"
+    dict set shifted $pin 1
+    set table ""
+  }
+  lappend early $line
 }
 if {$raised == 0} {
   error "no setup or hold values found in $model"
 }
-set channel [open $model w]
-puts -nonewline $channel [join $rewritten \n]
-close $channel
+if {$reset_values != [dict size $reset_latency]} {
+  error "$reset_values reset setup values found in $model"
+}
+if {$headers != 1} {
+  error "$headers library headers in $model"
+}
+if {[dict size $shifted] != [dict size $early_shifts]} {
+  error "early arcs for [dict size $shifted] of [dict size $early_shifts] outputs in $model"
+}
+foreach {path text} [list $model $late $views/rem_top_func_${corner}_min.lib $early] {
+  set channel [open $path w]
+  puts -nonewline $channel [join $text \n]
+  close $channel
+}
 puts "views: derates added to $raised setup and hold values of $model"
+puts "views: early clock-to-output delays of [dict size $shifted] outputs in rem_top_func_${corner}_min.lib"

@@ -88,7 +88,9 @@ if {$side eq "block"} {
   corner_libraries "asap7sc7p5t_INVBUF_LVT_${tag}_nldm_*.lib*" 1
   corner_libraries fakeram_256x128.lib 1
   corner_libraries fakeram7_128x64.lib 1
-  read_liberty [need_file $views/rem_top_func_$corner.lib "timing model"]
+  # Late model for setup, early model for hold
+  read_liberty -max [need_file $views/rem_top_func_$corner.lib "timing model"]
+  read_liberty -min [need_file $views/rem_top_func_${corner}_min.lib "early timing model"]
 
   set ports {}
   set channel [open [need_file $views/rem_top.v netlist] r]
