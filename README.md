@@ -47,7 +47,7 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 Closed since the first full pass: every port has its buffer and data slew is met, hold is met at every corner after the hold ECO (from 969 to 1,258 endpoints at -104 ps in run 06), the hold ECO routes with no marker by routing the whole block again from its guides, idle power is under its limit, the committed flow routes with no marker, the sign-off IR drop is fed at the planned feed points, and mutants 30 and 97 are killed. Open, in order of the next work:
 
 - `clk` spread and port window at SS. The balance measured its HB1 chains stacked at one point, before legalization. Legalized, each element drives a few microns of wire, and an HB1xp67 then takes about 25 ps at SS instead of 19. On the chains of 13 to 15 elements in front of the inferred gates off the root, that made their registers up to 90 ps late at SS, and the setup miss at SS on the stream-ready inputs comes with it (runs record `10_delay_chains_and_eco`). The balance now legalizes after every pass; at global route that took the 99th percentile of the `clk` registers at SS from 705.3 to 668.7 ps and the latest from 736.6 to 676.9 ps, and setup from -9.6 to +0.7 ps. It has not been routed or signed off yet.
-- The timing model is optimistic in output hold by up to 48.3 ps at SS (one clock-to-output table per edge, from the latest path), inputs are off by up to 6.7 ps and the model cannot carry the reset bound (`make model-check`, 30 misses; doc/integration.rst).
+- The timing model: each corner now has a late model for setup and an early one for hold (`read_liberty -min`), the data inputs keep their driver's slew and the resets their capture tree. On the run 10 database `make model-check` is within 4.8 ps everywhere except at `tx0_tready` (-32.9 ps setup, +28.6 ps hold at SS), whose port buffer stands 116 um from its pin: `buffer_ports` skips a port that already meets a buffer, and global placement had put that one beside its logic (doc/integration.rst).
 - 8,895 hold cells, about one on each scan hop and on each stream input: the input budgets count from the mean arrival with a minimum delay of zero, and the OCV split between the two clock paths alone needs about 17 ps at FF (runs record `09_hold_cells`). Chains ordered by clock leaf are the next step.
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
 - M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points (run 06), and the plan and review finding R8 say so.
