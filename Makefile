@@ -107,7 +107,7 @@ $(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb
 	$(call stage,$@,$< flow/cts_balance.tcl flow/clock_balance.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_balance))
 
 $(BUILD)/4_3_cts_repair.odb: $(BUILD)/4_2_balance.odb
-	$(call stage,$@,$< flow/cts_repair.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
+	$(call stage,$@,$< flow/cts_repair.tcl flow/hold_cells.tcl flow/scan_reorder.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
 
 cts: $(BUILD)/4_3_cts_repair.odb
 

@@ -187,7 +187,7 @@ Resets
 Modes and scan
 --------------
 
-In ``func`` mode ``test_mode`` and ``scan_en`` are held low by case analysis. In ``shift`` both are high, both clocks run at 10 ns and every clock gate is open through its test enable, driven by ``test_mode``. The core domain has 16 chains and the register-port domain one, so no chain mixes clocks and no lockup latch is needed. Flops are swapped for scan flops after the floorplan and chains are stitched by location after placement. No chain ends on the first stage of a synchronizer.
+In ``func`` mode ``test_mode`` and ``scan_en`` are held low by case analysis. In ``shift`` both are high, both clocks run at 10 ns and every clock gate is open through its test enable, driven by ``test_mode``. The core domain has 16 chains and the register-port domain one, so no chain mixes clocks and no lockup latch is needed. Flops are swapped for scan flops after the floorplan and chains are stitched by location after placement. Once the tree is built, each chain keeps its flops and ports and is regrouped so that the flops of one clock leaf follow each other (``flow/scan_reorder.tcl``), which halves the hops between leaves that need hold cells in shift. No chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------

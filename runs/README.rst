@@ -106,5 +106,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers; deck passes
      - 33,464 (10,270 standard cells without fill and taps, and macros)
+   * - ``11_model_port_buffers_scan_order``
+     - this record's commit; scratch from the ``4_2`` of the release run
+     - global route (port buffers and scan order)
+     - +0.27 ps (global route)
+     - 0
+     - -19.56 ps (global route, before the ECO)
+     - 0
+     - not routed
+     - 33,533 (10,339 standard cells and macros)
 
 Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``10_delay_chains_and_eco`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
