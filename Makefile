@@ -107,7 +107,7 @@ $(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb
 	$(call stage,$@,$< flow/cts_balance.tcl flow/clock_balance.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_balance))
 
 $(BUILD)/4_3_cts_repair.odb: $(BUILD)/4_2_balance.odb
-	$(call stage,$@,$< flow/cts_repair.tcl flow/hold_cells.tcl flow/scan_reorder.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
+	$(call stage,$@,$< flow/cts_repair.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
 
 cts: $(BUILD)/4_3_cts_repair.odb
 
@@ -127,9 +127,16 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef
 	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\
 	  ECO_HOLD=$(ECO_HOLD) OPENROAD=$(OPENROAD) $(FLOW_ENV) flow/eco.sh)
 
-route: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
+	$(call stage,$@,$< flow/vt_extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,vt_extract))
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb
+# Setup misses left after the ECO, by threshold-voltage swaps in place
+$(BUILD)/5_4_vt_swap.odb: $(BUILD)/5_3_eco.spef
+	$(call stage,$@,$< $(BUILD)/5_3_eco.odb flow/vt_swap.tcl constraints/rem_func.sdc $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,vt_swap))
+
+route: $(BUILD)/5_4_vt_swap.odb
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_vt_swap.odb
 	$(call stage,$@,$< flow/final.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,final))
 
 # GDS: the routed DEF merged with the cells' layouts. The fakeram
@@ -176,6 +183,7 @@ ir: $(BUILD)/reports/ir.rpt
         $(BUILD)/3_3_detail_place.odb $(BUILD)/4_1_cts.odb $(BUILD)/4_2_balance.odb $(BUILD)/4_3_cts_repair.odb \
         $(BUILD)/5_1_global_route.odb \
         $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(BUILD)/5_3_eco.odb \
+        $(BUILD)/5_3_eco.spef $(BUILD)/5_4_vt_swap.odb \
         $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
         $(BUILD)/reports/ir.rpt
 

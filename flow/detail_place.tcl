@@ -10,43 +10,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # logic or a register directly. Clock ports are left to the tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# buffer_ports skips a port whose only load or driver is already a
-# buffer, and global placement put some of those beside their logic
-# (tx0_tready's 115 um from its pin). Each moves to its pin.
-proc move_port_buffers {reach} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set moved {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk csr_clk}} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-      continue
-    }
-    set instance [[lindex $iterms 0] getInst]
-    set master [$instance getMaster]
-    if {![string match BUF* [$master getName]]} {
-      continue
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach * [$block getDbUnitsPerMicron]} {
-      continue
-    }
-    set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $instance setLocation $x $y
-    lappend moved "[$bterm getName] [$instance getName]"
-  }
-  puts "detail_place: [llength $moved] port buffers moved to their pins: [join $moved {, }]"
-}
-move_port_buffers 10
-
 # Tie cells
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H

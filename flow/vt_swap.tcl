@@ -1,0 +1,93 @@
+# Threshold-voltage swap on the routed database
+# The last setup misses after routing are a few picoseconds on a handful
+# of paths (-1.0 ps at SS in func on tx1_tready in the release run). An
+# LVT cell and its SLVT twin share one layout, so the data-path cells of
+# every path under the margin are swapped to SLVT in place: no cell
+# moves and no wire changes. Clock-tree cells, clock gates, registers
+# and hold cells keep their masters.
+
+source $::env(REM_ROOT)/flow/setup.tcl
+read_db $::env(REM_BUILD)/5_3_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(REM_ROOT)/constraints/rem_func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REM_BUILD)/5_3_eco.spef
+}
+
+# On the release run's database this session read +5.7 ps where
+# sign-off read -1.0 ps (its own extraction, and the reference register
+# of the port budgets that it picks from that), so the margin is 12 ps.
+set margin 12.0
+set db [ord::get_db]
+
+proc worst {delay corner} {
+  set paths [find_timing_paths -path_delay $delay -corner $corner]
+  if {[llength $paths] == 0} {
+    error "vt_swap: no $delay path at $corner"
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+proc swappable {instance} {
+  set name [$instance getName]
+  set master [[$instance getMaster] getName]
+  if {[regexp {^(clk|hold)} $name] || [regexp {^(ICG|DFF|SDF|HB|fakeram)} $master]} {
+    return ""
+  }
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ""
+  }
+  if {[$::db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_SL
+}
+
+set setup_before [worst max slow]
+set hold_before [worst min fast]
+puts [format "vt_swap: before, setup %.2f ps at SS, hold %.2f ps at FF (func)" $setup_before [worst min slow]]
+set swapped {}
+for {set round 0} {$round < 10} {incr round} {
+  if {[worst max slow] >= $margin} {
+    break
+  }
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+                  -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set instance [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$instance eq "NULL"} {
+        continue
+      }
+      set target [swappable $instance]
+      if {$target ne ""} {
+        # One library cell a corner, matched by name
+        replace_cell $cell [lindex [get_lib_cells */$target] 0]
+        lappend swapped "[$instance getName] $target"
+        incr changed
+      }
+    }
+  }
+  puts [format "vt_swap: round %d, %d cells swapped, setup %.2f ps at SS" $round $changed [worst max slow]]
+  if {$changed == 0} {
+    break
+  }
+}
+foreach line $swapped {
+  puts "vt_swap: $line"
+}
+set setup [worst max slow]
+set hold_slow [worst min slow]
+set hold_fast [worst min fast]
+puts [format "vt_swap: after, %d cells swapped, setup %.2f ps at SS, hold %.2f ps at SS and %.2f ps at FF (func)" \
+  [llength $swapped] $setup $hold_slow $hold_fast]
+if {$hold_slow < 0 || $hold_fast < 0} {
+  error "vt_swap: the swap broke hold"
+}
+save_stage 5_4_vt_swap.odb
