@@ -107,7 +107,7 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0 router markers; deck passes
      - 33,464 (10,270 standard cells without fill and taps, and macros)
    * - ``11_model_port_buffers_scan_order``
-     - this record's commit; scratch from the ``4_2`` of the release run
+     - 9fb4490; scratch from the ``4_2`` of the release run
      - global route (port buffers and scan order)
      - +0.27 ps (global route)
      - 0
@@ -115,5 +115,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - not routed
      - 33,533 (10,339 standard cells and macros)
+   * - ``12_release_1_0``
+     - c2ee260 end to end, then 39e9493 (``make signoff``, VT swap)
+     - GDS, full sign-off, ``SIGNOFF PASS``
+     - +6.1 ps (sign-off)
+     - 0
+     - +6.4 ps (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,419 (10,225 standard cells without fill and taps, and macros)
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``10_delay_chains_and_eco`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``12_release_1_0`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

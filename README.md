@@ -4,28 +4,28 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 ![layout without fill](runs/routed.png)
 
-The picture is the routed block of runs record `10_delay_chains_and_eco` drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
+The picture is the routed block of release 1.0 drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
 
-**The design is not signed off.** The last full sign-off run is runs record `10_delay_chains_and_eco`: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on the flow of commit 4da9089, taken from the balanced clock tree through the hold ECO and `make final`. Sign-off ended `SIGNOFF FAIL rem (not signed off): 26 passed; failed: slack, clocks`; both groups also name a pending row (hold, clock-pin slew) that has nothing left under it, and those rows are removed. Hold is met at every corner, the hold ECO routes the whole block again with no marker, and idle power passes at 14.11%. The HB1 delay chains of the balance came out later at SS after legalization than the balance estimated, which opened the `clk` spread to 143.7 ps at SS, put 373 port registers outside their window at SS and left setup at -17.0 ps on 22 stream-input paths. Release 1.0 has not been cut.
+**Release 1.0 is commit 39e9493, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** The release record is runs record `12_release_1_0`. A clean clone of c2ee260 ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` end to end and missed setup by 1.0 ps at SS on one endpoint; the same clone, moved to 39e9493 (a threshold-voltage swap after the ECO and the early timing models; the stages up to the ECO byte-identical), ran `make signoff` again, which reran the swap, `final`, the views, sign-off and the own checks. Of the project's own checks, 8 pass and `views-checks` fails: the timing model is off by up to 39.9 ps at one port, `tx0_tready`. `signoff run --release` has not been run, since that item is open.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | **-17.0 ps** at SS in `func`, 22 of 31,653 endpoints (`tx2_tready` to `u_reader.g_layer[2].port_data[50]`), met at TT and FF (sign-off) | `10_delay_chains_and_eco` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | met in both modes at every corner (sign-off) | `10_delay_chains_and_eco` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **143.7 ps** at SS, 52.0 ps at FF (extracted, `make clock-report`) | `10_delay_chains_and_eco` |
-| port registers near the mean clock arrival | 47 ps | **373 of 2,015 outside at SS**, worst +75.5 ps (`u_reader.g_layer[3].next_addr`, `tx3_tready`); inside at FF (`make clock-report`) | `10_delay_chains_and_eco` |
-| clock-pin slew at TT | 60 ps | 44.1 ps worst (sign-off) | `10_delay_chains_and_eco` |
-| placed cells | about 48,000 | **62,842** standard cells without taps, 8,895 of them hold cells (`make clock-report`) | `10_delay_chains_and_eco` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +6.1 ps at SS, +103.5 ps at TT, +148.5 ps at FF in `func`; +315.4 ps at SS in `shift` (sign-off) | `12_release_1_0` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | +8.3 ps at SS, +13.0 ps at TT, +6.4 ps at FF, both modes (sign-off) | `12_release_1_0` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **83.5 ps** at SS, 50.5 ps at FF (extracted, `make clock-report`) | `12_release_1_0` |
+| port registers near the mean clock arrival | 47 ps | 35.8 ps worst at SS, 0 of 2,043 outside at any corner (sign-off) | `12_release_1_0` |
+| clock-pin slew at TT | 60 ps | 49.7 ps worst (sign-off) | `12_release_1_0` |
+| placed cells | about 48,000 | **62,401** standard cells without taps, 8,545 of them hold cells (`make clock-report`) | `12_release_1_0` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `06_first_full_pass` |
-| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `06_first_full_pass` |
-| start latency | <= 6 cycles | 2 | `06_first_full_pass` |
-| SLVT share of placed cells | <= 35% | 8.9% (`make slvt-share`) | `10_delay_chains_and_eco` |
-| static IR drop per rail | <= 3% | VDD 2.36%, VSS 2.84%, sign-off ir fed at the planned M7 feed points, workload activity | `10_delay_chains_and_eco`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `10_delay_chains_and_eco` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `10_delay_chains_and_eco` |
-| idle standard-cell power | <= 15% of full load | 14.11%, 3.03 of 21.48 mW at TT over the quiet part of the idle run (`make idle-power`) | `10_delay_chains_and_eco` |
-| DRC, LVS, routing | clean | clean (sign-off) | `10_delay_chains_and_eco` |
+| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `12_release_1_0` |
+| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `12_release_1_0` |
+| start latency | <= 6 cycles | 2 | `12_release_1_0` |
+| SLVT share of placed cells | <= 35% | 8.9% (`make slvt-share`) | `12_release_1_0` |
+| static IR drop per rail | <= 3% | VDD 2.31%, VSS 2.85%, sign-off ir fed at the planned M7 feed points, workload activity | `12_release_1_0`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `12_release_1_0` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `12_release_1_0` |
+| idle standard-cell power | <= 15% of full load | 13.94%, 2.985 of 21.41 mW at TT over the quiet part of the idle run (`make idle-power`) | `12_release_1_0` |
+| DRC, LVS, routing | clean | clean (sign-off) | `12_release_1_0` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
@@ -44,13 +44,14 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Closed since the first full pass: every port has its buffer and data slew is met, hold is met at every corner after the hold ECO (from 969 to 1,258 endpoints at -104 ps in run 06), the hold ECO routes with no marker by routing the whole block again from its guides, idle power is under its limit, the committed flow routes with no marker, the sign-off IR drop is fed at the planned feed points, and mutants 30 and 97 are killed. Open, in order of the next work:
+Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Open, in order of the next work:
 
-- `clk` spread and port window at SS. The balance measured its HB1 chains stacked at one point, before legalization. Legalized, each element drives a few microns of wire, and an HB1xp67 then takes about 25 ps at SS instead of 19. On the chains of 13 to 15 elements in front of the inferred gates off the root, that made their registers up to 90 ps late at SS, and the setup miss at SS on the stream-ready inputs comes with it (runs record `10_delay_chains_and_eco`). The balance now legalizes after every pass; at global route that took the 99th percentile of the `clk` registers at SS from 705.3 to 668.7 ps and the latest from 736.6 to 676.9 ps, and setup from -9.6 to +0.7 ps. It has not been routed or signed off yet.
-- The timing model: each corner now has a late model for setup and an early one for hold (`read_liberty -min`), the data inputs keep their driver's slew and the resets their capture tree. On the run 10 database `make model-check` is within 4.8 ps everywhere except at `tx0_tready` (-32.9 ps setup, +28.6 ps hold at SS), whose port buffer stands 116 um from its pin: `buffer_ports` skips a port that already meets a buffer, and global placement had put that one beside its logic (doc/integration.rst).
-- 8,895 hold cells, about one on each scan hop and on each stream input: the input budgets count from the mean arrival with a minimum delay of zero, and the OCV split between the two clock paths alone needs about 17 ps at FF (runs record `09_hold_cells`). Chains ordered by clock leaf are the next step.
+- The timing model at `tx0_tready`: -39.9 ps in setup and +33.7 ps in hold at SS against the block (`make model-check`, 4 misses; every other port group within 3.7 ps). Its port buffer stands 116 um from the pin: `buffer_ports` skips a port that already meets a buffer, and global placement had put that one beside its logic, so the pin carries 25.8 fF of wire. `flow/port_buffers.tcl` moves such buffers to their pins; it is not called by the release flow and has been judged at placement and global routing only (runs record `11_model_port_buffers_scan_order`).
+- 62,401 placed cells against the planned 48,000, of which 8,545 are hold cells, most on scan hops between clock leaves. `flow/scan_reorder.tcl` regroups each chain by clock leaf after the tree; on a copy of the release run's tree it took the hold buffers to 6,535 at global routing, and with the port-buffer move the block routed with no marker in scratch. Not yet in the flow or signed off.
+- The `clk` spread is 83.5 ps at SS against the plan's 60 ps; the port window, which is the limit, holds.
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
 - M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points (run 06), and the plan and review finding R8 say so.
+- `signoff run signoff/rem.toml --release` has not been run.
 
 ## Tools
 
@@ -68,7 +69,7 @@ It runs `signoff run signoff/rem.toml --only lock,design,bench,coverage,mutants`
 |---|---|
 | `make stack` | derives the M1 to M7 platform copy from the installed kit under `build/platform` |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | the flow stages, each writing a database under `build/rem` and rerun only when its inputs' content changes; `final` also streams `build/rem/6_final.gds` |
-| `make views` | hand-off views in `build/rem/views`: GDS, LEF abstract, netlists, SPEF and Liberty per corner, SDC per mode |
+| `make views` | hand-off views in `build/rem/views`: GDS, LEF abstract, netlists, SPEF per corner, late and early Liberty models per corner, SDC per mode |
 | `make power-sources` | writes the planned M7 feed points of the routed grid into `signoff/rem.sources.toml` (generated, committed) |
 | `make picture`, `make clock-picture` | the layout without fill and the clock tree over the floorplan, drawn from a database (`PICTURE_ODB`) |
 | `make signoff` | the flow to GDS, the views, `signoff run signoff/rem.toml` in full and the project's own checks below, with a closing count |
