@@ -96,7 +96,7 @@ $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_global_place.odb
 	$(call stage,$@,$< flow/scan_stitch.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,scan_stitch))
 
 $(BUILD)/3_3_detail_place.odb: $(BUILD)/3_2_scan_stitch.odb
-	$(call stage,$@,$< flow/detail_place.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,detail_place))
+	$(call stage,$@,$< flow/detail_place.tcl flow/port_buffers.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,detail_place))
 
 place: $(BUILD)/3_3_detail_place.odb
 
@@ -107,7 +107,7 @@ $(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb
 	$(call stage,$@,$< flow/cts_balance.tcl flow/clock_balance.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_balance))
 
 $(BUILD)/4_3_cts_repair.odb: $(BUILD)/4_2_balance.odb
-	$(call stage,$@,$< flow/cts_repair.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
+	$(call stage,$@,$< flow/cts_repair.tcl flow/hold_cells.tcl flow/scan_reorder.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,cts_repair))
 
 cts: $(BUILD)/4_3_cts_repair.odb
 

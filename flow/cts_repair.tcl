@@ -2,7 +2,10 @@
 
 source $::env(REM_ROOT)/flow/setup.tcl
 source $::env(REM_ROOT)/flow/hold_cells.tcl
+source $::env(REM_ROOT)/flow/scan_reorder.tcl
 open_stage 4_2_balance.odb 1
+
+reorder_scan_chains 17
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement

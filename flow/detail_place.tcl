@@ -1,6 +1,7 @@
 # Repair and detailed placement
 
 source $::env(REM_ROOT)/flow/setup.tcl
+source $::env(REM_ROOT)/flow/port_buffers.tcl
 open_stage 3_2_scan_stitch.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -9,6 +10,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Every switching port gets a buffer at its pin, so that no port meets
 # logic or a register directly. Clock ports are left to the tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+move_port_buffers 10
 
 # Tie cells
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L

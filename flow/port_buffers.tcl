@@ -1,8 +1,4 @@
 # Port buffers moved to their pins
-# Not yet called by the flow: release 1.0 is built without it. The next
-# full run calls move_port_buffers 10 in detail_place.tcl right after
-# buffer_ports, and scan_reorder.tcl from cts_repair.tcl (runs record
-# 11_model_port_buffers_scan_order).
 
 # buffer_ports skips a port whose only load or driver is already a
 # buffer, and global placement put some of those beside their logic

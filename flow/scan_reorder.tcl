@@ -1,7 +1,4 @@
 # Scan chains reordered by clock leaf
-# Not yet called by the flow: release 1.0 is built without it. The next
-# full run calls reorder_scan_chains 17 in cts_repair.tcl right after
-# open_stage (runs record 11_model_port_buffers_scan_order).
 
 # Stitching by location (scan_stitch.tcl) comes before the tree, so a
 # chain crosses from one leaf to the next wherever its walk does, and
