@@ -49,9 +49,11 @@ foreach instance [$block getInsts] {
 # leaving scan_en free so that shift paths are covered, and only where
 # setup keeps its margin at SS. The hold margin covers the change from
 # routing the whole block again.
+# No buffer removal on the routed block: its move crashed repair_timing
+# (signal 11 in UnbufferMove after RSZ-0075 on a placement buffer).
 global_route -start_incremental
 if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 }
 if {$repair_hold} {
   allow_hold_cells
