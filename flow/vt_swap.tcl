@@ -4,7 +4,8 @@
 # LVT cell and its SLVT twin share one layout, so the data-path cells of
 # every path under the margin are swapped to SLVT in place: no cell
 # moves and no wire changes. Clock-tree cells, clock gates, registers
-# and hold cells keep their masters.
+# and hold cells keep their masters, except the drivers of a slew miss
+# (below).
 
 source $::env(REM_ROOT)/flow/setup.tcl
 read_db $::env(REM_BUILD)/5_3_eco.odb
@@ -79,6 +80,71 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
+# Slew
+# A scan hop that the reorder stretches can leave a weak scan flop
+# driving 90 um of wire, over the 320 ps limit at SS once routed. The
+# driver of every input pin within 5% of its limit goes to SLVT, flops
+# included; clock-tree cells and clock gates keep their masters.
+proc slew_target {instance} {
+  set name [$instance getName]
+  set master [[$instance getMaster] getName]
+  if {[regexp {^clk} $name] || [regexp {^(ICG|fakeram)} $master]} {
+    return ""
+  }
+  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ""
+  }
+  if {[$::db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_SL
+}
+
+set slew_limit 320.0
+set slew_margin 0.05
+set slew_swapped 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $slew_limit * (1.0 - $slew_margin)} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set instance [sta::sta_to_db_inst $cell]
+    set target [slew_target $instance]
+    if {$target ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+      lappend swapped "[$instance getName] $target (slew [format %.1f $slew] ps at [get_full_name $pin])"
+      incr slew_swapped
+    }
+  }
+}
+set slew_left 0
+set slew_worst 0.0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} {
+    continue
+  }
+  set slew_worst [expr {max($slew_worst, $slew)}]
+  if {$slew > $slew_limit} {
+    puts "vt_swap: slew [format %.1f $slew] ps at [get_full_name $pin]"
+    incr slew_left
+  }
+}
+puts [format "vt_swap: slew, %d drivers swapped, worst %.1f ps, %d pins over %.0f ps" \
+  $slew_swapped $slew_worst $slew_left $slew_limit]
+
 foreach line $swapped {
   puts "vt_swap: $line"
 }
