@@ -3,7 +3,7 @@ Caminha-REM integration notes
 
 Caminha-REM (``rem_top``) is a hard block of 325.080 x 203.040 um on the ASAP7 stack cut at M7. It takes descriptors on the north edge, the layer and pilot streams on the west edge, streams the finished grid out on the east edge, and has its register port, scan, clock and resets on the south edge. The block uses every layer from M1 to M7 for its own signals and its power grid, and it is fed on M7. These notes give what the chip team needs to place, connect, time and power it. Behaviour at the ports is specified in the interface specification.
 
-The block is not signed off yet. Every figure below comes from the first full pass (runs record ``06_first_full_pass``) unless a row names another run, and will be replaced by the figures of the release run.
+Every figure below comes from the release 1.0 build (runs record ``13_release_1_0_rebuild``) unless it names another run.
 
 Outline and keep-outs
 ---------------------
@@ -58,7 +58,7 @@ Pins are 0.024 x 0.084 um shapes on the die edge, at least three tracks (0.144 u
 Clocks and port budgets
 -----------------------
 
-``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock edge at the source, through the constraints' ``BUFx4_ASAP7_75t_L`` driver and the wire from the pin, to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of the release database (runs record ``12_release_1_0``, ``make model-check``).
+``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock edge at the source, through the constraints' ``BUFx4_ASAP7_75t_L`` driver and the wire from the pin, to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of the release database (runs record ``13_release_1_0_rebuild``, ``make model-check``).
 
 .. list-table::
    :header-rows: 1
@@ -71,24 +71,24 @@ Clocks and port budgets
      - FF range
    * - ``clk``
      - 14,449 registers
-     - 576.0 ps
-     - 532.6 to 615.9 ps
-     - 341.5 ps
-     - 317.6 to 368.1 ps
+     - 571.7 ps
+     - 516.1 to 624.0 ps
+     - 337.5 ps
+     - 313.1 to 362.4 ps
    * - ``clk``
      - 18 SRAM macros (estimate)
-     - 497.6 ps
-     - 456.2 to 517.2 ps
-     - 300.1 ps
-     - 273.5 to 317.5 ps
+     - 488.9 ps
+     - 442.7 to 508.1 ps
+     - 292.5 ps
+     - 262.3 to 306.3 ps
    * - ``csr_clk``
      - 88 registers
-     - 176.0 ps
-     - 168.1 to 193.0 ps
-     - 105.9 ps
-     - 101.4 to 113.6 ps
+     - 174.3 ps
+     - 167.0 to 191.5 ps
+     - 104.7 ps
+     - 100.8 to 112.5 ps
 
-Every port budget counts from the mean arrival of its clock at the block's registers, macros left out. A top-level register that launches into the block must therefore be clocked as if it sat at that mean, which at SS is 576 ps after the clock edge at the source of ``clk``, and its data must reach the pin within the budget after that. Outputs are budgeted the same way for the capturing register. Every port is driven or captured by a register with at most one gate between. The constraints assume a ``BUFx4_ASAP7_75t_L`` driver on every input and 5 fF on every output.
+Every port budget counts from the mean arrival of its clock at the block's registers, macros left out. A top-level register that launches into the block must therefore be clocked as if it sat at that mean, which at SS is 572 ps after the clock edge at the source of ``clk``, and its data must reach the pin within the budget after that. Outputs are budgeted the same way for the capturing register. Every port is driven or captured by a register with at most one gate between. The constraints assume a ``BUFx4_ASAP7_75t_L`` driver on every input and 5 fF on every output.
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +122,13 @@ Every port budget counts from the mean arrival of its clock at the block's regis
      - 30% of the period
      - 0
 
-The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (423.1 and 604.3 ps on ``clk`` at SS, runs record ``12_release_1_0``), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
+The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (436.2 and 635.9 ps on ``clk`` at SS, runs record ``13_release_1_0_rebuild``), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
 
 Each corner has two models of the same cell: ``rem_top_func_CORNER.lib``, the late model, for setup, and ``rem_top_func_CORNER_min.lib``, the early model, for hold, read with ``read_liberty -max`` and ``read_liberty -min`` (``set_min_library`` in other timers). ``write_timing_model`` gives each output one clock-to-output table, from its latest path, and Liberty has no second table for the early path of one arc; OpenSTA keeps the first of two equal arcs. The early model is therefore the late one with each clock-to-output table moved by the nominal spread between that output's latest and earliest path, by edge (up to 47 ps at SS). A top that reads only the late model times hold at the outputs on the latest path, which is optimistic.
 
 ``write_timing_model`` leaves out every OCV derate, and a top derates only the model's clock-to-output arcs, so ``flow/views_corner.tcl`` raises each input's setup and hold values by what the derates cost its worst path in the block. The models are written from constraints without a driver on the clock ports and without output loads, because the tool would otherwise count the clock driver into every arc and keep the constraints' output load in its tables. The data inputs keep their ``BUFx4`` driver, since the setup and hold values are single values and need the driver's slew at the port buffer. The resets are bounded with ``set_max_delay -ignore_clock_latency``, so their setup values are raised by the capture tree that the model takes off.
 
-``make model-check`` compares both models with the block's own timing at each corner (model slack less block slack, largest at any port of the group). On the release database every group is within 3.7 ps except ``tx0_tready``: -39.9 ps in setup and +33.7 ps in hold at SS, -15.5 and +13.5 ps at FF (runs record ``12_release_1_0``), pessimistic for setup and optimistic for hold. That port's buffer stands 116 um from its pin (25.8 fF on the pin), and the top's driver sees the lumped capacitance where the block sees the wire. A top that closes hold at ``tx0_tready`` on the model needs 34 ps of margin there. A buffer at that pin is the fix; it is open in the README.
+``make model-check`` compares both models with the block's own timing at each corner (model slack less block slack, largest at any port of the group). On the release database every port group is within 4.1 ps at SS and 3.4 ps at FF, and the clock latencies within 3.0 ps (runs record ``13_release_1_0_rebuild``). The largest differences are at the register-port inputs at SS, -4.0 ps in setup and +4.1 ps in hold, so a top that closes hold there on the model keeps 5 ps of margin. The port buffers stand at their pins; in the first release build, runs record ``12_release_1_0``, the buffer of ``tx0_tready`` stood 116 um inside and the model read 33.7 ps optimistic in hold there.
 
 The chip should still be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty models used to plan and to close the top level on the way there.
 
@@ -182,7 +182,7 @@ Supplies and power
 
 The block has one supply pair, VDD and VSS, on 43 M7 straps each. The straps are 0.544 um wide, run from y 2.151 to 200.889 um, and repeat every 5.120 um over the west region (x below 72 um) and every 8.576 um over the macro field. The chip feeds each rail on those straps at a 50 um pitch, VDD offset by 25 um from VSS, and along every core edge at the same pitch. Run 06 places 48 VDD and 40 VSS feed points.
 
-The specification allows 3% of static drop per rail from the supply to the cells, and the drop of the chip's grid and the block's grid add. Fed at the planned points (``signoff/rem.sources.toml``, written by ``make power-sources``), the sign-off drop of the block at the workload's power at TT (0.7 V) is 2.31% on VDD (16.1 mV) and 2.85% on VSS (19.9 mV) in the release run, with the macros at the specification's one access per cycle. That leaves the chip 0.69% on VDD and only 0.15% on VSS up to the feed points. The worst VSS drop lies in the corridor beside the lane 1 channel, not in the west region (2.42%), so more feed points along the corridor, or a wider M6 over it, would give the chip more room.
+The specification allows 3% of static drop per rail from the supply to the cells, and the drop of the chip's grid and the block's grid add. Fed at the planned points (``signoff/rem.sources.toml``, written by ``make power-sources``), the sign-off drop of the block at the workload's power at TT (0.7 V) is 2.30% on VDD (16.1 mV) and 2.86% on VSS (20.0 mV) in the release run (runs record ``13_release_1_0_rebuild``), with the macros at the specification's one access per cycle. That leaves the chip 0.70% on VDD and only 0.14% on VSS up to the feed points. The worst VSS drop lies in the corridor beside the lane 1 channel, not in the west region (2.42%), so more feed points along the corridor, or a wider M6 over it, would give the chip more room.
 
 .. list-table::
    :header-rows: 1
@@ -192,15 +192,15 @@ The specification allows 3% of static drop per rail from the supply to the cells
      - SRAM macros (estimate)
      - standard cells
    * - full load (``test=workload``)
-     - 95.34 mW
-     - 73.93 mW
-     - 21.41 mW
+     - 95.44 mW
+     - 73.94 mW
+     - 21.51 mW
    * - idle (``test=idle``, its quiet part)
-     - 35.92 mW
+     - 35.93 mW
      - 32.94 mW
-     - 2.985 mW (13.94% of full load, against 15%)
+     - 2.996 mW (13.93% of full load, against 15%)
 
-The figures are from the release run, runs record ``12_release_1_0`` (``make idle-power``). The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``).
+The figures are from the release run, runs record ``13_release_1_0_rebuild`` (``make idle-power``). The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``).
 
 Views
 -----

@@ -177,7 +177,7 @@ Delay for the registers below a root gate sits right after the gate, so that in 
 
 The routed tree of runs record ``09_hold_cells`` on extracted parasitics (``make clock-report``): ``clk`` registers from 513.4 to 601.7 ps at SS (spread 88.3 ps) and from 307.7 to 360.7 ps at FF (53.0 ps); every port register inside its window (worst 45.0 ps at SS); macros 58.6 to 127.2 ps ahead of the registers that drive them at SS; 4,020 clock-tree cells and 8,172 hold cells.
 
-The tree of runs record ``10_delay_chains_and_eco``, with HB1xp67 chains, lowered idle power to 14.11% and clock-pin slew to 44.1 ps, but opened the ``clk`` spread to 143.7 ps at SS (52.0 ps at FF): the balance measured its chains before legalization, and legalized HB1xp67 cells lose about a quarter of their speed to wire at SS. 373 port registers then lay outside their window at SS. The balance now legalizes after every pass. In the release run (runs record ``12_release_1_0``) the ``clk`` registers arrive from 533.0 to 616.5 ps at SS (spread 83.5 ps) and from 317.8 to 368.4 ps at FF (50.5 ps), every port register inside its window (worst 35.8 ps at SS), with 3,933 clock-tree cells and 8,545 hold cells. After the hold ECO a threshold-voltage swap (``flow/vt_swap.tcl``) moves the LVT data-path cells of every path within 12 ps of a setup miss at SS to their SLVT twins in place, 24 cells in the release run.
+The tree of runs record ``10_delay_chains_and_eco``, with HB1xp67 chains, lowered idle power to 14.11% and clock-pin slew to 44.1 ps, but opened the ``clk`` spread to 143.7 ps at SS (52.0 ps at FF): the balance measured its chains before legalization, and legalized HB1xp67 cells lose about a quarter of their speed to wire at SS. 373 port registers then lay outside their window at SS. The balance now legalizes after every pass. In the first release build (runs record ``12_release_1_0``) the ``clk`` registers arrived from 533.0 to 616.5 ps at SS (spread 83.5 ps), with 8,545 hold cells. In release 1.0 as rebuilt with the port buffers at their pins and the scan chains regrouped by clock leaf (runs record ``13_release_1_0_rebuild``) they arrive from 516.5 to 624.6 ps at SS (spread 108.1 ps) and from 313.3 to 362.7 ps at FF (49.4 ps), every port register inside its window (worst 42.6 ps at SS against 47.2 ps), with 3,933 clock-tree cells and 6,777 hold cells. After the hold ECO a threshold-voltage swap (``flow/vt_swap.tcl``) moves the LVT data-path cells of every path within 12 ps of a setup miss at SS to their SLVT twins in place, and the driver of every pin within 5% of the slew limit, flops included: 10 cells in release 1.0.
 
 Resets
 ------

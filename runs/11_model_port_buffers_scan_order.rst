@@ -90,3 +90,5 @@ Judged on copies of the release run's ``4_2_balance.odb`` (4 threads; the hold f
      - 33,533 um2
 
 The regrouped chains cost wire: global route gave 983,817 um of wire against 918,696 um in the release run (+7.1%, about 4.5 um a scan hop), with no overflow. A walk of the leaves that also orders each leaf's flops by distance is the next step. With the port buffers alone, global route gave +2.54 ps setup and -16.33 ps hold, with 8,435 hold buffers. The combined scratch copy then ran ``flow/detail_route.tcl`` on 6 threads beside the release run: 867,114 um of wire and no marker after its last iteration, in about two hours. Neither change has been through the hold ECO or sign-off, and release 1.0 calls neither: both are kept in ``flow/port_buffers.tcl`` and ``flow/scan_reorder.tcl``, which no stage sources yet.
+
+Both changes are in the stages from commit 705a37a on, and release 1.0 was rebuilt with them (runs record ``13_release_1_0_rebuild``).

@@ -1,6 +1,8 @@
 Release 1.0
 ===========
 
+This is the first build of release 1.0. Release 1.0 was rebuilt with the port buffers at their pins and the scan chains regrouped by clock leaf, and runs record ``13_release_1_0_rebuild`` replaces this one as its release record.
+
 Release 1.0 is built from a clean clone with an empty build folder under ``/var/cache``. The clone of commit c2ee260 ran ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` once end to end (21:59 to 02:10 UTC, 3 h 33 min to GDS, 40 min for sign-off and the own checks beside it). That run missed setup by 1.0 ps at SS and nothing else. The clone was then moved to commit 39e9493, which adds the threshold-voltage swap after the ECO (``flow/vt_swap.tcl``, stage ``5_4_vt_swap``) and the views of runs record ``11_model_port_buffers_scan_order``, and ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran again in the same build folder. Every stage up to ``5_3_eco`` reported up to date (the flow files of those stages are byte-identical between the two commits), and the swap, ``final``, the views, sign-off and the own checks ran. The figures below are those of that second pass unless a row says otherwise.
 
 First pass, commit c2ee260

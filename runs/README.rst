@@ -124,5 +124,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers; deck passes
      - 33,419 (10,225 standard cells without fill and taps, and macros)
+   * - ``13_release_1_0_rebuild``
+     - 705a37a to the routed block, then f137c84 and a759aa8 in the same clean build folder (``make signoff``)
+     - GDS, full sign-off, ``SIGNOFF PASS``
+     - +14.5 ps (sign-off)
+     - 0
+     - +1.8 ps (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,297 (10,103 standard cells without fill and taps, and macros)
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``12_release_1_0`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``13_release_1_0_rebuild`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

@@ -6,26 +6,28 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 The picture is the routed block of release 1.0 drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
 
-**Release 1.0 is commit 39e9493, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** The release record is runs record `12_release_1_0`. A clean clone of c2ee260 ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` end to end and missed setup by 1.0 ps at SS on one endpoint; the same clone, moved to 39e9493 (a threshold-voltage swap after the ECO and the early timing models; the stages up to the ECO byte-identical), ran `make signoff` again, which reran the swap, `final`, the views, sign-off and the own checks. Of the project's own checks, 8 pass and `views-checks` fails: the timing model is off by up to 39.9 ps at one port, `tx0_tready`. `signoff run --release` has not been run, since that item is open.
+**Release 1.0 is commit a759aa8, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `13_release_1_0_rebuild`. A clean clone with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` three times in that folder: at 705a37a it built every stage through the extracted routed block and stopped in the ECO on an OpenROAD crash; at f137c84 (the ECO without buffer removal) it ran the ECO, the VT swap, `final`, the views and sign-off, which failed on one pin 0.2 ps over the slew limit; at a759aa8 (the VT swap also for slew) it reran the swap, `final`, the views, sign-off and the own checks. The stages reported up to date had byte-identical inputs. The first release build, runs record `12_release_1_0`, is kept as history. `signoff run signoff/rem.toml --release` has not been run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +6.1 ps at SS, +103.5 ps at TT, +148.5 ps at FF in `func`; +315.4 ps at SS in `shift` (sign-off) | `12_release_1_0` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | +8.3 ps at SS, +13.0 ps at TT, +6.4 ps at FF, both modes (sign-off) | `12_release_1_0` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **83.5 ps** at SS, 50.5 ps at FF (extracted, `make clock-report`) | `12_release_1_0` |
-| port registers near the mean clock arrival | 47 ps | 35.8 ps worst at SS, 0 of 2,043 outside at any corner (sign-off) | `12_release_1_0` |
-| clock-pin slew at TT | 60 ps | 49.7 ps worst (sign-off) | `12_release_1_0` |
-| placed cells | about 48,000 | **62,401** standard cells without taps, 8,545 of them hold cells (`make clock-report`) | `12_release_1_0` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +14.5 ps at SS, +110.0 ps at TT, +153.4 ps at FF in `func`; +324.9 ps at SS in `shift` (sign-off) | `13_release_1_0_rebuild` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | +3.4 ps at SS, +5.4 ps at TT, +1.8 ps at FF, both modes (sign-off) | `13_release_1_0_rebuild` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **108.1 ps** at SS, 49.4 ps at FF (extracted, `make clock-report`) | `13_release_1_0_rebuild` |
+| port registers near the mean clock arrival | 47 ps | 42.6 ps worst at SS, 24.4 ps at TT, 20.7 ps at FF, 0 of 2,042 outside (sign-off) | `13_release_1_0_rebuild` |
+| clock-pin slew at TT | 60 ps | 45.3 ps worst (sign-off) | `13_release_1_0_rebuild` |
+| data slew at SS | 320 ps | 303.1 ps worst, 0 pins over (sign-off) | `13_release_1_0_rebuild` |
+| placed cells | about 48,000 | **61,135** standard cells without taps, 6,777 of them hold cells (`make clock-report`) | `13_release_1_0_rebuild` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `12_release_1_0` |
-| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `12_release_1_0` |
-| start latency | <= 6 cycles | 2 | `12_release_1_0` |
-| SLVT share of placed cells | <= 35% | 8.9% (`make slvt-share`) | `12_release_1_0` |
-| static IR drop per rail | <= 3% | VDD 2.31%, VSS 2.85%, sign-off ir fed at the planned M7 feed points, workload activity | `12_release_1_0`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `12_release_1_0` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `12_release_1_0` |
-| idle standard-cell power | <= 15% of full load | 13.94%, 2.985 of 21.41 mW at TT over the quiet part of the idle run (`make idle-power`) | `12_release_1_0` |
-| DRC, LVS, routing | clean | clean (sign-off) | `12_release_1_0` |
+| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `13_release_1_0_rebuild` |
+| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `13_release_1_0_rebuild` |
+| start latency | <= 6 cycles | 2 | `13_release_1_0_rebuild` |
+| SLVT share of placed cells | <= 35% | 9.1% (`make slvt-share`) | `13_release_1_0_rebuild` |
+| static IR drop per rail | <= 3% | VDD 2.30%, VSS 2.86%, sign-off ir fed at the planned M7 feed points, workload activity | `13_release_1_0_rebuild`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `13_release_1_0_rebuild` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `13_release_1_0_rebuild` |
+| idle standard-cell power | <= 15% of full load | 13.93%, 2.996 of 21.51 mW at TT over the quiet part of the idle run (`make idle-power`) | `13_release_1_0_rebuild` |
+| timing model against the block | within 5 ps | within 4.1 ps at SS and 3.4 ps at FF at every port group, clock latency within 3.0 ps (`make model-check`) | `13_release_1_0_rebuild` |
+| DRC, LVS, routing | clean | clean (sign-off) | `13_release_1_0_rebuild` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
@@ -44,14 +46,14 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Open, in order of the next work:
+Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, the timing model against the block (`make model-check`), and mutants 30 and 97. Open:
 
-- The timing model at `tx0_tready`: -39.9 ps in setup and +33.7 ps in hold at SS against the block (`make model-check`, 4 misses; every other port group within 3.7 ps). Its port buffer stands 116 um from the pin: `buffer_ports` skips a port that already meets a buffer, and global placement had put that one beside its logic, so the pin carries 25.8 fF of wire. `flow/port_buffers.tcl` moves such buffers to their pins; it is not called by the release flow and has been judged at placement and global routing only (runs record `11_model_port_buffers_scan_order`).
-- 62,401 placed cells against the planned 48,000, of which 8,545 are hold cells, most on scan hops between clock leaves. `flow/scan_reorder.tcl` regroups each chain by clock leaf after the tree; on a copy of the release run's tree it took the hold buffers to 6,535 at global routing, and with the port-buffer move the block routed with no marker in scratch. Not yet in the flow or signed off.
-- The `clk` spread is 83.5 ps at SS against the plan's 60 ps; the port window, which is the limit, holds.
+- The release is three `make signoff` passes in one clean build folder, each from a commit that changed only later stages (runs record `13_release_1_0_rebuild`), not one uninterrupted run.
+- `signoff run signoff/rem.toml --release` has not been run.
+- The `clk` spread is 108.1 ps at SS against the plan's 60 ps (83.5 ps in runs record `12_release_1_0`). The port window, which is the limit, holds (42.6 ps against 47.2 ps). The group means lie from 546.7 ps (`u_gate_front`, whose input port registers are aimed 18 ps early) to 598.0 ps, and the registers of one group spread by up to 60.8 ps, since the balance evens out group means, not the registers inside a group.
+- 61,135 placed cells without taps against the planned 48,000: logic 44,336, hold 6,777, other repair 4,569, clock tree 3,933, port buffers 1,520 (`make clock-report`). The scan reorder took the hold cells from 8,545 to 6,777.
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
 - M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points (run 06), and the plan and review finding R8 say so.
-- `signoff run signoff/rem.toml --release` has not been run.
 
 ## Tools
 
