@@ -151,7 +151,21 @@ Sign-off, pass 3
 Release bars
 ------------
 
-@RELEASE_TEXT@
+With ``signoff/pending`` empty at a759aa8, ``signoff run signoff/rem.toml --release -j 6 --out build/signoff/release`` ran on the same build folder (08:47 to 09:30 UTC, beside the own checks of pass 3)::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS rem: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every check and figure equals that of the plain run; the release bars add ``record``, the comparison of the run's figures with ``runs/signoff.csv`` as pass 3 wrote it.
+
+Open
+----
+
+- Release 1.0 is three ``make signoff`` passes in one clean build folder, not one uninterrupted run; each stage that reported up to date had byte-identical inputs and the thread count was 8 throughout.
+- The ``clk`` spread is 108.1 ps at SS against the plan's 60 ps; the port window holds.
+- 61,135 placed cells against the planned 48,000.
+- Mutant 108 survives.
 
 Clock tree
 ----------

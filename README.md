@@ -6,7 +6,7 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 The picture is the routed block of release 1.0 drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
 
-**Release 1.0 is commit a759aa8, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `13_release_1_0_rebuild`. A clean clone with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` three times in that folder: at 705a37a it built every stage through the extracted routed block and stopped in the ECO on an OpenROAD crash; at f137c84 (the ECO without buffer removal) it ran the ECO, the VT swap, `final`, the views and sign-off, which failed on one pin 0.2 ps over the slew limit; at a759aa8 (the VT swap also for slew) it reran the swap, `final`, the views, sign-off and the own checks. The stages reported up to date had byte-identical inputs. The first release build, runs record `12_release_1_0`, is kept as history. `signoff run signoff/rem.toml --release` has not been run.
+**Release 1.0 is commit a759aa8, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `13_release_1_0_rebuild`. A clean clone with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` three times in that folder: at 705a37a it built every stage through the extracted routed block and stopped in the ECO on an OpenROAD crash; at f137c84 (the ECO without buffer removal) it ran the ECO, the VT swap, `final`, the views and sign-off, which failed on one pin 0.2 ps over the slew limit; at a759aa8 (the VT swap also for slew) it reran the swap, `final`, the views, sign-off and the own checks. The stages reported up to date had byte-identical inputs. The first release build, runs record `12_release_1_0`, is kept as history. With nothing left in `signoff/pending`, `signoff run signoff/rem.toml --release` ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -49,7 +49,6 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, the timing model against the block (`make model-check`), and mutants 30 and 97. Open:
 
 - The release is three `make signoff` passes in one clean build folder, each from a commit that changed only later stages (runs record `13_release_1_0_rebuild`), not one uninterrupted run.
-- `signoff run signoff/rem.toml --release` has not been run.
 - The `clk` spread is 108.1 ps at SS against the plan's 60 ps (83.5 ps in runs record `12_release_1_0`). The port window, which is the limit, holds (42.6 ps against 47.2 ps). The group means lie from 546.7 ps (`u_gate_front`, whose input port registers are aimed 18 ps early) to 598.0 ps, and the registers of one group spread by up to 60.8 ps, since the balance evens out group means, not the registers inside a group.
 - 61,135 placed cells without taps against the planned 48,000: logic 44,336, hold 6,777, other repair 4,569, clock tree 3,933, port buffers 1,520 (`make clock-report`). The scan reorder took the hold cells from 8,545 to 6,777.
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
