@@ -240,7 +240,7 @@ ci-early: ci-flow
 
 ci:
 	mkdir -p $(CI_OUT)
-	$(PYTHON_EXE) flow/ci_steps.py "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early"
+	$(PYTHON_EXE) flow/ci_steps.py --parallel "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early"
 
 # Full sign-off: the flow to GDS, then side by side the sign-off command in
 # full, the hand-off views and the project's own checks. Each runs to its
