@@ -132,6 +132,8 @@ Each corner has two models of the same cell: ``rem_top_func_CORNER.lib``, the la
 
 The chip should still be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty models used to plan and to close the top level on the way there.
 
+Hold inside the block has little margin: +1.8 ps at FF and +3.4 ps at SS at sign-off (runs record ``13_release_1_0_rebuild``). The block was timed with a ``BUFx4_ASAP7_75t_L`` on its clock ports, and a flat run sees the chip's own tree there, whose slew moves the early and late arrivals inside. A flat run that finds hold misses inside the block is answered by the block's hold ECO (``flow/eco.tcl``) on the block's database with the chip's clock slew at the ports, not by buffers placed from the top.
+
 Resets and modes
 ----------------
 
