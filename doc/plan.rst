@@ -177,7 +177,7 @@ Delay for the registers below a root gate sits right after the gate, so that in 
 
 The routed tree of runs record ``09_hold_cells`` on extracted parasitics (``make clock-report``): ``clk`` registers from 513.4 to 601.7 ps at SS (spread 88.3 ps) and from 307.7 to 360.7 ps at FF (53.0 ps); every port register inside its window (worst 45.0 ps at SS); macros 58.6 to 127.2 ps ahead of the registers that drive them at SS; 4,020 clock-tree cells and 8,172 hold cells.
 
-The tree of runs record ``10_delay_chains_and_eco``, with HB1xp67 chains, lowered idle power to 14.11% and clock-pin slew to 44.1 ps, but opened the ``clk`` spread to 143.7 ps at SS (52.0 ps at FF): the balance measured its chains before legalization, and legalized HB1xp67 cells lose about a quarter of their speed to wire at SS. 373 port registers then lay outside their window at SS. The balance now legalizes after every pass. In the first release build (runs record ``12_release_1_0``) the ``clk`` registers arrived from 533.0 to 616.5 ps at SS (spread 83.5 ps), with 8,545 hold cells. In release 1.0 as rebuilt with the port buffers at their pins and the scan chains regrouped by clock leaf (runs record ``13_release_1_0_rebuild``) they arrive from 516.5 to 624.6 ps at SS (spread 108.1 ps) and from 313.3 to 362.7 ps at FF (49.4 ps), every port register inside its window (worst 42.6 ps at SS against 47.2 ps), with 3,933 clock-tree cells and 6,777 hold cells. After the hold ECO a threshold-voltage swap (``flow/vt_swap.tcl``) moves the LVT data-path cells of every path within 12 ps of a setup miss at SS to their SLVT twins in place, and the driver of every pin within 5% of the slew limit, flops included: 10 cells in release 1.0.
+The tree of runs record ``10_delay_chains_and_eco``, with HB1xp67 chains, lowered idle power to 14.11% and clock-pin slew to 44.1 ps, but opened the ``clk`` spread to 143.7 ps at SS (52.0 ps at FF): the balance measured its chains before legalization, and legalized HB1xp67 cells lose about a quarter of their speed to wire at SS. 373 port registers then lay outside their window at SS. The balance now legalizes after every pass. In the first release build (runs record ``12_release_1_0``) the ``clk`` registers arrived from 533.0 to 616.5 ps at SS (spread 83.5 ps), with 8,545 hold cells. In release 1.0 as rebuilt with the port buffers at their pins and the scan chains regrouped by clock leaf (runs records ``13_release_1_0_rebuild`` and ``14_release_1_0_one_run``) they arrive from 516.5 to 624.6 ps at SS (spread 108.1 ps) and from 313.3 to 362.7 ps at FF (49.4 ps), every port register inside its window (worst 42.6 ps at SS against 47.2 ps), with 3,933 clock-tree cells and 6,777 hold cells. After the tree, on placement estimates, the same registers spread over 73.6 ps; the balance prices every clock wire at one capacitance per micron, and the clock port's net and the long output of ``u_gate_front`` extract 35 to 45% below that, so their groups arrive up to 36 ps early on the routed block (runs record ``15_clock_spread_after_routing``). After the hold ECO a threshold-voltage swap (``flow/vt_swap.tcl``) moves the LVT data-path cells of every path within 12 ps of a setup miss at SS to their SLVT twins in place, and the driver of every pin within 5% of the slew limit, flops included: 10 cells in release 1.0.
 
 Resets
 ------
@@ -265,7 +265,7 @@ The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over
 
 Each rail is fed on its M7 straps on a 50 um grid, VDD offset by 25 um from VSS, and along every core edge at the same pitch. That gives 48 feed points on VDD and 40 on VSS, and no point of the core is more than 35.8 um from a feed of either rail. ``make power-sources`` reads the straps from the routed database and writes the points to ``signoff/rem.sources.toml``, which the sign-off configuration includes as ``[power] sources``. The generator stops without writing when a rail has no M7 strap or a feed target has no strap of its rail within 25 um, and ``make power-sources-fault`` shows both cases. The file must be made again and committed after any change of the grid or the outline. ``flow/pdn.tcl`` writes the same points into the build folder for the estimate on the placed design (``make ir``).
 
-The sign-off ir check was run at these feed points on the databases of the first full pass (``signoff run signoff/rem.toml --only ir``). It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics, 96.4 mW at TT, and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work, which comes to 4.2 mW per grid macro and 3.3 mW per table macro. The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
+The sign-off ir check runs at these feed points; the figures below are those of the release build, runs record ``14_release_1_0_one_run``, and the west region's worst point is read from the check's per-node voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of that run). It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics, 95.44 mW at TT, and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work, which comes to 4.2 mW per grid macro and 3.3 mW per table macro. The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
 
 .. list-table:: Static drop at TT, 0.70 V, limit 3%
    :header-rows: 1
@@ -275,15 +275,15 @@ The sign-off ir check was run at these feed points on the databases of the first
      - where
      - west region
    * - VDD
-     - 16.6 mV (2.38%)
-     - clock buffer in the corridor, over lane 2 (201.8, 96.4)
-     - 11.4 mV (1.63%) at the bitmap table macro
+     - 16.1 mV (2.30%)
+     - clock delay cell ``clkbal_810`` in the corridor between the grid 2 macros (205.5, 107.7)
+     - 11.5 mV (1.64%) at the bitmap table macro
    * - VSS
-     - 19.7 mV (2.82%)
-     - clock buffer in the lane 1 channel at the corridor (148.8, 84.2)
-     - 16.9 mV (2.42%) at the descriptor table macro
+     - 20.0 mV (2.86%)
+     - cell rail in the lane 1 channel at the corridor (148.9, 84.2)
+     - 17.0 mV (2.42%) at the descriptor table macro
 
-The west region holds the limit with 0.58 points (4.1 mV) to spare on VSS, and it stays under the 2.5% at which its feed pitch would halve, so the pitch stays 50 um. The smallest margin is in the corridor of the macro field, 0.18 points (1.3 mV) on VSS. The sign-off check analyses TT only. The earlier estimate on the placed design (``make ir``, placement record for commit ec7f093) gave 15.1 mV on VSS at SS, 2.39% of 0.63 V, with the timer's default activity and no clock tree.
+The west region holds the limit with 0.58 points (4.0 mV) to spare on VSS, and it stays under the 2.5% at which its feed pitch would halve, so the pitch stays 50 um. The smallest margin is in the corridor of the macro field, 0.14 points (1.0 mV) on VSS. On the databases of the first full pass the same check gave 2.38% on VDD and 2.82% on VSS, 2.42% in the west region. The sign-off check analyses TT only. The earlier estimate on the placed design (``make ir``, placement record for commit ec7f093) gave 15.1 mV on VSS at SS, 2.39% of 0.63 V, with the timer's default activity and no clock tree.
 
 Timing budget
 -------------

@@ -133,6 +133,15 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers; deck passes
      - 33,297 (10,103 standard cells without fill and taps, and macros)
+   * - ``14_release_1_0_one_run``
+     - d2208cd end to end, one ``make signoff`` in a clean build folder
+     - GDS, full sign-off, ``SIGNOFF PASS``
+     - +14.5 ps (sign-off)
+     - 0
+     - +1.8 ps (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,297 (10,103 standard cells without fill and taps, and macros)
    * - ``15_clock_spread_after_routing``
      - databases of ``13_release_1_0_rebuild`` (a759aa8); scratch detailed route with the clock nets' non-default rule cleared
      - detailed route and extraction (scratch), clock reports
@@ -143,4 +152,4 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0 router markers in 33.1 min on 6 threads
      - 33,271 (10,077 standard cells without fill and taps, and macros)
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``13_release_1_0_rebuild`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``13_release_1_0_rebuild`` (whose figures equal those of ``14_release_1_0_one_run``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

@@ -6,28 +6,28 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 The picture is the routed block of release 1.0 drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
 
-**Release 1.0 is commit a759aa8, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `13_release_1_0_rebuild`. A clean clone with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` three times in that folder: at 705a37a it built every stage through the extracted routed block and stopped in the ECO on an OpenROAD crash; at f137c84 (the ECO without buffer removal) it ran the ECO, the VT swap, `final`, the views and sign-off, which failed on one pin 0.2 ps over the slew limit; at a759aa8 (the VT swap also for slew) it reran the swap, `final`, the views, sign-off and the own checks. The stages reported up to date had byte-identical inputs. The first release build, runs record `12_release_1_0`, is kept as history. With nothing left in `signoff/pending`, `signoff run signoff/rem.toml --release` ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal).
+**Release 1.0 is commit d2208cd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `14_release_1_0_one_run`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 257.5 min. Its sign-off log, figures and own-check logs equal those of runs record `13_release_1_0_rebuild`, which built the same flow (a759aa8) in three passes of one build folder. With nothing in `signoff/pending`, `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). The first release build, runs record `12_release_1_0`, is kept as history.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +14.5 ps at SS, +110.0 ps at TT, +153.4 ps at FF in `func`; +324.9 ps at SS in `shift` (sign-off) | `13_release_1_0_rebuild` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | +3.4 ps at SS, +5.4 ps at TT, +1.8 ps at FF, both modes (sign-off) | `13_release_1_0_rebuild` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **108.1 ps** at SS, 49.4 ps at FF (extracted, `make clock-report`) | `13_release_1_0_rebuild` |
-| port registers near the mean clock arrival | 47 ps | 42.6 ps worst at SS, 24.4 ps at TT, 20.7 ps at FF, 0 of 2,042 outside (sign-off) | `13_release_1_0_rebuild` |
-| clock-pin slew at TT | 60 ps | 45.3 ps worst (sign-off) | `13_release_1_0_rebuild` |
-| data slew at SS | 320 ps | 303.1 ps worst, 0 pins over (sign-off) | `13_release_1_0_rebuild` |
-| placed cells | about 48,000 | **61,135** standard cells without taps, 6,777 of them hold cells (`make clock-report`) | `13_release_1_0_rebuild` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +14.5 ps at SS, +110.0 ps at TT, +153.4 ps at FF in `func`; +324.9 ps at SS in `shift` (sign-off) | `14_release_1_0_one_run` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | +3.4 ps at SS, +5.4 ps at TT, +1.8 ps at FF, both modes (sign-off) | `14_release_1_0_one_run` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **108.1 ps** at SS, 49.4 ps at FF (extracted, `make clock-report`) | `14_release_1_0_one_run` |
+| port registers near the mean clock arrival | 47 ps | 42.6 ps worst at SS, 24.4 ps at TT, 20.7 ps at FF, 0 of 2,042 outside (sign-off) | `14_release_1_0_one_run` |
+| clock-pin slew at TT | 60 ps | 45.3 ps worst (sign-off) | `14_release_1_0_one_run` |
+| data slew at SS | 320 ps | 303.1 ps worst, 0 pins over (sign-off) | `14_release_1_0_one_run` |
+| placed cells | about 48,000 | **61,135** standard cells without taps, 6,777 of them hold cells (`make clock-report`) | `14_release_1_0_one_run` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `13_release_1_0_rebuild` |
-| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `13_release_1_0_rebuild` |
-| start latency | <= 6 cycles | 2 | `13_release_1_0_rebuild` |
-| SLVT share of placed cells | <= 35% | 9.1% (`make slvt-share`) | `13_release_1_0_rebuild` |
-| static IR drop per rail | <= 3% | VDD 2.30%, VSS 2.86%, sign-off ir fed at the planned M7 feed points, workload activity | `13_release_1_0_rebuild`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `13_release_1_0_rebuild` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `13_release_1_0_rebuild` |
-| idle standard-cell power | <= 15% of full load | 13.93%, 2.996 of 21.51 mW at TT over the quiet part of the idle run (`make idle-power`) | `13_release_1_0_rebuild` |
-| timing model against the block | within 5 ps | within 4.1 ps at SS and 3.4 ps at FF at every port group, clock latency within 3.0 ps (`make model-check`) | `13_release_1_0_rebuild` |
-| DRC, LVS, routing | clean | clean (sign-off) | `13_release_1_0_rebuild` |
+| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `14_release_1_0_one_run` |
+| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `14_release_1_0_one_run` |
+| start latency | <= 6 cycles | 2 | `14_release_1_0_one_run` |
+| SLVT share of placed cells | <= 35% | 9.1% (`make slvt-share`) | `14_release_1_0_one_run` |
+| static IR drop per rail | <= 3% | VDD 2.30%, VSS 2.86%, sign-off ir fed at the planned M7 feed points, workload activity | `14_release_1_0_one_run`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `14_release_1_0_one_run` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `14_release_1_0_one_run` |
+| idle standard-cell power | <= 15% of full load | 13.93%, 2.996 of 21.51 mW at TT over the quiet part of the idle run (`make idle-power`) | `14_release_1_0_one_run` |
+| timing model against the block | within 5 ps | within 4.1 ps at SS and 3.4 ps at FF at every port group, clock latency within 3.0 ps (`make model-check`) | `14_release_1_0_one_run` |
+| DRC, LVS, routing | clean | clean (sign-off) | `14_release_1_0_one_run` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
@@ -48,11 +48,11 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, the timing model against the block (`make model-check`), and mutants 30 and 97. Open:
 
-- The release is three `make signoff` passes in one clean build folder, each from a commit that changed only later stages (runs record `13_release_1_0_rebuild`), not one uninterrupted run.
-- The `clk` spread is 108.1 ps at SS against the plan's 60 ps (83.5 ps in runs record `12_release_1_0`). The port window, which is the limit, holds (42.6 ps against 47.2 ps). The group means lie from 546.7 ps (`u_gate_front`, whose input port registers are aimed 18 ps early) to 598.0 ps, and the registers of one group spread by up to 60.8 ps, since the balance evens out group means, not the registers inside a group.
+- The `clk` spread is 108.1 ps at SS against the plan's 60 ps (83.5 ps in runs record `12_release_1_0`). The port window, which is the limit, holds (42.6 ps against 47.2 ps). The group means lie from 546.7 ps (`u_gate_front`, whose input port registers are aimed 18 ps early) to 598.0 ps, and the registers of one group spread by up to 60.8 ps, since the balance evens out group means, not the registers inside a group. Runs record `15_clock_spread_after_routing` finds why the spread grows from 73.6 ps after the tree to 103.9 ps on the routed block: the balance works on placement estimates, and a few long trunk nets, the clock port's net and the output of `u_gate_front` first, extract 35 to 45% below them, so their groups arrive up to 36 ps early. A balance on extracted parasitics in the ECO stage would even the group means; it is not built.
 - 61,135 placed cells without taps against the planned 48,000: logic 44,336, hold 6,777, other repair 4,569, clock tree 3,933, port buffers 1,520 (`make clock-report`). The scan reorder took the hold cells from 8,545 to 6,777.
+- Hold inside the block is thin, +1.8 ps at FF and +3.4 ps at SS; the integration notes say how a flat miss at the chip is repaired.
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
-- M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points (run 06), and the plan and review finding R8 say so.
+- M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points (in run 06 and in the release build), and the plan and review finding R8 say so.
 
 ## Tools
 
