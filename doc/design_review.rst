@@ -84,3 +84,78 @@ Bench runs are named by their plusargs (``test=NAME``). The runs are listed in `
      - A core reset while ``csr_req`` and ``csr_ack`` were both high cleared the acknowledge, so the held request ran again and its acknowledge was taken for the next request.
      - ``csr_ack`` stays high until ``csr_req`` is seen low, through a core reset. A new request is taken only after ``csr_req`` was seen low.
      - ``test=registers``: a slow requester holds ``csr_req`` after ``csr_ack`` through ``rst_n`` and the request is not repeated; ``test=reset_core`` sweeps ``rst_n`` over every cycle of a write
+
+Clock tree of release 1.1
+-------------------------
+
+The clock tree of release 1.1 (trunk, bank of root gates, subtrees, rebalance after routing) changed the architecture, so the plan's clock sections were reviewed again in the same way, by one reviewer who had only the statement of work and the plan. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - A layer or pilot source that holds its valid while the staging is full keeps ``u_gate_front`` and ``u_gate_lane0`` to ``3`` open, so about 38% of the sinks could run in idle against a 15% power limit.
+     - None in the tree: the gate conditions are RTL, frozen at release 1.0. Idle is measured as the statement of work defines it (no descriptors, sequencer quiet), and the plan now lists the idle figure among the tree's targets.
+     - ``make idle-power`` on every release build
+   * - T2
+     - high
+     - Long subtree nets that extract 35 to 45% below the estimate make the far input registers arrive early after routing, out of their 47 ps window, and the rebalance can only speed groups up.
+     - The gap was the non-default rule. Without it the estimate and extraction agree (0.171 against 0.172 fF/um), so the tree is built without it. The plan states the SLVT swap's reach, about 25 ps for four own stages.
+     - ``flow/clock_nets.tcl`` on the routed 1.0 block and on the routed pilot (runs record ``16_clock_tree_pilot``); sign-off's port window
+   * - T3
+     - medium
+     - With an 80 ps offset at SS the macros are about 40 ps early at FF, and with 5% OCV on the uncommon paths their 50 ps hold misses by 15 to 20 ps on many write pins.
+     - Kept: hold repair buffers the macro inputs that miss, and those buffers count against the hold-cell target.
+     - hold-cell count in ``make clock-report``; sign-off hold at FF
+   * - T4
+     - medium
+     - The input registers' 18 ps aim is less than the 5% OCV on their own clock path, so hold misses at the input pins whatever the aim.
+     - Kept: the pin hold cells are counted in the hold-cell target, and the aim keeps the port window.
+     - hold-cell count; sign-off port window and hold
+   * - T5
+     - medium
+     - The slab 3 macro feeder is a single net of about 180 um below the bank, with a slow far end and its own extraction error.
+     - Kept single. The macro offsets are judged on the routed block, where the rebalance leaves the macros alone.
+     - macro offsets in ``make clock-report`` on the routed pilot and release
+   * - T6
+     - medium
+     - The root gates are clocked about 330 ps before their registers, which takes that time from every enable path into them; an enable straight from a port with 425 ps of external delay would not fit.
+     - No root-gate enable starts at a port (no path from any input to a root gate's enable). The register-to-enable paths are listed with the worst paths after each stage.
+     - worst-path lists of the pilot and release
+   * - T7
+     - medium
+     - The balance aims at the mean of SS and scaled FF but the tree was judged at SS only, so a wire-heavy group can be off at SS by half its wire delay.
+     - The plan's targets give both corners.
+     - ``make clock-report`` at SS and FF
+   * - T8
+     - medium
+     - The two table macros seemed to have no branch of their own and would sit in register clusters at offset 0.
+     - The macro-branch rule covers every pair within 40 um on one gate's output, the tables included; the plan says so.
+     - ``flow/cts.tcl`` log (``clkbuf_macro_0`` drives both tables)
+   * - T9
+     - medium
+     - A group under 16 sinks later than the target is never corrected, since the balance only adds delay.
+     - The rebalance after routing speeds up every late group, whatever its size.
+     - ``flow/clock_rebalance.tcl`` log
+   * - T10
+     - medium
+     - A functional-mode hold repair never sees the shift paths between scan flops.
+     - The flow constraints leave ``scan_en`` and ``test_mode`` free, so both repairs cover the shift paths; the plan says so.
+     - sign-off hold in ``shift``
+   * - T11
+     - low
+     - The trunk is about 100 um (die edge to the corridor's centre line), not 85.
+     - Corrected.
+     - 
+   * - T12
+     - low
+     - The budget examples leave out the input registers' early aim and the OCV on a 450 ps tree.
+     - Not restated: sign-off times every path with both.
+     - sign-off

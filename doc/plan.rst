@@ -103,7 +103,7 @@ Clocks and gating
 
 The two clocks are asynchronous. The register port crosses into the core as a four-phase level handshake: the request flag passes a two-flop ``rem_sync``, while address, data and write enable are held stable in registers, and the acknowledge with the read data comes back the same way.
 
-The idle limit (standard-cell power at most 15% of full load) calls for gating at the root. The root clock gates sit in the corridor between the macro rows.
+The idle limit (standard-cell power at most 15% of full load) calls for gating at the root. The root clock gates sit together in one bank at the west end of the corridor between the macro rows.
 
 .. list-table::
    :header-rows: 1
@@ -132,30 +132,58 @@ Synthesis adds gates below these for register banks with a common enable. Every 
 Clock tree
 ~~~~~~~~~~
 
-The clock enters on the south edge at the mouth of the second slab's channel. The tree is built in four steps, each a stage of the flow:
+The tree is planned from where the sinks are. In the placed block the 14,467 ``clk`` sinks (registers, clock gates and macros) have their centre at (103.8, 100.7) um, on the corridor above the first slab's channel, and two thirds of them lie in the west region. The tree has a fixed trunk that ends in a bank of all root gates, and one subtree below each gate, which the tree builder makes.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - script
-     - what it does
-   * - root gates
-     - ``flow/cts.tcl``
-     - Each root gate moves to the corridor point nearest the centre of its loads and is sized ICGx4, since an ICGx1 drives its subtree with about 90 ps of slew at SS. The macros' clock pins are taken off.
+   * - element
+     - place
+     - cells
+     - why
+   * - clock pin
+     - south edge, at the mouth of the first slab's channel (x = 98.9 um, within 1 um)
+     - 
+     - Straight below the sinks' centre, with a free channel above it. The register port, scan and reset pins stay on the south edge under the west region.
+   * - root buffer
+     - at the pin
+     - BUFx16f
+     - The specification drives every port with a BUFx4. In release 1.0 the port net was 157 um long and the BUFx4 took 59.5 ps to drive it; now it drives about 5 fF.
+   * - trunk
+     - up the channel, about 100 um
+     - 
+     - One net with one load at its far end.
+   * - bank
+     - corridor centre line above the channel (the bank point)
+     - bank driver BUFx16f, 14 root gates ICGx4 in two columns within 3 um of it, free-branch driver BUFx12
+     - Every root gate hangs on one short net, so all of them see one arrival by construction, and the balance needs no delay in front of any gate.
+   * - free branch
+     - from the bank
+     - tree builder
+     - The 929 ungated registers and the 21 gates that synthesis put on the root.
    * - subtrees
-     - ``flow/cts.tcl``
-     - The tree builder builds the trunk to the gates and one subtree below each gate (BUFx12 at the root, BUFx4 to BUFx12 below, clusters of 20 sinks within 40 um, clock wires estimated on M5 and routed on M4 to M7). Each pair of macros gets a BUFx8 at its channel end, driven straight from its gate.
-   * - balance
-     - ``flow/cts_balance.tcl``
-     - The builder's delay chains come out. Late leaves, and leaves with a sink more than 40 um from their buffer, are split. The leaves of each group are brought to its late end, the root gates to one arrival, and every group to one target, by delay chains as high in the tree as they serve and after a root gate rather than before it. Chains are HB1xp67 delay cells, about a BUFx2's delay for less than half its switched energy, with a BUFx2 where a chain drives a clock gate or a macro.
-   * - repair
-     - ``flow/cts_repair.tcl``
-     - Setup at SS, then hold at SS and FF with a 15 ps margin, with the HB4xp67 delay cell, which gives 2.5 times a BUFx2's delay at FF (``flow/hold_cells.tcl``).
+     - from each gate
+     - tree builder: BUFx12 at the root, BUFx4 to BUFx12 below, clusters of 20 sinks within 40 um
+     - One subtree for every clock gate's output, root and inferred, and one for ``csr_clk``.
+   * - macro branches
+     - a BUFx8 beside each pair of macros whose clock pins lie within 40 um on one gate's output: the two macros at each channel end, and the two tables
+     - BUFx8, and one BUFx12 feeder beside the gate where the pair lies more than 30 um from it
+     - The macros must arrive ahead of the registers (offsets below), so they hang on the gate's output, above the subtree.
 
-A group is the set of registers or macros below one gate, one macro buffer or the clock pin. The builder makes each subtree well, with a spread of about 4 ps inside a group, but it balances the subtrees against each other only coarsely, which left the groups of the first full pass 39 ps apart (standard deviation) and the registers 177 ps apart at SS. The balance judges every sink by the mean of its SS arrival and its FF arrival scaled to SS, because branches with long wires slow down less from SS to FF than chains of cells, and a tree balanced at one corner alone stays spread at the other.
+The ICGx4 is used for every root gate because an ICGx1 drives the root of its subtree with about 90 ps of slew at SS. The root gates and the three trunk buffers are placed FIRM before the tree builder runs, because the builder otherwise moves every clock gate to the centre of its sinks and the driver of a root net to the root of its tree, which undoes the bank. The builder is given exactly the nets that it builds (``-clk_nets``); the trunk and the bank net are not rebuilt. It runs without a non-default rule and without dummy loads.
 
-Every sink is aimed at the common target plus a planned offset:
+Groups and balance
+~~~~~~~~~~~~~~~~~~
+
+A group is the set of registers or macros below one gate, one macro buffer or the free branch. The builder makes each subtree well, but it does not balance the subtrees against each other: their insertion delays differ with their size and their distance from the bank, by tens of picoseconds at SS. The balance (``flow/cts_balance.tcl``) evens them out in this order:
+
+1. The builder's own delay buffers come out.
+2. A leaf that arrives far after the rest of its group, or has a sink more than 40 um from its buffer, is split into small clusters.
+3. The leaves of each group are brought to the group's late end (90th percentile by sinks).
+4. The root gates are checked against one arrival; with the bank they agree within a picosecond, and no delay goes in front of them.
+5. Every group is brought to one target, the latest group of 16 sinks or more, by chains of HB1xp67 delay cells, each as high in the tree as it serves. Chains for the registers below a root gate sit right after the gate, so that they run only while it is open. A BUFx2 ends a chain that drives a clock gate or a macro.
+
+The balance judges every sink by the mean of its SS arrival and its FF arrival scaled to SS, because branches with long wires slow down less from SS to FF than chains of cells, and a tree balanced at one corner alone stays spread at the other. Every sink is aimed at the common target plus a planned offset:
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +201,52 @@ Every sink is aimed at the common target plus a planned offset:
      - none
      - 
 
-Delay for the registers below a root gate sits right after the gate, so that in idle, with the gates closed, only the trunk, the ungated registers and their chains run. The gates that synthesis inferred keep their delay in front of their clock pins, because their enables come from registers of their own group or from the transform ready inputs, and an inferred gate clocked early would leave those paths too little time.
+The gates that synthesis inferred keep their delay in front of their clock pins, not after them. Their enables come from registers of their own group or from the transform ready inputs, which carry up to 425 ps of external delay, and an inferred gate clocked early would take that time from the enable path (the worst setup path of release 1.0 at SS ends at such a gate).
 
-The routed tree of runs record ``09_hold_cells`` on extracted parasitics (``make clock-report``): ``clk`` registers from 513.4 to 601.7 ps at SS (spread 88.3 ps) and from 307.7 to 360.7 ps at FF (53.0 ps); every port register inside its window (worst 45.0 ps at SS); macros 58.6 to 127.2 ps ahead of the registers that drive them at SS; 4,020 clock-tree cells and 8,172 hold cells.
+The estimate and the routed tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree of runs record ``10_delay_chains_and_eco``, with HB1xp67 chains, lowered idle power to 14.11% and clock-pin slew to 44.1 ps, but opened the ``clk`` spread to 143.7 ps at SS (52.0 ps at FF): the balance measured its chains before legalization, and legalized HB1xp67 cells lose about a quarter of their speed to wire at SS. 373 port registers then lay outside their window at SS. The balance now legalizes after every pass. In the first release build (runs record ``12_release_1_0``) the ``clk`` registers arrived from 533.0 to 616.5 ps at SS (spread 83.5 ps), with 8,545 hold cells. In release 1.0 as rebuilt with the port buffers at their pins and the scan chains regrouped by clock leaf (runs records ``13_release_1_0_rebuild`` and ``14_release_1_0_one_run``) they arrive from 516.5 to 624.6 ps at SS (spread 108.1 ps) and from 313.3 to 362.7 ps at FF (49.4 ps), every port register inside its window (worst 42.6 ps at SS against 47.2 ps), with 3,933 clock-tree cells and 6,777 hold cells. After the tree, on placement estimates, the same registers spread over 73.6 ps; the balance prices every clock wire at one capacitance per micron, and the clock port's net and the long output of ``u_gate_front`` extract 35 to 45% below that, so their groups arrive up to 36 ps early on the routed block (runs record ``15_clock_spread_after_routing``). After the hold ECO a threshold-voltage swap (``flow/vt_swap.tcl``) moves the LVT data-path cells of every path within 12 ps of a setup miss at SS to their SLVT twins in place, and the driver of every pin within 5% of the slew limit, flops included: 10 cells in release 1.0.
+The balance works on placement estimates, which price clock wires at M5's resistance and capacitance per micron. In release 1.0 a few long trunk nets extracted 35 to 45% below that estimate, so their groups arrived up to 36 ps early on the routed block (runs record ``15_clock_spread_after_routing``). The trunk of this tree has no such net below the bank: the only long trunk net, up the channel, is common to every sink. The long nets that remain are the tops of the subtrees that reach far from the bank, which differ from group to group.
+
+Most of that gap was the tree builder's non-default rule (double spacing), which it put on 506 nets of release 1.0. Measured on the routed 1.0 block net by net (``flow/clock_nets.tcl``), the nets with the rule extract about 0.125 fF/um and those without it 0.171 fF/um, against 0.172 fF/um in the estimate, on every layer from M4 to M6. The leaf nets, which the timer estimates with the signal value, agree in delay within 2 ps at the 90th percentile. The new tree is built without the rule, which also takes detailed routing from about 90 to about 35 minutes, and keeps the estimate as it is.
+
+After routing, the group means are evened out again on extracted parasitics, at the start of the ECO stage and before its hold repair. A group that comes out late has the LVT cells of its own subtree and chains swapped to their SLVT twins, which have the same footprint and pins, so no wire changes. An SLVT buffer is about 16% faster than its LVT twin at SS, 5 to 8 ps a stage, so a group with four own stages can be moved by about 25 ps. A group that comes out early is left, since slowing it would need new cells; RVT cells are not in the flow's libraries. The balance before routing therefore aims each group by its estimate, and the group means may end up to the SLVT swap's reach apart before this step.
+
+Judging the tree
+~~~~~~~~~~~~~~~~
+
+The tree is judged before routing, on placement estimates after the repair stage, and again on the routed and extracted block (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``clk``
+     - after the tree (estimate)
+     - routed and extracted
+   * - spread of the register arrivals at SS
+     - 55 ps
+     - 60 ps
+   * - group means at SS
+     - within 10 ps
+     - within 15 ps
+   * - spread of the register arrivals at FF
+     - 40 ps
+     - 45 ps
+   * - mean insertion delay at SS
+     - 430 ps
+     - 450 ps
+   * - hold cells, those at input pins and macro inputs included
+     - 2,700
+     - 3,000 in all
+   * - port registers outside their window
+     - none
+     - none (sign-off)
+   * - standard-cell power in idle against full load
+     - 
+     - at most 15% (``make idle-power``)
+
+Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_mode`` free, so that the shift paths between scan flops are repaired together with the functional ones. It is repaired after the tree at SS and FF with a 15 ps margin, which covers the change of hold slack from placement estimates to the routed block (over the endpoints within 40 ps of a miss in the first full pass, -0.3 ps at the median and -13.4 ps at the first percentile). What is left after routing is repaired by the ECO stage with a 15 ps margin on extracted parasitics, because sign-off read hold 8 ps below the ECO's own figure in release 1.0, and the integration notes ask for 5 ps inside the block. The ECO inserts only hold buffers and routes only the nets whose pins changed, so a build has one full detailed route.
+
 
 Resets
 ------
