@@ -124,7 +124,7 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb
 ECO_HOLD ?= 1
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef
-	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\
+	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/clock_balance.tcl flow/eco.tcl flow/eco_route.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\
 	  ECO_HOLD=$(ECO_HOLD) OPENROAD=$(OPENROAD) $(FLOW_ENV) flow/eco.sh)
 
 $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb

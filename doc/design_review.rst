@@ -88,7 +88,7 @@ Bench runs are named by their plusargs (``test=NAME``). The runs are listed in `
 Clock tree of release 1.1
 -------------------------
 
-The clock tree of release 1.1 (trunk, bank of root gates, subtrees, rebalance after routing) changed the architecture, so the plan's clock sections were reviewed again in the same way, by one reviewer who had only the statement of work and the plan. The findings and what followed:
+The clock tree of release 1.1 (trunk, bank of root gates, subtrees, balance again after routing) changed the architecture, so the plan's clock sections were reviewed again in the same way, by one reviewer who had only the statement of work and the plan. The findings and what followed:
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ The clock tree of release 1.1 (trunk, bank of root gates, subtrees, rebalance af
    * - T2
      - high
      - Long subtree nets that extract 35 to 45% below the estimate make the far input registers arrive early after routing, out of their 47 ps window, and the rebalance can only speed groups up.
-     - The gap was the non-default rule. Without it the estimate and extraction agree (0.171 against 0.172 fF/um), so the tree is built without it. The plan states the SLVT swap's reach, about 25 ps for four own stages.
+     - The tree is built without the non-default rule, which was most of the gap (0.125 against 0.172 fF/um). Single long nets still differ, so the groups and leaves are balanced again on the routed block by chains, which can move early groups too.
      - ``flow/clock_nets.tcl`` on the routed 1.0 block and on the routed pilot (runs record ``16_clock_tree_pilot``); sign-off's port window
    * - T3
      - medium
@@ -122,7 +122,7 @@ The clock tree of release 1.1 (trunk, bank of root gates, subtrees, rebalance af
    * - T5
      - medium
      - The slab 3 macro feeder is a single net of about 180 um below the bank, with a slow far end and its own extraction error.
-     - Kept single. The macro offsets are judged on the routed block, where the rebalance leaves the macros alone.
+     - Kept single. The macro offsets are judged on the routed block, where the balance delays a macro pair that came out early and leaves one that came out late.
      - macro offsets in ``make clock-report`` on the routed pilot and release
    * - T6
      - medium
@@ -142,8 +142,8 @@ The clock tree of release 1.1 (trunk, bank of root gates, subtrees, rebalance af
    * - T9
      - medium
      - A group under 16 sinks later than the target is never corrected, since the balance only adds delay.
-     - The rebalance after routing speeds up every late group, whatever its size.
-     - ``flow/clock_rebalance.tcl`` log
+     - Kept: a small group later than the target stays late. The target is taken again on the routed block, and the clock report lists every group.
+     - ``make clock-report`` on the release build
    * - T10
      - medium
      - A functional-mode hold repair never sees the shift paths between scan flops.

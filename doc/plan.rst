@@ -132,7 +132,7 @@ Synthesis adds gates below these for register banks with a common enable. Every 
 Clock tree
 ~~~~~~~~~~
 
-The tree is planned from where the sinks are. In the placed block the 14,467 ``clk`` sinks (registers, clock gates and macros) have their centre at (103.8, 100.7) um, on the corridor above the first slab's channel, and two thirds of them lie in the west region. The tree has a fixed trunk that ends in a bank of all root gates, and one subtree below each gate, which the tree builder makes.
+The tree is planned from where the sinks are. In the placed block the 14,467 ``clk`` sinks (registers, clock gates and macros) have their centre at (103.8, 100.7) um, on the corridor above the first slab's channel, and two thirds of them lie in the west region. The tree has a fixed trunk that ends in a bank of all root gates, and one subtree below each gate, which the tree builder makes. It is balanced on placement estimates before routing and again on the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +208,9 @@ The estimate and the routed tree
 
 The balance works on placement estimates, which price clock wires at M5's resistance and capacitance per micron. In release 1.0 a few long trunk nets extracted 35 to 45% below that estimate, so their groups arrived up to 36 ps early on the routed block (runs record ``15_clock_spread_after_routing``). The trunk of this tree has no such net below the bank: the only long trunk net, up the channel, is common to every sink. The long nets that remain are the tops of the subtrees that reach far from the bank, which differ from group to group.
 
-Most of that gap was the tree builder's non-default rule (double spacing), which it put on 506 nets of release 1.0. Measured on the routed 1.0 block net by net (``flow/clock_nets.tcl``), the nets with the rule extract about 0.125 fF/um and those without it 0.171 fF/um, against 0.172 fF/um in the estimate, on every layer from M4 to M6. The leaf nets, which the timer estimates with the signal value, agree in delay within 2 ps at the 90th percentile. The new tree is built without the rule, which also takes detailed routing from about 90 to about 35 minutes, and keeps the estimate as it is.
+Much of that gap was the tree builder's non-default rule (double spacing), which it put on 506 nets of release 1.0. Measured on the routed 1.0 block net by net (``flow/clock_nets.tcl``), the nets with the rule extract about 0.125 fF/um and those without it 0.171 fF/um, against 0.172 fF/um in the estimate, on every layer from M4 to M6. The leaf nets, which the timer estimates with the signal value, agree in delay within 2 ps at the 90th percentile. The new tree is built without the rule, which also takes detailed routing from about 90 to about 25 minutes.
 
-After routing, the group means are evened out again on extracted parasitics, at the start of the ECO stage and before its hold repair. A group that comes out late has the LVT cells of its own subtree and chains swapped to their SLVT twins, which have the same footprint and pins, so no wire changes. An SLVT buffer is about 16% faster than its LVT twin at SS, 5 to 8 ps a stage, so a group with four own stages can be moved by about 25 ps. A group that comes out early is left, since slowing it would need new cells; RVT cells are not in the flow's libraries. The balance before routing therefore aims each group by its estimate, and the group means may end up to the SLVT swap's reach apart before this step.
+That is not enough on its own. Single long nets still extract far from the estimate, the long M5 runs over the macros lowest (about 0.100 fF/um), and on the routed pilot the group means came out between 5 ps later and 35 ps earlier than estimated, ``u_gate_lane3`` earliest. No single setting of the clock wire estimate took that range under 35 ps (runs record ``16_clock_tree_pilot``). So after routing the groups are balanced again on extracted parasitics, at the start of the ECO stage and before its hold repair, by the same passes as before routing: leaves to the late end of their group, then every group to the latest group of 16 sinks or more. Each chain goes in front of its gate or leaf buffer, with its first cell on the old pin, so that the old net keeps its shape and, until it is routed again, close to its extracted parasitics. The chains and the hold buffers are routed together, as the changed nets of the ECO.
 
 Judging the tree
 ~~~~~~~~~~~~~~~~
@@ -245,7 +245,7 @@ The tree is judged before routing, on placement estimates after the repair stage
      - 
      - at most 15% (``make idle-power``)
 
-Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_mode`` free, so that the shift paths between scan flops are repaired together with the functional ones. It is repaired after the tree at SS and FF with a 15 ps margin, which covers the change of hold slack from placement estimates to the routed block (over the endpoints within 40 ps of a miss in the first full pass, -0.3 ps at the median and -13.4 ps at the first percentile). What is left after routing is repaired by the ECO stage with a 15 ps margin on extracted parasitics, because sign-off read hold 8 ps below the ECO's own figure in release 1.0, and the integration notes ask for 5 ps inside the block. The ECO inserts only hold buffers and routes only the nets whose pins changed, so a build has one full detailed route.
+Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_mode`` free, so that the shift paths between scan flops are repaired together with the functional ones. It is repaired after the tree at SS and FF with a 15 ps margin, which covers the change of hold slack from placement estimates to the routed block (over the endpoints within 40 ps of a miss in the first full pass, -0.3 ps at the median and -13.4 ps at the first percentile). What is left after routing, and after the rebalance, is repaired by the ECO stage with a 15 ps margin on extracted parasitics, because sign-off read hold 8 ps below the ECO's own figure in release 1.0, and the integration notes ask for 5 ps inside the block. The ECO inserts only hold buffers and routes only the nets whose pins changed, so a build has one full detailed route.
 
 
 Resets

@@ -95,6 +95,9 @@ proc tree_walk {net head via} {
 namespace eval ::balance {
   variable offsets [dict create]
   variable root_gates {^u_gate_\w+\.u_icg$}
+  # On a routed block the chains go in front of the root gates, so that
+  # the gate's output net keeps its wire and its parasitics.
+  variable after_gate 1
 }
 
 proc find_groups {block clock} {
@@ -180,6 +183,20 @@ proc input_port_registers {block skip} {
   return [lsort -unique $found]
 }
 
+# Planned offsets, in SS terms: input port registers 18 ps and macros
+# 80 ps ahead of the target
+proc planned_offsets {block} {
+  set ::balance::offsets [dict create]
+  foreach register [input_port_registers $block {^(clk|csr_clk|rst_n|csr_rst_n|scan_|test_mode)}] {
+    dict set ::balance::offsets $register/CLK -18.0
+  }
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+      dict set ::balance::offsets [pin_key [$instance getName]]/clk -80.0
+    }
+  }
+}
+
 proc group_mean {heads head arrivals {corner aim}} {
   set sum 0.0
   set count 0
@@ -193,6 +210,21 @@ proc group_mean {heads head arrivals {corner aim}} {
     return {}
   }
   expr {$sum / $count}
+}
+
+# The next delay cell name that the database does not hold yet; a
+# second balance on the same block continues the numbers.
+proc fresh_name {block} {
+  upvar #0 ::balance::serial serial
+  if {![info exists serial]} {
+    set serial 0
+  }
+  while {[$block findInst clkbal_$serial] ne "NULL" || [$block findNet clkbal_${serial}_net] ne "NULL"} {
+    incr serial
+  }
+  set name clkbal_$serial
+  incr serial
+  return $name
 }
 
 # Delay buffers in front of a pin
@@ -213,10 +245,6 @@ proc drive_master {} {
 }
 
 proc delay_pin {block iterm count master} {
-  upvar #0 ::balance::serial serial
-  if {![info exists serial]} {
-    set serial 0
-  }
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]
@@ -227,8 +255,7 @@ proc delay_pin {block iterm count master} {
   set end_master [chain_end_master $iterm $master]
   for {set index 0} {$index < $count} {incr index} {
     set net [$iterm getNet]
-    set name clkbal_$serial
-    incr serial
+    set name [fresh_name $block]
     # The last one created drives the pin.
     set buffer [odb::dbInst_create $block [expr {$index == $count - 1 ? $end_master : $master}] $name]
     set output_net [odb::dbNet_create $block ${name}_net]
@@ -248,16 +275,11 @@ proc delay_pin {block iterm count master} {
 # of that buffer. The buffer that drives the loads can be a strong one,
 # because behind a root gate it takes over the gate's whole load.
 proc delay_loads {block iterms count master {drive_master ""} {source ""}} {
-  upvar #0 ::balance::serial serial
-  if {![info exists serial]} {
-    set serial 0
-  }
   if {$drive_master eq ""} {
     set drive_master [drive_master]
   }
   set net [expr {$source eq "" ? [[lindex $iterms 0] getNet] : $source}]
-  set name clkbal_$serial
-  incr serial
+  set name [fresh_name $block]
   set buffer [odb::dbInst_create $block $drive_master $name]
   set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
@@ -477,7 +499,7 @@ proc head_apply {block head applied step master} {
     set count [expr {max(0, int($extra / $step))}]
     if {$count > 0} {
       set instance [[dict get $heads $child input] getInst]
-      if {[root_gate $instance]} {
+      if {[root_gate $instance] && $::balance::after_gate} {
         # The chain behind a root gate sits beside the gate and ends in
         # a BUFx12, which drives what the gate drove.
         delay_loads_at $block $instance [gate_loads $instance] $count $master

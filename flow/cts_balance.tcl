@@ -30,7 +30,8 @@ estimate_parasitics -placement
 # macro buffer or the clock port. In order:
 # - a leaf far later than the rest of its group is split into small
 #   clusters, and the leaves of each group are brought to its late end;
-# - the root gates are brought to one arrival;
+# - the root gates are checked against one arrival, which the bank
+#   gives them, and brought to it if they differ;
 # - every group is brought to one target by delay chains, each as high
 #   in the tree as it serves, and below a root gate rather than above it,
 #   so that it runs only while the gate is open.
@@ -45,15 +46,7 @@ estimate_parasitics -placement
 # - macros 80 ps early against the registers that drive them, for their
 #   50 ps hold time; the write paths start at a register and have time
 #   to spare, and the read paths gain.
-set ::balance::offsets [dict create]
-foreach register [input_port_registers $block {^(clk|csr_clk|rst_n|csr_rst_n|scan_|test_mode)}] {
-  dict set ::balance::offsets $register/CLK -18.0
-}
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] isBlock]} {
-    dict set ::balance::offsets [pin_key [$instance getName]]/clk -80.0
-  }
-}
+planned_offsets $block
 puts "cts: [dict size $::balance::offsets] sinks with a planned offset"
 
 set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]

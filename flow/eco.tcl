@@ -1,13 +1,14 @@
-# Timing ECO on the routed database, first session
-# Setup and hold repair on extracted parasitics, legalization of the new
-# cells, global routes for the changed nets, and every signal wire out.
-# Extraction drops the router's patches, so it runs in a session of its own
-# (route_extract.tcl) and this one reads its SPEF into a fresh copy of
-# the routed database. Detailed routing follows in eco_route.tcl, in a
-# session of its own (see there).
+# ECO on the routed database
+# The clock groups are balanced again on extracted parasitics, hold is
+# repaired, the new cells are legalized, the changed nets get global
+# routes and lose their wires. Extraction drops the router's patches, so
+# it runs in a session of its own (route_extract.tcl) and this one reads
+# its SPEF into a fresh copy of the routed database. Detailed routing of
+# the changed nets follows in eco_route.tcl.
 
 source $::env(REM_ROOT)/flow/setup.tcl
 source $::env(REM_ROOT)/flow/hold_cells.tcl
+source $::env(REM_ROOT)/flow/clock_balance.tcl
 open_stage 5_2_route.odb 1
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -26,16 +27,6 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout slew} \
   > $reports/5_3_hold_before.rpt
 
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"}]
-if {$setup_slack >= 0 && ($hold_slack >= 0 || !$repair_hold)} {
-  puts [format "eco: nothing to repair (setup %.1f ps, hold %.1f ps, hold repair %s)" \
-    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] [expr {$repair_hold ? "on" : "off"}]]
-  save_stage 5_3_eco_place.odb
-  exit
-}
-
 # Cells before the repair
 set placed [dict create]
 set masters [dict create]
@@ -44,66 +35,113 @@ foreach instance [$block getInsts] {
   dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
-# Repair
-# Hold is repaired at SS and FF together, with the flow constraints
-# leaving scan_en free so that shift paths are covered, and only where
-# setup keeps its margin at SS. The hold margin covers the change from
-# routing the whole block again.
-# No buffer removal on the routed block: its move crashed repair_timing
-# (signal 11 in UnbufferMove after RSZ-0075 on a placement buffer).
-global_route -start_incremental
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-}
-if {$repair_hold} {
-  allow_hold_cells
-  repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 10
-}
-
 # Only new and resized cells move: the others are locked while the new
 # ones are legalized, which keeps the rest of the routing. Unlocked, the
 # legalizer moved 3,497 cells for 895 hold buffers.
-set locked {}
+proc legalize_new {block masters} {
+  set locked {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$instance getMaster] getName]
+        && [$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+}
+
+# Clock groups on extracted parasitics
+# Long subtree nets extract differently from group to group: on the
+# routed pilot of release 1.1 the group means moved from -5 to +35 ps
+# against their estimates, and no one setting of the clock wire estimate
+# took that range under 35 ps (runs record 16_clock_tree_pilot). The
+# leaves and the groups are therefore brought to the latest group again
+# here, by the passes of the balance before routing, with each chain in
+# front of its gate or leaf buffer. Its first cell stands on the old
+# pin, so the old net keeps its shape, and its extracted parasitics
+# stay close until it is routed again.
+global_route -start_incremental
+planned_offsets $block
+set ::balance::after_gate 0
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+foreach clock {clk csr_clk} {
+  puts "eco: $clock groups before"
+  report_groups $block $clock 10
+  foreach step {20.0 14.0} {
+    set inserted [leaf_pass $block $clock $step $delay_master]
+    legalize_new $block $masters
+    puts "eco: $inserted delay buffers at $clock leaves for steps of $step ps"
+  }
+  set latest 0.0
+  foreach row [report_groups $block $clock 10] {
+    lassign $row head sinks aim
+    if {$sinks >= 16} {
+      set latest [expr {max($latest, $aim)}]
+    }
+  }
+  puts [format "eco: %s groups aimed at %.1f ps" $clock $latest]
+  foreach step {20.0 16.0 12.0} {
+    set inserted [balance_pass $block $clock $latest $step $delay_master]
+    legalize_new $block $masters
+    puts "eco: $inserted delay buffers in $clock groups for steps of $step ps"
+  }
+  puts "eco: $clock groups after"
+  report_groups $block $clock 10
+}
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"}]
+if {$hold_slack * 1e12 >= 15.0 || !$repair_hold} {
+  puts [format "eco: no hold repair (setup %.1f ps, hold %.1f ps, hold repair %s)" \
+    [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] [expr {$repair_hold ? "on" : "off"}]]
+  set repair_hold 0
+}
+
+# Repair
+# Hold is repaired at SS and FF together, with the flow constraints
+# leaving scan_en free so that shift paths are covered, and only where
+# setup keeps its margin at SS. Setup misses are left to the
+# threshold-voltage swap, which changes no wire. The 15 ps margin covers
+# sign-off reading hold 8 ps below this session in release 1.0, and the
+# 5 ps that the block keeps for flat timing at the chip.
+if {$repair_hold} {
+  allow_hold_cells
+  repair_timing -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 10 -skip_buffer_removal
+}
+
+legalize_new $block $masters
+global_connect
+
+# Wires of the changed nets out
+# Every net on a new, resized or moved cell loses its wire; the
+# incremental global route has given it new guides.
+set changed_nets [dict create]
 foreach instance [$block getInsts] {
   set name [$instance getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$instance getMaster] getName]
-      && [$instance getPlacementStatus] eq "PLACED"} {
-    $instance setPlacementStatus LOCKED
-    lappend locked $instance
+      && [dict get $placed $name] eq [$instance getLocation]} {
+    continue
   }
-}
-detailed_placement
-foreach instance $locked {
-  $instance setPlacementStatus PLACED
-}
-global_connect
-
-# All wires out, guides kept
-# On the routed block the router stopped with DRT-1231 (a pin without
-# access point) on registers that the repair had not touched, however
-# many neighbours' wires were cleared (runs records 08_pilot_route_and_eco
-# and 09_hold_cells). Every signal wire is therefore removed, and
-# eco_route.tcl routes the whole block again from the guides: the
-# untouched nets keep theirs, the changed ones get new ones here.
-set new_cells 0
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$instance getMaster] getName]
-      || [dict get $placed $name] ne [$instance getLocation]} {
-    incr new_cells
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
   }
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
+dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: $new_cells new, resized or moved cells, $destroyed wires removed"
+puts "eco: [dict size $changed_nets] changed nets, $destroyed wires removed"
 save_stage 5_3_eco_place.odb

@@ -1,9 +1,12 @@
-# Timing ECO on the routed database, second session
-# Detailed routing of the whole block from the guides that eco.tcl left:
-# the untouched nets keep the guides of the first route, the changed ones
-# have new ones. Routing only the changed nets beside the old wires
-# stopped with DRT-1231 on untouched registers (runs records
-# 08_pilot_route_and_eco and 09_hold_cells).
+# Hold ECO, routing of the changed nets
+# eco.tcl removed the wires of the nets whose pins changed and gave them
+# new guides; every other net keeps its wire. The router can stop here
+# with DRT-1231 on a pin of an untouched register (runs records
+# 08_pilot_route_and_eco and 09_hold_cells). flow/eco.sh then runs this
+# session again with ECO_ROUTE_ALL=1, which removes every signal and
+# clock wire, so that the whole block is routed from its guides: the
+# untouched nets keep those of the first route, the changed ones have
+# those of eco.tcl.
 
 source $::env(REM_ROOT)/flow/setup.tcl
 open_stage 5_3_eco_place.odb 1
@@ -11,6 +14,17 @@ open_stage 5_3_eco_place.odb 1
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set reports $::env(REM_BUILD)/reports
+
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) eq "1"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_route: every wire out ($destroyed)"
+}
 
 # Nets without wires
 set open 0

@@ -125,13 +125,13 @@ for {set layer 0} {$layer < 4} {incr layer} {
 
 # Pins
 # Streams in on the west, transform outputs on the east, descriptors on
-# the north beside the tables, register port, scan, clock and reset on
-# the south under the west region. The clock enters at the mouth of the
-# channel of the second slab.
+# the north beside the tables, register port, scan and reset on the south
+# under the west region. The clock enters at the south mouth of the first
+# slab's channel, straight below the centre of the sinks.
 set die_x1 [expr {$core_x1 + $margin}]
 set table_x1 [expr {$core_x0 + $table_width}]
 set west_pins_top [expr {$core_y1 - 2 * $table_height - $table_gap}]
-set clock_x [expr {$field_x0 + $slab_width + $slab_gap + $grid_width}]
+set clock_x [expr {$field_x0 + $grid_width + $channel / 2}]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $core_y0 $west_pins_top] \
   -pin_names [get_ports {sym* pil_*}]
 set_io_pin_constraint -region right:* -pin_names [get_ports tx*]
@@ -139,7 +139,7 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" $table_x1 $field_x0] \
   -pin_names [get_ports desc_*]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $core_x0 $field_x0] \
   -pin_names [get_ports {csr_* scan_* test_mode rst_n}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $clock_x [expr {$clock_x + $channel}]] \
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]] \
   -pin_names [get_ports clk]
 # Pins stand at least three tracks apart, which spreads the 783 stream
 # pins over the whole west edge below the tables; packed at two tracks

@@ -20,8 +20,9 @@ foreach {corner tag} {slow SS fast FF} {
 proc open_stage {database {clock_tree 0}} {
   read_db $::env(REM_BUILD)/$database
   source $::env(PLATFORM_DIR)/setRC.tcl
-  # Clock nets are estimated on M5 rather than with the platform's
-  # average, which is about 2.7 times M5's resistance.
+  # Clock nets above the leaves are estimated on M5 rather than with the
+  # platform's average, which is about 2.7 times M5's resistance; leaf
+  # nets take the signal value.
   set_wire_rc -clock -layer M5
   # With a built tree the port budgets count from the mean arrival.
   set ::clock_tree_built $clock_tree
