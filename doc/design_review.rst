@@ -122,8 +122,8 @@ The clock tree of release 1.1 (trunk, bank of root gates, subtrees, balance agai
    * - T5
      - medium
      - The slab 3 macro feeder is a single net of about 180 um below the bank, with a slow far end and its own extraction error.
-     - Kept single. The macro offsets are judged on the routed block, where the balance delays a macro pair that came out early and leaves one that came out late.
-     - macro offsets in ``make clock-report`` on the routed pilot and release
+     - Kept single at first; the pilot's 180 um feeder had 371.8 ps of slew at its far end. A feeder longer than 90 um now gets a repeater halfway.
+     - runs record ``16_clock_tree_pilot``; slew in sign-off; macro offsets in ``make clock-report``
    * - T6
      - medium
      - The root gates are clocked about 330 ps before their registers, which takes that time from every enable path into them; an enable straight from a port with 425 ps of external delay would not fit.

@@ -167,7 +167,7 @@ The tree is planned from where the sinks are. In the placed block the 14,467 ``c
      - One subtree for every clock gate's output, root and inferred, and one for ``csr_clk``.
    * - macro branches
      - a BUFx8 beside each pair of macros whose clock pins lie within 40 um on one gate's output: the two macros at each channel end, and the two tables
-     - BUFx8, and one BUFx12 feeder beside the gate where the pair lies more than 30 um from it
+     - BUFx8, and one BUFx12 feeder beside the gate where the pair lies more than 30 um from it, with a second BUFx12 halfway where it lies more than 90 um away
      - The macros must arrive ahead of the registers (offsets below), so they hang on the gate's output, above the subtree.
 
 The ICGx4 is used for every root gate because an ICGx1 drives the root of its subtree with about 90 ps of slew at SS. The root gates and the three trunk buffers are placed FIRM before the tree builder runs, because the builder otherwise moves every clock gate to the centre of its sinks and the driver of a root net to the root of its tree, which undoes the bank. The builder is given exactly the nets that it builds (``-clk_nets``); the trunk and the bank net are not rebuilt. It runs without a non-default rule and without dummy loads.
@@ -210,7 +210,7 @@ The balance works on placement estimates, which price clock wires at M5's resist
 
 Much of that gap was the tree builder's non-default rule (double spacing), which it put on 506 nets of release 1.0. Measured on the routed 1.0 block net by net (``flow/clock_nets.tcl``), the nets with the rule extract about 0.125 fF/um and those without it 0.171 fF/um, against 0.172 fF/um in the estimate, on every layer from M4 to M6. The leaf nets, which the timer estimates with the signal value, agree in delay within 2 ps at the 90th percentile. The new tree is built without the rule, which also takes detailed routing from about 90 to about 25 minutes.
 
-That is not enough on its own. Single long nets still extract far from the estimate, the long M5 runs over the macros lowest (about 0.100 fF/um), and on the routed pilot the group means came out between 5 ps later and 35 ps earlier than estimated, ``u_gate_lane3`` earliest. No single setting of the clock wire estimate took that range under 35 ps (runs record ``16_clock_tree_pilot``). So after routing the groups are balanced again on extracted parasitics, at the start of the ECO stage and before its hold repair, by the same passes as before routing: leaves to the late end of their group, then every group to the latest group of 16 sinks or more. Each chain goes in front of its gate or leaf buffer, with its first cell on the old pin, so that the old net keeps its shape and, until it is routed again, close to its extracted parasitics. The chains and the hold buffers are routed together, as the changed nets of the ECO.
+That is not enough on its own. Single long nets still extract far from the estimate, the long M5 runs over the macros lowest (about 0.100 fF/um), and on the routed pilot the group means came out between 5 ps later and 35 ps earlier than estimated, ``u_gate_lane3`` earliest. No single setting of the clock wire estimate took that range under 35 ps (runs record ``16_clock_tree_pilot``). So after routing the groups are balanced again on extracted parasitics, at the start of the ECO stage and before its hold repair, by the same passes as before routing: leaves to the late end of their group, then every group to the latest group of 16 sinks or more. The passes work on placement estimates that carry each sink's difference between extraction and estimate, so that the new chains count with their own wires, which the SPEF lacks. Each chain goes in front of its gate or leaf buffer, with its first cell on the old pin, so that the old net keeps its shape and, until it is routed again, close to its extracted parasitics. The chains and the hold buffers are routed together, as the changed nets of the ECO.
 
 Judging the tree
 ~~~~~~~~~~~~~~~~

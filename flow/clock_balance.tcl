@@ -94,6 +94,9 @@ proc tree_walk {net head via} {
 
 namespace eval ::balance {
   variable offsets [dict create]
+  # Extracted less estimated aim of each sink, for a balance on the
+  # routed block
+  variable correction [dict create]
   variable root_gates {^u_gate_\w+\.u_icg$}
   # On a routed block the chains go in front of the root gates, so that
   # the gate's output net keeps its wire and its parasitics.
@@ -138,7 +141,8 @@ proc sink_arrivals {} {
   }
   dict for {key times} $arrivals {
     set offset [expr {[dict exists $::balance::offsets $key] ? [dict get $::balance::offsets $key] : 0.0}]
-    dict set arrivals $key aim [expr {([dict get $times slow] + $::balance::ratio * [dict get $times fast]) / 2 - $offset}]
+    set correction [expr {[dict exists $::balance::correction $key] ? [dict get $::balance::correction $key] : 0.0}]
+    dict set arrivals $key aim [expr {([dict get $times slow] + $::balance::ratio * [dict get $times fast]) / 2 - $offset + $correction}]
   }
   return $arrivals
 }

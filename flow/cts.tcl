@@ -180,9 +180,16 @@ proc macro_source {block net x y} {
   }
   if {![dict exists $feeders [$net getName]]} {
     set name clkbuf_feed_[dict size $feeders]
-    dict set feeders [$net getName] \
-      [trunk_buffer $block BUFx12_ASAP7_75t_L $name {*}$location $net]
-    puts "cts: $name feeds the macros of [$net getName]"
+    set feed_net [trunk_buffer $block BUFx12_ASAP7_75t_L $name {*}$location $net]
+    # A feeder longer than 90 um gets a repeater halfway: unrepeated, the
+    # 180 um feeder of the fourth slab had 372 ps of slew at its far end.
+    set reach [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$reach > [ord::microns_to_dbu 90.0]} {
+      set feed_net [trunk_buffer $block BUFx12_ASAP7_75t_L ${name}_half \
+        [expr {([lindex $location 0] + $x) / 2}] [expr {([lindex $location 1] + $y) / 2}] $feed_net]
+    }
+    dict set feeders [$net getName] $feed_net
+    puts [format "cts: %s feeds the macros of %s over %.1f um" $name [$net getName] [ord::dbu_to_microns $reach]]
   }
   return [dict get $feeders [$net getName]]
 }

@@ -56,24 +56,35 @@ proc legalize_new {block masters} {
 
 # Clock groups on extracted parasitics
 # Long subtree nets extract differently from group to group: on the
-# routed pilot of release 1.1 the group means moved from -5 to +35 ps
+# routed pilot of release 1.1 the group means moved from -35 to +5 ps
 # against their estimates, and no one setting of the clock wire estimate
 # took that range under 35 ps (runs record 16_clock_tree_pilot). The
-# leaves and the groups are therefore brought to the latest group again
-# here, by the passes of the balance before routing, with each chain in
-# front of its gate or leaf buffer. Its first cell stands on the old
-# pin, so the old net keeps its shape, and its extracted parasitics
-# stay close until it is routed again.
+# leaves and groups are therefore balanced again by the passes of the
+# balance before routing, on placement estimates that carry each sink's
+# difference between extraction and estimate. The new chains then count
+# with their own wires, which the SPEF lacks: judged on the SPEF alone,
+# they came out later than aimed and spread the pilot's tree to 111 ps.
+# Each chain goes in front of its gate or leaf buffer, with its first
+# cell on the old pin, so that the old net keeps its shape.
 global_route -start_incremental
 planned_offsets $block
+set extracted [sink_arrivals]
+estimate_parasitics -placement
+set estimated [sink_arrivals]
+dict for {key times} $extracted {
+  if {[dict exists $estimated $key]} {
+    dict set ::balance::correction $key [expr {[dict get $times aim] - [dict get $estimated $key aim]}]
+  }
+}
 set ::balance::after_gate 0
 set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 foreach clock {clk csr_clk} {
-  puts "eco: $clock groups before"
+  puts "eco: $clock groups before, extracted"
   report_groups $block $clock 10
   foreach step {20.0 14.0} {
     set inserted [leaf_pass $block $clock $step $delay_master]
     legalize_new $block $masters
+    estimate_parasitics -placement
     puts "eco: $inserted delay buffers at $clock leaves for steps of $step ps"
   }
   set latest 0.0
@@ -87,10 +98,17 @@ foreach clock {clk csr_clk} {
   foreach step {20.0 16.0 12.0} {
     set inserted [balance_pass $block $clock $latest $step $delay_master]
     legalize_new $block $masters
+    estimate_parasitics -placement
     puts "eco: $inserted delay buffers in $clock groups for steps of $step ps"
   }
   puts "eco: $clock groups after"
   report_groups $block $clock 10
+}
+
+# Extracted parasitics again for the hold repair; the new nets keep
+# their estimates.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REM_BUILD)/5_2_route.spef
 }
 
 set setup_slack [sta::worst_slack_cmd max]

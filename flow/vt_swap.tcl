@@ -47,6 +47,7 @@ proc swappable {instance} {
 
 set setup_before [worst max slow]
 set hold_before [worst min fast]
+set hold_before_slow [worst min slow]
 puts [format "vt_swap: before, setup %.2f ps at SS, hold %.2f ps at FF (func)" $setup_before [worst min slow]]
 set swapped {}
 for {set round 0} {$round < 10} {incr round} {
@@ -153,7 +154,9 @@ set hold_slow [worst min slow]
 set hold_fast [worst min fast]
 puts [format "vt_swap: after, %d cells swapped, setup %.2f ps at SS, hold %.2f ps at SS and %.2f ps at FF (func)" \
   [llength $swapped] $setup $hold_slow $hold_fast]
-if {$hold_slow < 0 || $hold_fast < 0} {
+# A hold miss left by the ECO is sign-off's to report; the swap must
+# not add one.
+if {min($hold_slow, $hold_fast) < min(0.0, $hold_before_slow, $hold_before)} {
   error "vt_swap: the swap broke hold"
 }
 save_stage 5_4_vt_swap.odb

@@ -151,5 +151,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers in 33.1 min on 6 threads
      - 33,271 (10,077 standard cells without fill and taps, and macros)
+   * - ``16_clock_tree_pilot``
+     - scratch copy of the 1.1 flow (248a4fe), and a clean build of 248a4fe to the ECO
+     - ECO and threshold-voltage swap (stopped on hold)
+     - -37.2 ps (extracted, flow, after the ECO)
+     - 
+     - -57.7 ps (extracted, flow, after the ECO)
+     - 0
+     - 0 router markers in 21.5 min on 8 threads
+     - 32,987 (9,793 standard cells without fill and taps, and macros, before the ECO)
 
 Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``13_release_1_0_rebuild`` (whose figures equal those of ``14_release_1_0_one_run``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

@@ -6,6 +6,15 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 The picture is the routed block of release 1.0 drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
 
+## Releases
+
+| release | commit | verdict | record |
+|---|---|---|---|
+| 1.0 | d2208cd | `SIGNOFF PASS rem: 27 passed`, own checks 9 passed, `--release` 28 passed | `14_release_1_0_one_run` |
+| 1.1 | not released | work in progress on `main`: the clock tree of the plan's release 1.1, not yet signed off | `16_clock_tree_pilot` |
+
+`main` builds the release 1.1 clock tree (clock pin at the first slab's channel, one bank of root gates, a second balance on the routed block), so its figures are those of runs record `16_clock_tree_pilot`, not the table below. Release 1.0 is rebuilt from its commit: `git checkout d2208cd`, then `make signoff`.
+
 **Release 1.0 is commit d2208cd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `14_release_1_0_one_run`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 257.5 min. Its sign-off log, figures and own-check logs equal those of runs record `13_release_1_0_rebuild`, which built the same flow (a759aa8) in three passes of one build folder. With nothing in `signoff/pending`, `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). The first release build, runs record `12_release_1_0`, is kept as history.
 
 | target (specification) | limit | measured | run |
