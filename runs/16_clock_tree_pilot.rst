@@ -117,6 +117,44 @@ A first rebalance swapped the LVT buffers of late groups to SLVT, which changes 
 
 The session judged the new chains on the SPEF, which has no wires for them, so every chain came out later than its step, and the leaves that got chains overshot their group. The threshold-voltage swap then stopped on the setup miss (-24.8 ps after 68 swaps), and it reported 371.8 ps of slew at ``clkbuf_macro_7/A``, the far end of the unrepeated 180 um macro feeder of the fourth slab that finding T5 pointed at. Two changes follow, for the next pilot: the balance after routing works on placement estimates that carry each sink's difference between extraction and estimate, so that the chains count with their own wires, and a macro feeder longer than 90 um gets a repeater halfway.
 
+Second ECO on the same routed pilot
+-----------------------------------
+
+The ECO of commit 9710401 (balance on placement estimates corrected per sink by extraction) ran on a copy of the pilot's ``5_2_route``, without the feeder repeaters, which change the tree itself. Its route of the changed nets stopped with ``DRT-1231`` again, and the whole block was routed from its guides (0 markers). ``make clock-report`` on ``5_3_eco`` with its own ``5_3_eco.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``clk``
+     - first ECO
+     - second ECO
+   * - registers at SS
+     - 419.6 to 531.0 ps (111.3 ps), mean 469.7 ps
+     - 409.6 to 514.3 ps (104.7 ps), mean 463.5 ps
+   * - group means at SS
+     - 454.5 to 481.3 ps
+     - 433.7 (ungated) and 446.5 to 481.3 ps
+   * - spread inside one group, largest
+     - 111.3 ps
+     - 58.3 ps (``u_gate_lane3``)
+   * - port registers outside the window
+     - 279
+     - 20, worst -53.9 ps (``u_lane3.port_data[51]``)
+   * - worst setup at SS, hold at SS and FF (functional constraints, after the threshold-voltage swap)
+     - -24.8, -61.6, -57.7 ps
+     - -26.9, -7.8, -20.7 ps
+   * - hold cells (``hold*``)
+     - 
+     - 7,813 (5,273 before the ECO)
+   * - placed cells without taps
+     - 
+     - 61,331
+   * - worst data slew
+     - 371.8 ps
+     - 409.6 ps, 2 pins over 320 ps (the same unrepeated feeder)
+
+With the corrected estimate the worst spread inside a group fell from 111 to 58 ps, and the port registers outside their window from 279 to 20, but the group means of the root gates lie 35 ps apart (27 ps after the first ECO), the tree is still 105 ps wide, the ungated registers stay 30 ps early (the balance found no pin that delays them alone), and the leaves of ``u_gate_lane3`` overshoot to 514 ps. ``repair_timing`` reported ``Inserted 979 hold buffers`` where the database gained 2,540 ``hold*`` cells. Hold cells after the tree start mostly at registers (3,404 chains) and at the inputs (1,688 chains, about two for each of the 832 data inputs, as finding T4 expected); release 1.0 had 4,057 and 1,592.
+
 Routing the ECO
 ---------------
 
@@ -127,7 +165,10 @@ On the pilot, the first ECO (1,888 changed nets, with the SLVT rebalance) routed
 What this leaves open
 ---------------------
 
-- The hold cells (5,273 after the tree) are far above the 3,000 aimed at, and the placed cells without taps (58,211 at ``5_2_route``) above 55,000. Scan shift hops and logic behind the input ports take most of them.
-- Nine port registers behind ``tx2_tready`` arrive 49.6 ps early on the routed block, before the rebalance.
+Neither ECO meets the targets of release 1.1, and the second leaves more hold cells than release 1.0. The targets below stay open; this was the first of the attempts that the release allows.
+
+- The hold cells (5,273 after the tree, 7,813 after the second ECO) are far above the 3,000 aimed at, and the placed cells without taps (58,211 at ``5_2_route``, 61,331 after the ECO) above 55,000. Register-to-register and scan paths and the data inputs take them.
+- The ``clk`` spread (104.7 ps at SS after the second ECO) and the group means (48 ps apart with the ungated registers) are far from 60 ps and 15 ps, and 20 port registers lie outside their window.
+- Setup (-26.9 ps at SS) and hold (-20.7 ps at FF) are missed on the functional constraints after the ECO, and one macro feeder breaks the data slew limit (the repeater is in the flow, not yet in a pilot).
 - The ECO's route of the changed nets is not reliable, so a build has two detailed routes.
-- The balance after routing delays every group to the latest one, which raises the mean insertion delay (to 469.7 ps in this pilot, with the overshoot above).
+- The balance after routing delays every group to the latest one, which raises the mean insertion delay (to 463.5 ps at SS after the second ECO, against 450 ps aimed at).

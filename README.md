@@ -55,6 +55,8 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
+Release 1.1, on `main`, is not signed off. Its first attempt (runs record `16_clock_tree_pilot`) meets the insertion delay before the ECO (417 ps mean at SS, routed) and routes in 21.5 min instead of 91.2, but after its ECO the `clk` registers spread over 104.7 ps at SS, the group means lie 48 ps apart, 20 port registers are outside their window, setup (-26.9 ps at SS) and hold (-20.7 ps at FF) are missed on the flow's constraints, 7,813 hold cells and 61,331 placed cells stand against 3,000 and 55,000, and the ECO's route of the changed nets stops with `DRT-1231`, so a build routes the whole block twice. The figures below are those of release 1.0.
+
 Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, the timing model against the block (`make model-check`), and mutants 30 and 97. Open:
 
 - The `clk` spread is 108.1 ps at SS against the plan's 60 ps (83.5 ps in runs record `12_release_1_0`). The port window, which is the limit, holds (42.6 ps against 47.2 ps). The group means lie from 546.7 ps (`u_gate_front`, whose input port registers are aimed 18 ps early) to 598.0 ps, and the registers of one group spread by up to 60.8 ps, since the balance evens out group means, not the registers inside a group. Runs record `15_clock_spread_after_routing` finds why the spread grows from 73.6 ps after the tree to 103.9 ps on the routed block: the balance works on placement estimates, and a few long trunk nets, the clock port's net and the output of `u_gate_front` first, extract 35 to 45% below them, so their groups arrive up to 36 ps early. A balance on extracted parasitics in the ECO stage would even the group means; it is not built.
