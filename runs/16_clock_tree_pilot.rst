@@ -155,6 +155,43 @@ The ECO of commit 9710401 (balance on placement estimates corrected per sink by 
 
 With the corrected estimate the worst spread inside a group fell from 111 to 58 ps, and the port registers outside their window from 279 to 20, but the group means of the root gates lie 35 ps apart (27 ps after the first ECO), the tree is still 105 ps wide, the ungated registers stay 30 ps early (the balance found no pin that delays them alone), and the leaves of ``u_gate_lane3`` overshoot to 514 ps. ``repair_timing`` reported ``Inserted 979 hold buffers`` where the database gained 2,540 ``hold*`` cells. Hold cells after the tree start mostly at registers (3,404 chains) and at the inputs (1,688 chains, about two for each of the 832 data inputs, as finding T4 expected); release 1.0 had 4,057 and 1,592.
 
+Second pilot
+------------
+
+A second pilot ran the flow of commit 9710401 from synthesis to ``6_final`` in a scratch copy on 6 threads: the macro feeders repeated beyond 90 um, and the ECO's balance on corrected estimates. The tree before routing is the first pilot's apart from the repeaters (target 418.9 ps). The ECO aimed the groups at 448.7 ps, found 3,281 endpoints under the hold margin, and its route of the changed nets stopped with ``DRT-1231`` on ``u_grid2.row_data\[0\]\[110\]$_DFFE_PP_/SE``; the route of the whole block from its guides took 28.4 min on 6 threads, 0 markers. ``make clock-report`` on ``5_3_eco`` with ``5_3_eco.spef`` passes at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``clk``
+     - target
+     - second pilot
+   * - registers at SS
+     - 60 ps spread, mean at most 450 ps
+     - 404.3 to 481.6 ps (77.3 ps), mean 448.3 ps
+   * - registers at FF
+     - 
+     - 256.0 to 299.8 ps (43.7 ps), mean 272.3 ps
+   * - group means at SS
+     - within 15 ps
+     - 425.2 ps (ungated) and 436.9 to 458.4 ps
+   * - macros against the mean at SS
+     - about 80 ps ahead
+     - 352.3 to 387.9 ps, 60 to 96 ps ahead
+   * - port registers outside the 47.2 ps window
+     - none
+     - none, worst -44.0 ps
+   * - hold cells; placed cells without taps
+     - 3,000; 55,000
+     - 6,997; 60,410
+   * - worst data slew at SS (``flow/vt_swap.tcl``)
+     - 320 ps
+     - 319.2 ps after 3 driver swaps
+
+The threshold-voltage swap took setup from -29.5 to +4.8 ps at SS (234 cells); hold stays at -18.3 ps at SS and -9.8 ps at FF on the flow's constraints.
+
+``signoff run signoff/rem.toml -D databases=<pilot folder> --only slack,clocks,electrical -j 8`` on the pilot's ``6_final`` gave ``PASS electrical 13 of 13 items passed`` and ``FAIL slack 36 of 42 items passed``: setup passes in both modes at every corner, and hold misses in both modes at SS (-18.3 ps, 17 endpoints, ``u_desc_table.capture_data[48]`` to ``u_desc_table.bitmap_mask[0][49]/D``), TT (-4.7 ps, 4 endpoints) and FF (-9.8 ps, 3 endpoints, ``u_lane1.e4_values[18]`` to ``u_pilot_stage.pil_window[92]/SI``). The ``clocks`` group had not finished when this record was written, and the rest of sign-off was not run on the pilot.
+
 Routing the ECO
 ---------------
 

@@ -153,10 +153,10 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 33,271 (10,077 standard cells without fill and taps, and macros)
    * - ``16_clock_tree_pilot``
      - scratch copy of the 1.1 flow (248a4fe), and a clean build of 248a4fe to the ECO
-     - ECO and threshold-voltage swap (stopped on hold)
-     - -37.2 ps (extracted, flow, after the ECO)
+     - first pilot: ECO and threshold-voltage swap (stopped on hold); second pilot (9710401): GDS, sign-off slack and electrical
+     - first: -37.2 ps (extracted, flow, after the ECO); second: setup met (sign-off)
      - 
-     - -57.7 ps (extracted, flow, after the ECO)
+     - first: -57.7 ps (extracted, flow); second: -9.8 ps (sign-off, -18.3 ps at SS)
      - 0
      - 0 router markers in 21.5 min on 8 threads
      - 32,987 (9,793 standard cells without fill and taps, and macros, before the ECO)

@@ -55,7 +55,7 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Release 1.1, on `main`, is not signed off. Its first attempt (runs record `16_clock_tree_pilot`) meets the insertion delay before the ECO (417 ps mean at SS, routed) and routes in 21.5 min instead of 91.2, but after its ECO the `clk` registers spread over 104.7 ps at SS, the group means lie 48 ps apart, 20 port registers are outside their window, setup (-26.9 ps at SS) and hold (-20.7 ps at FF) are missed on the flow's constraints, 7,813 hold cells and 61,331 placed cells stand against 3,000 and 55,000, and the ECO's route of the changed nets stops with `DRT-1231`, so a build routes the whole block twice. The figures below are those of release 1.0.
+Release 1.1, on `main`, is not signed off. In the second pilot of its first attempt (runs record `16_clock_tree_pilot`, flow of 9710401) detailed routing takes 21.5 min instead of 91.2, the `clk` registers arrive at 448.3 ps on average at SS (about 570 in 1.0) and every port register is inside its window, but the registers spread over 77.3 ps against 60, the group means lie 33 ps apart against 15, hold is missed on the flow's constraints (-18.3 ps at SS, -9.8 ps at FF), 6,997 hold cells and 60,410 placed cells stand against 3,000 and 55,000, and the ECO's route of the changed nets stops with `DRT-1231`, so a build routes the whole block twice. The figures below are those of release 1.0.
 
 Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, the timing model against the block (`make model-check`), and mutants 30 and 97. Open:
 
