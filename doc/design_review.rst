@@ -88,7 +88,7 @@ Bench runs are named by their plusargs (``test=NAME``). The runs are listed in `
 Clock tree of release 1.1
 -------------------------
 
-The clock tree of release 1.1 (trunk, bank of root gates, subtrees, balance again after routing) changed the architecture, so the plan's clock sections were reviewed again in the same way, by one reviewer who had only the statement of work and the plan. The findings and what followed:
+The clock tree of release 1.1 (trunk, bank of root gates, subtrees, balance again after routing) changed the architecture, so the plan's clock sections were reviewed again in the same way, with only the statement of work and the plan as input. The findings and what followed:
 
 .. list-table::
    :header-rows: 1
