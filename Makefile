@@ -63,6 +63,8 @@ FLOW_SETTINGS := $(FLOW_HOME) $(NUM_CORES) $(DONT_USE_CELLS)
 COMMON_TCL := flow/setup.tcl constraints/rem_flow.sdc constraints/rem_common.tcl $(PLATFORM_COPY)/.inputs.sha256
 
 openroad_stage = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
+# $(call openroad_stage_as,LOG,SCRIPT)
+openroad_stage_as = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/$(1).log flow/$(2).tcl
 
 .PHONY: stack synth floorplan pdn place cts route final ir ci-flow check-floorplan
 
@@ -118,17 +120,17 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_global_route.odb
 	$(call stage,$@,$< flow/detail_route.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,detail_route))
 
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb
-	$(call stage,$@,$< flow/route_extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,route_extract))
+	$(call stage,$@,$< flow/extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),EXTRACT_STEM=5_2_route $(call openroad_stage_as,route_extract,extract))
 
 # Hold repair after routing; ECO_HOLD=0 leaves hold to sign-off.
 ECO_HOLD ?= 1
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef
-	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/clock_balance.tcl flow/eco.tcl flow/eco_route.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\
+	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/clock_balance.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\
 	  ECO_HOLD=$(ECO_HOLD) OPENROAD=$(OPENROAD) $(FLOW_ENV) flow/eco.sh)
 
 $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
-	$(call stage,$@,$< flow/vt_extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,vt_extract))
+	$(call stage,$@,$< flow/extract.tcl $(COMMON_TCL),$(FLOW_SETTINGS),EXTRACT_STEM=5_3_eco $(call openroad_stage_as,vt_extract,extract))
 
 # Setup misses left after the ECO, by threshold-voltage swaps in place
 $(BUILD)/5_4_vt_swap.odb: $(BUILD)/5_3_eco.spef

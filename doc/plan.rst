@@ -210,7 +210,7 @@ The balance works on placement estimates, which price clock wires at M5's resist
 
 Much of that gap was the tree builder's non-default rule (double spacing), which it put on 506 nets of release 1.0. Measured on the routed 1.0 block net by net (``flow/clock_nets.tcl``), the nets with the rule extract about 0.125 fF/um and those without it 0.171 fF/um, against 0.172 fF/um in the estimate, on every layer from M4 to M6. The leaf nets, which the timer estimates with the signal value, agree in delay within 2 ps at the 90th percentile. The new tree is built without the rule, which also takes detailed routing from about 90 to about 25 minutes.
 
-That is not enough on its own. Single long nets still extract far from the estimate, the long M5 runs over the macros lowest (about 0.100 fF/um), and on the routed pilot the group means came out between 5 ps later and 35 ps earlier than estimated, ``u_gate_lane3`` earliest. No single setting of the clock wire estimate took that range under 35 ps (runs record ``16_clock_tree_pilot``). So after routing the groups are balanced again on extracted parasitics, at the start of the ECO stage and before its hold repair, by the same passes as before routing: leaves to the late end of their group, then every group to the latest group of 16 sinks or more. The passes work on placement estimates that carry each sink's difference between extraction and estimate, so that the new chains count with their own wires, which the SPEF lacks. Each chain goes in front of its gate or leaf buffer, with its first cell on the old pin, so that the old net keeps its shape and, until it is routed again, close to its extracted parasitics. The chains and the hold buffers are routed together, as the changed nets of the ECO.
+That is not enough on its own. Single long nets still extract far from the estimate, the long M5 runs over the macros lowest (about 0.100 fF/um), and on the routed pilot the group means came out between 5 ps later and 35 ps earlier than estimated, ``u_gate_lane3`` earliest. No single setting of the clock wire estimate took that range under 35 ps (runs record ``16_clock_tree_pilot``). So after routing the groups are balanced again on extracted parasitics, at the start of the ECO stage and before its hold repair, by the same passes as before routing: leaves to the late end of their group, then every group to the latest group of 16 sinks or more. The passes work on placement estimates that carry each sink's difference between extraction and estimate, so that the new chains count with their own wires, which the SPEF lacks. Each chain goes in front of its gate or leaf buffer, with its first cell on the old pin, so that the old net keeps its shape and, until it is routed again, close to its extracted parasitics. The chains are routed as the changed nets of the ECO's first phase, every other net keeping its wire, and the block is extracted again before hold is repaired (below). In the first attempt the chains and the hold buffers were routed together, and since that route stopped with ``DRT-1231`` the whole block was routed again from its guides; every clock net then had new wires, the balance no longer held and hold was missed at sign-off (runs record ``16_clock_tree_pilot``).
 
 Judging the tree
 ~~~~~~~~~~~~~~~~
@@ -245,7 +245,7 @@ The tree is judged before routing, on placement estimates after the repair stage
      - 
      - at most 15% (``make idle-power``)
 
-Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_mode`` free, so that the shift paths between scan flops are repaired together with the functional ones. It is repaired after the tree at SS and FF with a 15 ps margin, which covers the change of hold slack from placement estimates to the routed block (over the endpoints within 40 ps of a miss in the first full pass, -0.3 ps at the median and -13.4 ps at the first percentile). What is left after routing, and after the rebalance, is repaired by the ECO stage with a 15 ps margin on extracted parasitics, because sign-off read hold 8 ps below the ECO's own figure in release 1.0, and the integration notes ask for 5 ps inside the block. The ECO inserts only hold buffers and routes only the nets whose pins changed, so a build has one full detailed route.
+Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_mode`` free, so that the shift paths between scan flops are repaired together with the functional ones. It is repaired after the tree at SS and FF with a 15 ps margin, which covers the change of hold slack from placement estimates to the routed block (over the endpoints within 40 ps of a miss in the first full pass, -0.3 ps at the median and -13.4 ps at the first percentile). What is left after routing is repaired by the ECO stage's second phase with a 10 ps margin, on the extraction of the block with the rebalanced tree routed, after a setup repair (sizing and buffering) at a 5 ps margin, which the ``tx*_tready`` paths need once the balance has moved the tree (runs record ``17_clock_tree_second_attempt``). The hold margin is the 5 ps that the integration notes ask for inside the block, and 5 ps for the hold buffers' own nets, which that session estimates. The session reads the extraction before the constraints, so that the port budgets count from the register nearest the extracted mean, as at sign-off. Each phase routes only the nets whose pins changed. Where the router stops with ``DRT-1231`` on a pin of an untouched cell, the route runs again with every net on that cell cleared as well, up to six times, before the whole block is routed from its guides; so a build has one full detailed route.
 
 
 Resets

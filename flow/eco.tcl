@@ -1,31 +1,44 @@
-# ECO on the routed database
-# The clock groups are balanced again on extracted parasitics, hold is
-# repaired, the new cells are legalized, the changed nets get global
-# routes and lose their wires. Extraction drops the router's patches, so
-# it runs in a session of its own (route_extract.tcl) and this one reads
-# its SPEF into a fresh copy of the routed database. Detailed routing of
-# the changed nets follows in eco_route.tcl.
+# ECO on the routed database, in two phases
+# balance: the clock groups are balanced again on extracted parasitics
+#   (5_2_route), the new cells are legalized and the changed nets lose
+#   their wires (5_3_balance_place).
+# hold: on the extraction of the block with that balance routed
+#   (5_3_balance), setup and hold are repaired and the changed nets
+#   lose their wires (5_3_eco_place).
+# Extraction drops the router's patches, so it runs in a session of its
+# own (extract.tcl) and this one reads its SPEF into a fresh copy of the
+# routed database. Detailed routing of the changed nets follows in
+# eco_route.tcl after each phase.
 
 source $::env(REM_ROOT)/flow/setup.tcl
 source $::env(REM_ROOT)/flow/hold_cells.tcl
 source $::env(REM_ROOT)/flow/clock_balance.tcl
-open_stage 5_2_route.odb 1
+set phase $::env(ECO_PHASE)
+if {$phase eq "balance"} {
+  set stem 5_2_route
+  set output 5_3_balance_place.odb
+} elseif {$phase eq "hold"} {
+  set stem 5_3_balance
+  set output 5_3_eco_place.odb
+} else {
+  error "eco: unknown phase $phase"
+}
+open_stage $stem.odb 1 $::env(REM_BUILD)/$stem.spef
+set eco_hold_margin 10.0
+set eco_setup_margin 5.0
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set reports $::env(REM_BUILD)/reports
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(REM_BUILD)/5_2_route.spef
-}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
 # Paths before the ECO
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} \
-  > $reports/5_3_setup_before.rpt
+  > $reports/5_3_${phase}_setup_before.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout slew} \
-  > $reports/5_3_hold_before.rpt
+  > $reports/5_3_${phase}_hold_before.rpt
 
 # Cells before the repair
 set placed [dict create]
@@ -66,19 +79,9 @@ proc legalize_new {block masters} {
 # they came out later than aimed and spread the pilot's tree to 111 ps.
 # Each chain goes in front of its gate or leaf buffer, with its first
 # cell on the old pin, so that the old net keeps its shape.
-global_route -start_incremental
-planned_offsets $block
-set extracted [sink_arrivals]
-estimate_parasitics -placement
-set estimated [sink_arrivals]
-dict for {key times} $extracted {
-  if {[dict exists $estimated $key]} {
-    dict set ::balance::correction $key [expr {[dict get $times aim] - [dict get $estimated $key aim]}]
-  }
-}
-set ::balance::after_gate 0
-set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
-foreach clock {clk csr_clk} {
+
+proc balance_clock {block masters clock} {
+  set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
   puts "eco: $clock groups before, extracted"
   report_groups $block $clock 10
   foreach step {20.0 14.0} {
@@ -102,19 +105,46 @@ foreach clock {clk csr_clk} {
     puts "eco: $inserted delay buffers in $clock groups for steps of $step ps"
   }
   puts "eco: $clock groups after"
-  report_groups $block $clock 10
+  report_groups $block $clock
 }
 
-# Extracted parasitics again for the hold repair; the new nets keep
-# their estimates.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(REM_BUILD)/5_2_route.spef
+# The hold phase does not balance again: the chains would change nets
+# whose extraction it then reads back for the hold repair, and on the
+# pilot that did so hold came out at -3.5 ps at FF where it was +7.0 ps
+# without (runs record 17_clock_tree_second_attempt).
+global_route -start_incremental
+if {$phase eq "balance"} {
+  planned_offsets $block
+  set extracted [sink_arrivals]
+  estimate_parasitics -placement
+  set estimated [sink_arrivals]
+  dict for {key times} $extracted {
+    if {[dict exists $estimated $key]} {
+      dict set ::balance::correction $key [expr {[dict get $times aim] - [dict get $estimated $key aim]}]
+    }
+  }
+  set ::balance::after_gate 0
+  foreach clock {clk csr_clk} {
+    balance_clock $block $masters $clock
+  }
+}
+
+# Setup
+# The inputs with the longest budgets, tx*_tready at 425 ps, reach 128
+# registers of each reader layer through two levels of high-fanout
+# logic. On the routed pilot they missed setup by 44.3 ps after the
+# balance, and the threshold-voltage swap alone left -6.5 ps (runs
+# record 17_clock_tree_second_attempt). Sizing and buffering here have
+# their wires routed with the hold cells.
+if {$phase eq "hold" && [sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+  puts [format "eco: setup after repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) ne "0"}]
-if {$hold_slack * 1e12 >= 15.0 || !$repair_hold} {
+set repair_hold [expr {$phase eq "hold"}]
+if {$hold_slack * 1e12 >= $eco_hold_margin || !$repair_hold} {
   puts [format "eco: no hold repair (setup %.1f ps, hold %.1f ps, hold repair %s)" \
     [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] [expr {$repair_hold ? "on" : "off"}]]
   set repair_hold 0
@@ -124,12 +154,13 @@ if {$hold_slack * 1e12 >= 15.0 || !$repair_hold} {
 # Hold is repaired at SS and FF together, with the flow constraints
 # leaving scan_en free so that shift paths are covered, and only where
 # setup keeps its margin at SS. Setup misses are left to the
-# threshold-voltage swap, which changes no wire. The 15 ps margin covers
-# sign-off reading hold 8 ps below this session in release 1.0, and the
-# 5 ps that the block keeps for flat timing at the chip.
+# threshold-voltage swap, which changes no wire. This session reads the
+# balanced tree as routed and extracted, and only the hold cells' own
+# nets are estimates; the margin is the 5 ps that the block keeps for
+# flat timing at the chip, plus 5 ps for those estimates.
 if {$repair_hold} {
   allow_hold_cells
-  repair_timing -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 10 -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 5 -max_buffer_percent 10 -skip_buffer_removal
 }
 
 legalize_new $block $masters
@@ -162,4 +193,4 @@ dict for {name net} $changed_nets {
   }
 }
 puts "eco: [dict size $changed_nets] changed nets, $destroyed wires removed"
-save_stage 5_3_eco_place.odb
+save_stage $output

@@ -17,13 +17,24 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
 }
 
-proc open_stage {database {clock_tree 0}} {
+proc open_stage {database {clock_tree 0} {spef ""}} {
   read_db $::env(REM_BUILD)/$database
   source $::env(PLATFORM_DIR)/setRC.tcl
   # Clock nets above the leaves are estimated on M5 rather than with the
   # platform's average, which is about 2.7 times M5's resistance; leaf
   # nets take the signal value.
   set_wire_rc -clock -layer M5
+  # The extraction goes in before the constraints: they pick the
+  # register nearest the mean arrival as the reference of every port
+  # budget when they are read, as sign-off does on its own extraction.
+  # Read first, on the routed pilot of release 1.1 they picked one
+  # 19 ps later than the extracted mean (runs record
+  # 17_clock_tree_second_attempt).
+  if {$spef ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  }
   # With a built tree the port budgets count from the mean arrival.
   set ::clock_tree_built $clock_tree
   read_sdc $::env(REM_ROOT)/constraints/rem_flow.sdc

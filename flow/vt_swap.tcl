@@ -9,16 +9,19 @@
 
 source $::env(REM_ROOT)/flow/setup.tcl
 read_db $::env(REM_BUILD)/5_3_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(REM_ROOT)/constraints/rem_func.sdc
-set_propagated_clock [all_clocks]
+# Extraction before the constraints, so that they pick the reference
+# register of the port budgets on it (flow/setup.tcl, open_stage)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(REM_BUILD)/5_3_eco.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(REM_ROOT)/constraints/rem_func.sdc
+set_propagated_clock [all_clocks]
 
-# On the release run's database this session read +5.7 ps where
-# sign-off read -1.0 ps (its own extraction, and the reference register
-# of the port budgets that it picks from that), so the margin is 12 ps.
+# On the release 1.0 database this session read +5.7 ps where sign-off
+# read -1.0 ps, with the constraints read before the extraction, so
+# that their reference register was picked without it. The margin
+# stays 12 ps.
 set margin 12.0
 set db [ord::get_db]
 
@@ -48,7 +51,7 @@ proc swappable {instance} {
 set setup_before [worst max slow]
 set hold_before [worst min fast]
 set hold_before_slow [worst min slow]
-puts [format "vt_swap: before, setup %.2f ps at SS, hold %.2f ps at FF (func)" $setup_before [worst min slow]]
+puts [format "vt_swap: before, setup %.2f ps at SS, hold %.2f ps at SS and %.2f ps at FF (func)" $setup_before $hold_before_slow $hold_before]
 set swapped {}
 for {set round 0} {$round < 10} {incr round} {
   if {[worst max slow] >= $margin} {

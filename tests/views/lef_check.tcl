@@ -26,12 +26,12 @@ lassign $argv abstract_path netlist_path tech_path
 # The spans are the pin regions given to the pin placer: streams on the
 # west edge below the tables, descriptors on the north edge between the
 # tables and the macro field, the register port and scan on the south
-# edge under the west region, and the clock at the mouth of the second
+# edge under the west region, and the clock at the mouth of the first
 # slab's channel.
 set die_width 325.080
 set die_height 203.040
 set plan {
-  clk        south M5 146.320 166.320
+  clk        south M5 97.880 99.880
   {sym* pil_*} west M4 2.160 153.680
   tx*        east  M4 0.000 203.040
   desc_*     north M5 18.880 72.160
