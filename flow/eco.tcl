@@ -25,7 +25,7 @@ if {$phase eq "balance"} {
 }
 open_stage $stem.odb 1 $::env(REM_BUILD)/$stem.spef
 set eco_hold_margin 10.0
-set eco_setup_margin 5.0
+set eco_setup_margin 20.0
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -135,7 +135,10 @@ if {$phase eq "balance"} {
 # logic. On the routed pilot they missed setup by 44.3 ps after the
 # balance, and the threshold-voltage swap alone left -6.5 ps (runs
 # record 17_clock_tree_second_attempt). Sizing and buffering here have
-# their wires routed with the hold cells.
+# their wires routed with the hold cells. The repair judges the nets
+# that it changes on placement estimates: on the pilot it reported
+# +6.3 ps at a 5 ps margin, and the routed block read -28.5 ps before
+# the swap and +1.9 ps at sign-off after it, hence 20 ps.
 if {$phase eq "hold" && [sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
   puts [format "eco: setup after repair %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]

@@ -102,4 +102,30 @@ A second balance in the hold phase, on the new extraction, aimed at the mean of 
 
 A setup repair in the hold phase, before the hold repair, at a 5 ps margin (``repair_timing -setup -skip_buffer_removal -skip_gate_cloning``). On a pilot with the second balance (4 threads) it took setup from -44.3 to -8.8 ps at SS with 48 resized cells and 7 buffers, and left two endpoints, the worst at ``u_gate_grid3.u_icg/ENA``; the threshold-voltage swap runs after it. That pilot was stopped during its hold route, since its second balance had already failed on the other pilot.
 
-The flow of the release candidate has the two-phase ECO, the extraction read before the constraints, the setup repair and no second balance.
+The same setup repair without the second balance ran on the second attempt's ``5_3_balance`` (7 threads, 16 min from the hold phase to ``6_final``). The repair reported +6.3 ps at SS after 21 resized cells (17 of them swapped to SLVT); hold repair then inserted 200 buffers for 374 endpoints, and the route of 596 changed nets passed at its first try. Routed and extracted, setup read -28.5 ps before the threshold-voltage swap (``tx0_tready`` to ``u_reader.g_layer[0].port_data[123]``), not +6.3: the repair judges the nets that it changes on placement estimates. The swap (183 cells) took it to +1.9 ps in the flow. ``signoff run ... --only slack,clocks,electrical -j 6`` on that ``6_final``:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 282 s
+    PASS  slack        42 of 42 items passed, 282 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - +1.9 ps (``tx0_tready`` to ``_75704_/ENA``)
+     - +8.3 ps
+   * - func TT
+     - +99.3 ps
+     - +12.6 ps
+   * - func FF
+     - +149.1 ps
+     - +6.8 ps
+   * - shift SS, TT, FF
+     - +449.1, +574.9, +645.4 ps
+     - +8.3, +12.6, +6.8 ps
+
+Setup passes by 1.9 ps only, so the release candidate repairs setup in the hold phase at a 20 ps margin, which covers the 35 ps by which the repair's own figure overstated the routed result at 5 ps less a part of what the swap gives. The flow of the release candidate has the two-phase ECO, the extraction read before the constraints, that setup repair and no second balance.
