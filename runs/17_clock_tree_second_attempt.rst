@@ -24,7 +24,7 @@ The ECO now has two phases, each with its own route of the changed nets:
 1. balance: the leaf and group passes on the extracted ``5_2_route``, as in the first attempt, then a route of the changed nets and a new extraction (``5_3_balance``);
 2. hold: hold repair at a 10 ps margin on that extraction, then a route of the changed nets (``5_3_eco``).
 
-Pilot (flow of this record's first change, 6 threads, 37 min for the stage):
+Pilot (flow of this record's first change, 6 threads, 35 min for the stage; its ECO sessions still read the constraints before the extraction, its threshold-voltage swap after it, below):
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ Pilot (flow of this record's first change, 6 threads, 37 min for the stage):
 
 Routing only the changed nets keeps the tree as the balance left it, but the balance itself leaves the group means 28 ps apart at SS. It aims at a mean of the SS arrival and the scaled FF arrival, and groups differ in how much of their delay is wire: balanced in that mean, they are within 12 to 20 ps of each other, but at SS alone the ungated registers and ``u_gate_read0`` stay about 20 ps early and ``u_gate_front``, ``u_gate_lane1`` and ``u_gate_read3`` about 8 ps late.
 
-``signoff run signoff/rem.toml -D databases=<pilot> --only slack,clocks,electrical -j 6`` on its ``6_final``: hold passes in both modes at every corner (+8.3 ps at SS, +12.6 ps at TT, +7.0 ps at FF), electrical passes 13 of 13, and setup misses at SS by 5.7 ps, from ``tx0_tready`` to ``_75704_/ENA`` (14 endpoints).
+``signoff run signoff/rem.toml -D databases=<pilot> --only slack,clocks,electrical -j 6`` on its ``6_final``: hold passes in both modes at every corner (+8.3 ps at SS, +12.6 ps at TT, +7.0 ps at FF), electrical passes 13 of 13, clocks 16 of 16 (port window, clock slew), and setup misses at SS by 5.7 ps, from ``tx0_tready`` to ``_75704_/ENA`` (14 endpoints). The threshold-voltage swap had taken setup from -44.6 to -6.5 ps in the flow with 314 cells, and found no more cells to swap on those paths.
 
 The reference register of the port budgets
 ------------------------------------------
@@ -108,6 +108,7 @@ The same setup repair without the second balance ran on the second attempt's ``5
 
     PASS  electrical   13 of 13 items passed, 282 s
     PASS  slack        42 of 42 items passed, 282 s
+    PASS  clocks       16 of 16 items passed, 990 s
 
 .. list-table::
    :header-rows: 1
@@ -128,4 +129,4 @@ The same setup repair without the second balance ran on the second attempt's ``5
      - +449.1, +574.9, +645.4 ps
      - +8.3, +12.6, +6.8 ps
 
-Setup passes by 1.9 ps only, so the release candidate repairs setup in the hold phase at a 20 ps margin, which covers the 35 ps by which the repair's own figure overstated the routed result at 5 ps less a part of what the swap gives. The flow of the release candidate has the two-phase ECO, the extraction read before the constraints, that setup repair and no second balance.
+Setup passes by 1.9 ps only. The repair's own figure was 35 ps better than the routed result, so the release candidate repairs setup at a 20 ps margin and leaves the rest to the threshold-voltage swap. The flow of the release candidate has the two-phase ECO, the extraction read before the constraints, that setup repair and no second balance.

@@ -160,5 +160,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers in 21.5 min on 8 threads
      - 32,987 (9,793 standard cells without fill and taps, and macros, before the ECO)
+   * - ``17_clock_tree_second_attempt``
+     - scratch copies of the 1.1 flow on the routed ``5_2_route`` of record 16's second pilot; their flows became 6c4e684 and e0adae4
+     - ECO in two phases (second attempt), a second balance and a setup repair after routing (third attempt), to ``6_final``; sign-off slack, clocks and electrical
+     - second: -5.7 ps; third: +1.9 ps (sign-off)
+     - 
+     - second: +7.0 ps; third: +6.8 ps (sign-off, +8.3 ps at SS)
+     - 0
+     - 0 router markers; on these pilots every route of the changed nets was clean at its first try
+     - 33,048 (9,853.6 standard cells without fill and taps, and macros; second attempt)
 
 Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``13_release_1_0_rebuild`` (whose figures equal those of ``14_release_1_0_one_run``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
