@@ -27,3 +27,14 @@ rename set_driving_cell {}
 rename set_load {}
 rename views_set_driving_cell set_driving_cell
 rename views_set_load set_load
+
+# Clock pin slew
+# The clk pin drives the root buffer at the pin itself, whose delay
+# follows the slew there, and write_timing_model reads a pin without a
+# driver as a sharp edge. Without this the model's clk latency at SS was
+# 4.5 ps short of the block's and its input setup values up to 7.5 ps
+# pessimistic (runs record 18_release_1_1_candidate). The values are the
+# slew that the constraints' BUFx4_ASAP7_75t_L gives at the pin of the
+# routed block. csr_clk drives a long net, whose own delay sets the slew
+# at its first buffer, and keeps no transition.
+set_input_transition [dict get {slow 16.2 fast 9.0} $::env(VIEWS_CORNER)] [get_ports clk]
