@@ -245,6 +245,8 @@ The tree is judged before routing, on placement estimates after the repair stage
      - 
      - at most 15% (``make idle-power``)
 
+As built, in the release 1.1 candidate (runs record ``18_release_1_1_candidate``), the routed tree meets the mean insertion delay (448.9 ps), the port window (no register outside) and idle power (13.05%), and misses the spread at SS (73.0 ps) and at FF (47.1 ps), the group means (28.6 ps apart at SS) and the hold cells (5,539). The group means miss because the balance evens them in a mean of SS and scaled FF arrivals (finding T7).
+
 Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_mode`` free, so that the shift paths between scan flops are repaired together with the functional ones. It is repaired after the tree at SS and FF with a 15 ps margin, which covers the change of hold slack from placement estimates to the routed block (over the endpoints within 40 ps of a miss in the first full pass, -0.3 ps at the median and -13.4 ps at the first percentile). What is left after routing is repaired by the ECO stage's second phase with a 10 ps margin, on the extraction of the block with the rebalanced tree routed, after a setup repair (sizing and buffering) at a 20 ps margin, which the ``tx*_tready`` paths need once the balance has moved the tree; the repair judges the nets that it changes on placement estimates, and on the pilot its +6.3 ps at a 5 ps margin read -28.5 ps once routed (runs record ``17_clock_tree_second_attempt``). The hold margin is the 5 ps that the integration notes ask for inside the block, and 5 ps for the hold buffers' own nets, which that session estimates. The session reads the extraction before the constraints, so that the port budgets count from the register nearest the extracted mean, as at sign-off. Each phase routes only the nets whose pins changed. Where the router stops with ``DRT-1231`` on a pin of an untouched cell, the route runs again with every net on that cell cleared as well, up to six times, before the whole block is routed from its guides; so a build has one full detailed route.
 
 

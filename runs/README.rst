@@ -169,5 +169,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers; on these pilots every route of the changed nets was clean at its first try
      - 33,048 (9,853.6 standard cells without fill and taps, and macros; second attempt)
+   * - ``18_release_1_1_candidate``
+     - e0adae4 end to end, one ``make signoff`` in a clean build folder
+     - GDS, full sign-off, ``SIGNOFF PASS``; ``make model-check`` fails
+     - +1.8 ps (sign-off)
+     - 0
+     - +7.0 ps (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,047 (9,853 standard cells without fill and taps, and macros)
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``13_release_1_0_rebuild`` (whose figures equal those of ``14_release_1_0_one_run``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``18_release_1_1_candidate`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

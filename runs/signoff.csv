@@ -6,18 +6,18 @@ rem,bench_start_latency_cycles,2
 rem,bench_symbol_in_cycles,821
 rem,bench_symbol_out_cycles,819
 rem,bench_workload_from_ns,0.001
-rem,cell_area_um2,10103.1
+rem,cell_area_um2,9853.32
 rem,core_area_um2,63741.4
 rem,die_area_um2,66004.2
 rem,excepted_endpoints,336
 rem,exceptions,10
-rem,hold_slack_ns,0.001782
+rem,hold_slack_ns,0.006986
 rem,max_delays_ns,0.943
 rem,period_ns,0.943
-rem,power_mw,95.4442
-rem,setup_slack_ns,0.014452
+rem,power_mw,94.9982
+rem,setup_slack_ns,0.00176
 rem,symbol_in_cycles_at_8_positions,410.5
 rem,symbol_out_cycles_at_8_positions,409.5
 rem,synth_cells,47686
 rem,timed_endpoints,64534
-rem,wire_length_um,867656
+rem,wire_length_um,858261

@@ -4,16 +4,16 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 ![layout without fill](runs/routed.png)
 
-The picture is the routed block of release 1.0 drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`).
+The picture is the routed block of the release 1.1 candidate (runs record `18_release_1_1_candidate`) drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`): the trunk from the clock pin at the first slab's channel up to the bank of root gates, and each gate's subtree.
 
 ## Releases
 
 | release | commit | verdict | record |
 |---|---|---|---|
 | 1.0 | d2208cd | `SIGNOFF PASS rem: 27 passed`, own checks 9 passed, `--release` 28 passed | `14_release_1_0_one_run` |
-| 1.1 | not released | work in progress on `main`: the clock tree of the plan's release 1.1, not yet signed off | `16_clock_tree_pilot` |
+| 1.1 | not released | candidate e0adae4: `SIGNOFF PASS rem: 27 passed`, `--release` 28 passed, own checks 7 of 8 passed (`make views-checks` fails in `make model-check`) | `18_release_1_1_candidate` |
 
-`main` builds the release 1.1 clock tree (clock pin at the first slab's channel, one bank of root gates, a second balance on the routed block), so its figures are those of runs record `16_clock_tree_pilot`, not the table below. Release 1.0 is rebuilt from its commit: `git checkout d2208cd`, then `make signoff`.
+`main` builds the release 1.1 clock tree (clock pin at the first slab's channel, one bank of root gates, a second balance on the routed block, setup and hold repaired on its extraction), so its figures are those of runs record `18_release_1_1_candidate` and the second table below, not the first. Release 1.0 is rebuilt from its commit: `git checkout d2208cd`, then `make signoff`.
 
 **Release 1.0 is commit d2208cd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `14_release_1_0_one_run`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 257.5 min. Its sign-off log, figures and own-check logs equal those of runs record `13_release_1_0_rebuild`, which built the same flow (a759aa8) in three passes of one build folder. With nothing in `signoff/pending`, `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). The first release build, runs record `12_release_1_0`, is kept as history.
 
@@ -40,6 +40,27 @@ The picture is the routed block of release 1.0 drawn without fill: macros in blu
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
+**Release 1.1 is not released.** One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of a clean clone of e0adae4 (runs record `18_release_1_1_candidate`, 107.0 min) gave `SIGNOFF PASS rem: 27 passed`, and `signoff run signoff/rem.toml --release` on the same build `SIGNOFF PASS rem: 28 passed` (record 24 of 24), but `make model-check` fails, so the timing model and the build are not released; the fix of the model, on `main`, passes on the same database. Its figures against the targets of release 1.1:
+
+| target | limit | candidate e0adae4 | release 1.0 |
+|---|---|---|---|
+| sign-off | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS rem: 27 passed`; own checks 7 of 8, **`make model-check` fails** (up to 8.9 ps against 5.0 at SS) | pass, 8 of 8 |
+| setup, `func` | slack >= 0 | +1.8 ps at SS, +99.1 ps at TT, +148.7 ps at FF (sign-off) | +14.5, +110.0, +153.4 ps |
+| hold, both modes | at least +5 ps | +7.9 ps at SS, +12.6 ps at TT, +7.0 ps at FF (sign-off) | +3.4, +5.4, +1.8 ps |
+| `clk` register spread at SS | at most 60 ps | **73.0 ps** (406.6 to 479.6 ps; `make clock-report`) | 108.1 ps |
+| `clk` group means at SS | within 15 ps | **28.6 ps** apart (429.0 to 457.6 ps) | 51.3 ps apart |
+| mean `clk` insertion at SS | at most 450 ps | 448.9 ps | about 570 ps |
+| hold cells | at most 3,000 | **5,539** | 6,777 |
+| placed cells without taps | at most 55,000 | **58,952** | 61,135 |
+| standard-cell power at TT, workload | below 21.51 mW | 21.07 mW (sign-off power) | 21.51 mW |
+| idle standard-cell power | at most 15% | 13.05% (`make idle-power`) | 13.93% |
+| port registers near the mean | 47.2 ps | 42.3 ps at SS, 0 outside (sign-off) | 42.6 ps |
+| clock-pin slew at TT, data slew at SS | 60 ps, 320 ps | 46.5 ps, 317.3 ps | 45.3 ps, 303.1 ps |
+| SLVT share, static IR drop, strap share, shapes above M7 | 35%, 3%, 30%, none | 9.1%; VDD 2.31%, VSS 2.70%; M6 14.3%, M7 17.2%; none | 9.1%; 2.30%, 2.86%; same; none |
+| full detailed routes per build | one | one (20.6 min), and two routes of the ECO's changed nets (7.1 and 6.8 min) | two (91.2 and 86.0 min) |
+
+The four figures in bold that miss their target have missed it in three attempts (runs records `16_clock_tree_pilot`, `17_clock_tree_second_attempt` and this build) and stand in `signoff/pending`, with the model check.
+
 ## RTL freeze
 
 The RTL is frozen as of the first full pass. Later RTL changes need a reason from a report, a review or a failing test, and the runs record that makes the change names it. The outline that 48% starting utilization and 1.6:1 give is fixed in `flow/floorplan.tcl`:
@@ -55,15 +76,16 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Release 1.1, on `main`, is not signed off. In the second pilot of its first attempt (runs record `16_clock_tree_pilot`, flow of 9710401) detailed routing takes 21.5 min instead of 91.2, the `clk` registers arrive at 448.3 ps on average at SS (about 570 in 1.0) and every port register is inside its window, but the registers spread over 77.3 ps against 60, the group means lie 33 ps apart against 15, hold is missed on the flow's constraints (-18.3 ps at SS, -9.8 ps at FF), 6,997 hold cells and 60,410 placed cells stand against 3,000 and 55,000, and the ECO's route of the changed nets stops with `DRT-1231`, so a build routes the whole block twice. The figures below are those of release 1.0.
+Release 1.1 is not signed off as a release: its candidate e0adae4 passes sign-off, but `make model-check` fails (runs record `18_release_1_1_candidate`); the fix is on `main` and has not been through a release build. Release 1.0 stays the latest release.
 
-Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, the timing model against the block (`make model-check`), and mutants 30 and 97. Open:
+Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed on the 1.1 candidate: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, and one full detailed route per build. Open (`signoff/pending`):
 
-- The `clk` spread is 108.1 ps at SS against the plan's 60 ps (83.5 ps in runs record `12_release_1_0`). The port window, which is the limit, holds (42.6 ps against 47.2 ps). The group means lie from 546.7 ps (`u_gate_front`, whose input port registers are aimed 18 ps early) to 598.0 ps, and the registers of one group spread by up to 60.8 ps, since the balance evens out group means, not the registers inside a group. Runs record `15_clock_spread_after_routing` finds why the spread grows from 73.6 ps after the tree to 103.9 ps on the routed block: the balance works on placement estimates, and a few long trunk nets, the clock port's net and the output of `u_gate_front` first, extract 35 to 45% below them, so their groups arrive up to 36 ps early. A balance on extracted parasitics in the ECO stage would even the group means; it is not built.
-- 61,135 placed cells without taps against the planned 48,000: logic 44,336, hold 6,777, other repair 4,569, clock tree 3,933, port buffers 1,520 (`make clock-report`). The scan reorder took the hold cells from 8,545 to 6,777.
-- Hold inside the block is thin, +1.8 ps at FF and +3.4 ps at SS; the integration notes say how a flat miss at the chip is repaired.
+- `make model-check` failed at SS in the candidate build: the stream, descriptor, transform and scan inputs read 5.0 to 7.5 ps worse in setup and 6.8 to 8.9 ps better in hold on the model than on the block, and the outputs the other way. In 1.1 the clock pin drives the root buffer at the pin, and the model was written with a sharp edge there. `flow/views_model.sdc` now gives `clk` the slew that the constraints' driver gives at the pin, and the models written so from the candidate's database pass (within 4.0 ps at SS and 4.7 ps at FF); a release build of that flow has not been run.
+- The `clk` spread is 73.0 ps at SS against 60 ps, and the group means lie 28.6 ps apart against 15 ps, after three attempts. The balance aims every group at a mean of its SS arrival and its FF arrival scaled to SS, and groups differ in their share of wire delay, so groups balanced in that measure stay up to 20 ps apart at SS (design review, finding T7). The port window holds (42.3 ps against 47.2 ps).
+- 5,539 hold cells against 3,000, and 58,952 placed cells without taps against 55,000 (planned 48,000), after three attempts; most hold cells come from the repair after the tree.
+- Setup at SS passes by 1.8 ps, on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_`. The ECO's setup repair judges the nets that it changes on placement estimates, and a larger margin gained nothing once routed (record 18).
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
-- M6 is not widened over the west region; the west region holds 2.42% against 3% at the planned feed points (in run 06 and in the release build), and the plan and review finding R8 say so.
+- M6 is not widened over the west region; the west region held 2.42% against 3% at the planned feed points in release 1.0, and the plan and review finding R8 say so. It was not read again on the 1.1 candidate, whose worst drop is 2.70% on VSS.
 
 ## Tools
 
