@@ -55,11 +55,11 @@ The picture is the routed block of the release 1.1 candidate (runs record `18_re
 | standard-cell power at TT, workload | below 21.51 mW | 21.07 mW (sign-off power) | 21.51 mW |
 | idle standard-cell power | at most 15% | 13.05% (`make idle-power`) | 13.93% |
 | port registers near the mean | 47.2 ps | 42.3 ps at SS, 0 outside (sign-off) | 42.6 ps |
-| clock-pin slew at TT, data slew at SS | 60 ps, 320 ps | 46.5 ps, 317.3 ps | 45.3 ps, 303.1 ps |
+| clock-pin slew at TT, data slew at SS | 60 ps, 320 ps | 46.5 ps (sign-off), 317.3 ps (flow) | 45.3 ps, 303.1 ps |
 | SLVT share, static IR drop, strap share, shapes above M7 | 35%, 3%, 30%, none | 9.1%; VDD 2.31%, VSS 2.70%; M6 14.3%, M7 17.2%; none | 9.1%; 2.30%, 2.86%; same; none |
 | full detailed routes per build | one | one (20.6 min), and two routes of the ECO's changed nets (7.1 and 6.8 min) | two (91.2 and 86.0 min) |
 
-The four figures in bold that miss their target have missed it in three attempts (runs records `16_clock_tree_pilot`, `17_clock_tree_second_attempt` and this build) and stand in `signoff/pending`, with the model check.
+The spread, the group means, the hold cells and the placed cells have missed their targets in three attempts (runs records `16_clock_tree_pilot`, `17_clock_tree_second_attempt` and this build); they stand in `signoff/pending` with the model check.
 
 ## RTL freeze
 
