@@ -3,7 +3,7 @@ Caminha-REM integration notes
 
 Caminha-REM (``rem_top``) is a hard block of 325.080 x 203.040 um on the ASAP7 stack cut at M7. It takes descriptors on the north edge, the layer and pilot streams on the west edge, streams the finished grid out on the east edge, and has its register port, scan, clock and resets on the south edge. The block uses every layer from M1 to M7 for its own signals and its power grid, and it is fed on M7. These notes give what the chip team needs to place, connect, time and power it. Behaviour at the ports is specified in the interface specification.
 
-Every figure below comes from the build of the release 1.1 candidate, commit e0adae4, which ``main`` builds (runs record ``18_release_1_1_candidate``), unless it names another run. Release 1.1 is not released: the candidate's timing model failed ``make model-check`` at SS, and its fix (below) has passed on the candidate's database but not yet in a release build. The notes of release 1.0, whose clock pin lies elsewhere, stand at commit d2208cd.
+Every figure below comes from the release build of release 1.1, commit 197decd, which ``main`` builds (runs record ``19_release_1_1``), unless it names another run. The notes of release 1.0, whose clock pin lies elsewhere, stand at commit d2208cd.
 
 Outline and keep-outs
 ---------------------
@@ -13,7 +13,7 @@ The die is 325.080 x 203.040 um with its origin at the lower left corner, and th
 Pins
 ----
 
-Pins are 0.024 x 0.084 um shapes on the die edge, at least three tracks (0.144 um) apart. West and east pins are on M4, north and south pins on M5. The spans below are the pin regions that the floorplan gives the pin placer, and the centres are where the candidate build placed them (``make lef-check``).
+Pins are 0.024 x 0.084 um shapes on the die edge, at least three tracks (0.144 um) apart. West and east pins are on M4, north and south pins on M5. The spans below are the pin regions that the floorplan gives the pin placer, and the centres are where the release 1.1 build placed them (``make lef-check``).
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ Pins are 0.024 x 0.084 um shapes on the die edge, at least three tracks (0.144 u
 Clocks and port budgets
 -----------------------
 
-``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock edge at the source, through the constraints' ``BUFx4_ASAP7_75t_L`` driver and the wire from the pin, to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of the candidate's database (runs record ``18_release_1_1_candidate``, ``make clock-report``). The clock pin sits at the south mouth of the first slab's channel and drives a root buffer at the pin, which drives the trunk up the channel to the bank of root clock gates.
+``clk`` runs at 0.943 ns (1.06 GHz) and ``csr_clk`` at 8.0 ns, asynchronous to each other. In scan shift both run at 10 ns. The insertion delays below are counted from the clock edge at the source, through the constraints' ``BUFx4_ASAP7_75t_L`` driver and the wire from the pin, to the registers, midway between the early and the late arrival with the block's 5% OCV, on the extracted parasitics of the release 1.1 database (runs record ``19_release_1_1``, ``make clock-report``). The clock pin sits at the south mouth of the first slab's channel and drives a root buffer at the pin, which drives the trunk up the channel to the bank of root clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +122,17 @@ Every port budget counts from the mean arrival of its clock at the block's regis
      - 30% of the period
      - 0
 
-The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (334.7 and 487.7 ps on ``clk`` at SS, runs record ``18_release_1_1_candidate``), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
+The Liberty model refers every setup and hold value and every clock-to-output table to the clock at its ``clk`` and ``csr_clk`` pins, and already holds the internal insertion delay. It must be timed with propagated clocks, because with an ideal clock OpenSTA takes the internal tree delay off every check. The model also gives the earliest and the latest clock pin inside as ``min_clock_tree_path`` and ``max_clock_tree_path`` (335.3 and 488.3 ps on ``clk`` at SS, runs record ``19_release_1_1``), which a top-level tree builder can balance against. The budgets themselves are not in the model. They are in the SDC view, which names the register nearest the mean as the reference of every port delay.
 
 Each corner has two models of the same cell: ``rem_top_func_CORNER.lib``, the late model, for setup, and ``rem_top_func_CORNER_min.lib``, the early model, for hold, read with ``read_liberty -max`` and ``read_liberty -min`` (``set_min_library`` in other timers). ``write_timing_model`` gives each output one clock-to-output table, from its latest path, and Liberty has no second table for the early path of one arc; OpenSTA keeps the first of two equal arcs. The early model is therefore the late one with each clock-to-output table moved by the nominal spread between that output's latest and earliest path, by edge (up to 47 ps at SS). A top that reads only the late model times hold at the outputs on the latest path, which is optimistic.
 
 ``write_timing_model`` leaves out every OCV derate, and a top derates only the model's clock-to-output arcs, so ``flow/views_corner.tcl`` raises each input's setup and hold values by what the derates cost its worst path in the block. The models are written from constraints without a driver on the clock ports and without output loads, because the tool would otherwise count the clock driver into every arc and keep the constraints' output load in its tables. The ``clk`` pin drives the root buffer at the pin itself, so the models take the slew that the constraints' driver gives there, 16.2 ps at SS and 9.0 ps at FF, as a transition on ``clk``: their setup, hold and latency values hold for that slew, and a top that brings a much slower edge to the pin should allow for it. The data inputs keep their ``BUFx4`` driver, since the setup and hold values are single values and need the driver's slew at the port buffer. The resets are bounded with ``set_max_delay -ignore_clock_latency``, so their setup values are raised by the capture tree that the model takes off.
 
-``make model-check`` compares both models with the block's own timing at each corner (model slack less block slack, largest at any port of the group). In the candidate build it failed at SS: written with a sharp edge at ``clk``, the models read the stream, descriptor, transform and scan inputs 5.0 to 7.5 ps worse in setup and 6.8 to 8.9 ps better in hold than the block, and the outputs the other way, against a tolerance of 5 ps. With the ``clk`` transition above, the models written from the same database are within 4.0 ps at SS and 4.7 ps at FF at every port group, and the clock latencies within 4.9 ps (runs record ``18_release_1_1_candidate``); a release build of that flow has not been run yet. In release 1.0 every group was within 4.1 ps at SS and 3.4 ps at FF. The port buffers stand at their pins; in the first release build, runs record ``12_release_1_0``, the buffer of ``tx0_tready`` stood 116 um inside and the model read 33.7 ps optimistic in hold there.
+``make model-check`` compares both models with the block's own timing at each corner (model slack less block slack, largest at any port of the group). In release 1.1 the models are within 4.0 ps at SS and 4.7 ps at FF at every port group, and the clock latencies within 4.9 ps, against a tolerance of 5 ps (runs record ``19_release_1_1``). The candidate build (runs record ``18_release_1_1_candidate``) wrote its models with a sharp edge at ``clk`` and failed at SS: the stream, descriptor, transform and scan inputs read 5.0 to 7.5 ps worse in setup and 6.8 to 8.9 ps better in hold than the block, and the outputs the other way; the ``clk`` transition above is the fix. In release 1.0 every group was within 4.1 ps at SS and 3.4 ps at FF. The port buffers stand at their pins; in the first release build, runs record ``12_release_1_0``, the buffer of ``tx0_tready`` stood 116 um inside and the model read 33.7 ps optimistic in hold there.
 
 The chip should still be signed off flat, with the block's netlist and SPEF views and its SDC, and the Liberty models used to plan and to close the top level on the way there.
 
-Hold inside the block keeps at least 5 ps for flat timing at the chip: +7.0 ps at FF, +7.9 ps at SS and +12.6 ps at TT at sign-off, in both modes (runs record ``18_release_1_1_candidate``; release 1.0 had +1.8 ps at FF). The block was timed with a ``BUFx4_ASAP7_75t_L`` on its clock ports, and a flat run sees the chip's own tree there, whose slew moves the early and late arrivals inside. A flat run that finds hold misses inside the block is answered by the block's hold ECO (``flow/eco.tcl``) on the block's database with the chip's clock slew at the ports, not by buffers placed from the top.
+Hold inside the block keeps at least 5 ps for flat timing at the chip: +7.0 ps at FF, +7.9 ps at SS and +12.6 ps at TT at sign-off, in both modes (runs record ``19_release_1_1``; release 1.0 had +1.8 ps at FF). The block was timed with a ``BUFx4_ASAP7_75t_L`` on its clock ports, and a flat run sees the chip's own tree there, whose slew moves the early and late arrivals inside. A flat run that finds hold misses inside the block is answered by the block's hold ECO (``flow/eco.tcl``) on the block's database with the chip's clock slew at the ports, not by buffers placed from the top.
 
 Resets and modes
 ----------------
@@ -184,7 +184,7 @@ Supplies and power
 
 The block has one supply pair, VDD and VSS, on 43 M7 straps each. The straps are 0.544 um wide, run from y 2.151 to 200.889 um, and repeat every 5.120 um over the west region (x below 72 um) and every 8.576 um over the macro field. The chip feeds each rail on those straps at a 50 um pitch, VDD offset by 25 um from VSS, and along every core edge at the same pitch. Run 06 places 48 VDD and 40 VSS feed points.
 
-The specification allows 3% of static drop per rail from the supply to the cells, and the drop of the chip's grid and the block's grid add. Fed at the planned points (``signoff/rem.sources.toml``, written by ``make power-sources``), the sign-off drop of the block at the workload's power at TT (0.7 V) is 2.31% on VDD (16.2 mV) and 2.70% on VSS (18.9 mV) in the candidate's run (runs record ``18_release_1_1_candidate``), with the macros at the specification's one access per cycle. That leaves the chip 0.69% on VDD and 0.30% on VSS up to the feed points. In release 1.0 (2.86% on VSS) the worst VSS drop lay in the corridor beside the lane 1 channel, not in the west region (2.42%), so more feed points along the corridor, or a wider M6 over it, would give the chip more room; the candidate's worst node was not located.
+The specification allows 3% of static drop per rail from the supply to the cells, and the drop of the chip's grid and the block's grid add. Fed at the planned points (``signoff/rem.sources.toml``, written by ``make power-sources``), the sign-off drop of the block at the workload's power at TT (0.7 V) is 2.31% on VDD (16.2 mV) and 2.70% on VSS (18.9 mV) in release 1.1 (runs record ``19_release_1_1``), with the macros at the specification's one access per cycle. That leaves the chip 0.69% on VDD and 0.30% on VSS up to the feed points. In release 1.0 (2.86% on VSS) the worst VSS drop lay in the corridor beside the lane 1 channel, not in the west region (2.42%), so more feed points along the corridor, or a wider M6 over it, would give the chip more room. In release 1.1 the worst nodes lie in the macro field, VSS at x 148.9, y 126.4 um and VDD at x 199.5, y 92.6 um.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,7 @@ The specification allows 3% of static drop per rail from the supply to the cells
      - 32.94 mW
      - 2.751 mW (13.05% of full load, against 15%)
 
-The figures are from the candidate's run, runs record ``18_release_1_1_candidate`` (sign-off power and ``make idle-power``). The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``).
+The figures are from release 1.1, runs record ``19_release_1_1`` (sign-off power and ``make idle-power``). The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``).
 
 Views
 -----

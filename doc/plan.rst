@@ -245,7 +245,7 @@ The tree is judged before routing, on placement estimates after the repair stage
      - 
      - at most 15% (``make idle-power``)
 
-As built, in the release 1.1 candidate (runs record ``18_release_1_1_candidate``), the routed tree meets the mean insertion delay (448.9 ps), the port window (no register outside) and idle power (13.05%), and misses the spread at SS (73.0 ps) and at FF (47.1 ps), the group means (28.6 ps apart at SS) and the hold cells (5,539). The group means miss because the balance evens them in a mean of SS and scaled FF arrivals (finding T7).
+As built, in release 1.1 (runs record ``19_release_1_1``, whose clock figures equal those of the candidate, runs record ``18_release_1_1_candidate``), the routed tree meets the mean insertion delay (448.9 ps), the port window (no register outside) and idle power (13.05%), and misses the spread at SS (73.0 ps) and at FF (47.1 ps), the group means (28.6 ps apart at SS) and the hold cells (5,539). The group means miss because the balance evens them in a mean of SS and scaled FF arrivals (finding T7).
 
 Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_mode`` free, so that the shift paths between scan flops are repaired together with the functional ones. It is repaired after the tree at SS and FF with a 15 ps margin, which covers the change of hold slack from placement estimates to the routed block (over the endpoints within 40 ps of a miss in the first full pass, -0.3 ps at the median and -13.4 ps at the first percentile). What is left after routing is repaired by the ECO stage's second phase with a 10 ps margin, on the extraction of the block with the rebalanced tree routed, after a setup repair (sizing and buffering) at a 20 ps margin, which the ``tx*_tready`` paths need once the balance has moved the tree; the repair judges the nets that it changes on placement estimates, and on the pilot its +6.3 ps at a 5 ps margin read -28.5 ps once routed (runs record ``17_clock_tree_second_attempt``). The hold margin is the 5 ps that the integration notes ask for inside the block, and 5 ps for the hold buffers' own nets, which that session estimates. The session reads the extraction before the constraints, so that the port budgets count from the register nearest the extracted mean, as at sign-off. Each phase routes only the nets whose pins changed. Where the router stops with ``DRT-1231`` on a pin of an untouched cell, the route runs again with every net on that cell cleared as well, up to six times, before the whole block is routed from its guides; so a build has one full detailed route.
 
@@ -336,7 +336,7 @@ The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over
 
 Each rail is fed on its M7 straps on a 50 um grid, VDD offset by 25 um from VSS, and along every core edge at the same pitch. That gives 48 feed points on VDD and 40 on VSS, and no point of the core is more than 35.8 um from a feed of either rail. ``make power-sources`` reads the straps from the routed database and writes the points to ``signoff/rem.sources.toml``, which the sign-off configuration includes as ``[power] sources``. The generator stops without writing when a rail has no M7 strap or a feed target has no strap of its rail within 25 um, and ``make power-sources-fault`` shows both cases. The file must be made again and committed after any change of the grid or the outline. ``flow/pdn.tcl`` writes the same points into the build folder for the estimate on the placed design (``make ir``).
 
-The sign-off ir check runs at these feed points; the figures below are those of the release build, runs record ``14_release_1_0_one_run``, and the west region's worst point is read from the check's per-node voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of that run). It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics, 95.44 mW at TT, and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work, which comes to 4.2 mW per grid macro and 3.3 mW per table macro. The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
+The sign-off ir check runs at these feed points; the figures below are those of the release 1.1 build, runs record ``19_release_1_1``, and the west region's worst point is read from the check's per-node voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of that run). It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics, 95.00 mW at TT, and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work, which comes to 4.2 mW per grid macro and 3.3 mW per table macro. The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
 
 .. list-table:: Static drop at TT, 0.70 V, limit 3%
    :header-rows: 1
@@ -346,15 +346,15 @@ The sign-off ir check runs at these feed points; the figures below are those of 
      - where
      - west region
    * - VDD
-     - 16.1 mV (2.30%)
-     - clock delay cell ``clkbal_810`` in the corridor between the grid 2 macros (205.5, 107.7)
+     - 16.2 mV (2.31%)
+     - clock buffer ``clkbuf_0__42571_`` in the macro field (199.5, 92.6)
      - 11.5 mV (1.64%) at the bitmap table macro
    * - VSS
-     - 20.0 mV (2.86%)
-     - cell rail in the lane 1 channel at the corridor (148.9, 84.2)
-     - 17.0 mV (2.42%) at the descriptor table macro
+     - 18.9 mV (2.70%)
+     - cell rail in the lane 1 channel (148.9, 126.4), at the trunk buffer ``clkbuf_1_0_0_clkbuf_trunk_free_net``
+     - 17.0 mV (2.43%) at the descriptor table macro
 
-The west region holds the limit with 0.58 points (4.0 mV) to spare on VSS, and it stays under the 2.5% at which its feed pitch would halve, so the pitch stays 50 um. The smallest margin is in the corridor of the macro field, 0.14 points (1.0 mV) on VSS. On the databases of the first full pass the same check gave 2.38% on VDD and 2.82% on VSS, 2.42% in the west region. The sign-off check analyses TT only. The earlier estimate on the placed design (``make ir``, placement record for commit ec7f093) gave 15.1 mV on VSS at SS, 2.39% of 0.63 V, with the timer's default activity and no clock tree.
+The west region holds the limit with 0.57 points (4.0 mV) to spare on VSS, and it stays under the 2.5% at which its feed pitch would halve, so the pitch stays 50 um. The smallest margin is in the lane 1 channel of the macro field, 0.30 points (2.1 mV) on VSS. Release 1.0 (runs record ``14_release_1_0_one_run``, 95.44 mW) gave 2.30% on VDD and 2.86% on VSS, the latter in the same channel at y 84.2 um, and 1.64% and 2.42% in the west region. On the databases of the first full pass the same check gave 2.38% on VDD and 2.82% on VSS, 2.42% in the west region. The sign-off check analyses TT only. The earlier estimate on the placed design (``make ir``, placement record for commit ec7f093) gave 15.1 mV on VSS at SS, 2.39% of 0.63 V, with the timer's default activity and no clock tree.
 
 Timing budget
 -------------

@@ -72,7 +72,7 @@ The flow's own timing on the same database read the same 320.20 ps (``report_che
 Pass 2 figures
 --------------
 
-Everything else passed in pass 2: setup +14.5 ps at SS, +110.0 ps at TT, +153.4 ps at FF in ``func`` and +324.9 ps at SS in ``shift``; hold +5.9 ps at SS, +5.4 ps at TT, +1.8 ps at FF; port registers 42.6 ps from the mean at worst against 47.2 ps; clock-pin slew 45.3 ps; IR drop VDD 2.30% and VSS 2.86%; DRC, LVS and routing clean. The closing count: ``8 passed, 1 failed``, the failed step being sign-off; ``views-checks`` passed, with every port group of the timing model within 5 ps of the block.
+Everything else passed in pass 2: setup +14.5 ps at SS, +110.0 ps at TT, +153.4 ps at FF in ``func`` and +757.8 ps at SS in ``shift`` (first written here as +324.9 ps, which is its recovery slack); hold +5.9 ps at SS, +5.4 ps at TT, +1.8 ps at FF; port registers 42.6 ps from the mean at worst against 47.2 ps; clock-pin slew 45.3 ps; IR drop VDD 2.30% and VSS 2.86%; DRC, LVS and routing clean. The closing count: ``8 passed, 1 failed``, the failed step being sign-off; ``views-checks`` passed, with every port group of the timing model within 5 ps of the block.
 
 Sign-off, pass 3
 ----------------
@@ -92,7 +92,7 @@ Sign-off, pass 3
      - +110.0 ps, +153.4 ps
      - sign-off
    * - setup at SS, ``shift``
-     - +324.9 ps
+     - +757.8 ps (first written as +324.9 ps, the recovery slack)
      - sign-off
    * - hold, both modes
      - +3.4 ps at SS (``u_expander.bm_rdata[16]`` to the scan input of ``u_lane2.slot_data[5][72]``, a hop whose driver the slew swap moved to SLVT), +5.4 ps at TT, +1.8 ps at FF (``pil_data[228]`` to ``u_pilot_stage.port_data[228]``)

@@ -52,7 +52,7 @@ Every line of the sign-off log equals that of runs record ``13_release_1_0_rebui
    * - figure
      - result
    * - setup, ``func``
-     - +14.5 ps at SS, +110.0 ps at TT, +153.4 ps at FF; ``shift`` +324.9 ps at SS
+     - +14.5 ps at SS, +110.0 ps at TT, +153.4 ps at FF; ``shift`` +757.8 ps at SS (first written here as +324.9 ps, which is the recovery slack of ``rst_n`` in ``shift``)
    * - hold, both modes
      - +3.4 ps at SS, +5.4 ps at TT, +1.8 ps at FF
    * - port registers against the mean, ``clk``

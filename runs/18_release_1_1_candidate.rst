@@ -57,8 +57,8 @@ Sign-off
      - +14.5 ps at SS, +110.0 at TT, +153.4 at FF
      - +1.8 ps at SS (``tx0_tready`` to ``_75704_/ENA``), +99.1 at TT, +148.7 at FF
    * - setup, ``shift``
-     - +324.9 ps at SS
-     - +448.9 ps at SS
+     - +757.8 ps at SS
+     - +738.9 ps at SS (first written here as +324.9 and +448.9 ps, which are the recovery slacks of ``rst_n`` in ``shift``)
    * - hold, both modes
      - +3.4 ps at SS, +5.4 at TT, +1.8 at FF
      - +7.9 ps at SS, +12.6 at TT, +7.0 at FF

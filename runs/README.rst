@@ -178,5 +178,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers; deck passes
      - 33,047 (9,853 standard cells without fill and taps, and macros)
+   * - ``19_release_1_1``
+     - 197decd end to end, one ``make signoff`` in a clean build folder
+     - GDS, full sign-off, ``SIGNOFF PASS``, own checks 8 of 8, ``--release`` passes: release 1.1
+     - +1.8 ps (sign-off)
+     - 0
+     - +7.0 ps (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,047 (9,853 standard cells without fill and taps, and macros)
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``18_release_1_1_candidate`` drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``19_release_1_1`` (equal to that of ``18_release_1_1_candidate``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

@@ -4,47 +4,47 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 ![layout without fill](runs/routed.png)
 
-The picture is the routed block of the release 1.1 candidate (runs record `18_release_1_1_candidate`) drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`): the trunk from the clock pin at the first slab's channel up to the bank of root gates, and each gate's subtree.
+The picture is the routed block of release 1.1 (runs record `19_release_1_1`) drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`): the trunk from the clock pin at the first slab's channel up to the bank of root gates, and each gate's subtree.
 
 ## Releases
 
 | release | commit | verdict | record |
 |---|---|---|---|
-| 1.0 | d2208cd | `SIGNOFF PASS rem: 27 passed`, own checks 9 passed, `--release` 28 passed | `14_release_1_0_one_run` |
-| 1.1 | not released | candidate e0adae4: `SIGNOFF PASS rem: 27 passed`, `--release` 28 passed, own checks 7 of 8 passed (`make views-checks` fails in `make model-check`) | `18_release_1_1_candidate` |
+| 1.0 | d2208cd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed | `14_release_1_0_one_run` |
+| 1.1 | 197decd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed; four clock-tree targets missed (below) | `19_release_1_1` |
 
-`main` builds the release 1.1 clock tree (clock pin at the first slab's channel, one bank of root gates, a second balance on the routed block, setup and hold repaired on its extraction), so its figures are those of runs record `18_release_1_1_candidate` and the second table below, not the first. Release 1.0 is rebuilt from its commit: `git checkout d2208cd`, then `make signoff`.
+**Release 1.1 is commit 197decd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `19_release_1_1`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 107.1 min, with one full detailed route. `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). Its sign-off figures equal those of the candidate build, runs record `18_release_1_1_candidate` (e0adae4), whose timing model failed `make model-check`; release 1.1 carries the fix of the model. `main` builds release 1.1.
 
-**Release 1.0 is commit d2208cd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `14_release_1_0_one_run`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 257.5 min. Its sign-off log, figures and own-check logs equal those of runs record `13_release_1_0_rebuild`, which built the same flow (a759aa8) in three passes of one build folder. With nothing in `signoff/pending`, `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). The first release build, runs record `12_release_1_0`, is kept as history.
+Release 1.0 (runs record `14_release_1_0_one_run`, 257.5 min) has its clock pin elsewhere and a clock tree balanced on placement estimates. It is rebuilt from its commit: `git checkout d2208cd`, then `make signoff`.
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | release 1.1 | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +14.5 ps at SS, +110.0 ps at TT, +153.4 ps at FF in `func`; +324.9 ps at SS in `shift` (sign-off) | `14_release_1_0_one_run` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | +3.4 ps at SS, +5.4 ps at TT, +1.8 ps at FF, both modes (sign-off) | `14_release_1_0_one_run` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **108.1 ps** at SS, 49.4 ps at FF (extracted, `make clock-report`) | `14_release_1_0_one_run` |
-| port registers near the mean clock arrival | 47 ps | 42.6 ps worst at SS, 24.4 ps at TT, 20.7 ps at FF, 0 of 2,042 outside (sign-off) | `14_release_1_0_one_run` |
-| clock-pin slew at TT | 60 ps | 45.3 ps worst (sign-off) | `14_release_1_0_one_run` |
-| data slew at SS | 320 ps | 303.1 ps worst, 0 pins over (sign-off) | `14_release_1_0_one_run` |
-| placed cells | about 48,000 | **61,135** standard cells without taps, 6,777 of them hold cells (`make clock-report`) | `14_release_1_0_one_run` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +1.8 ps at SS, +99.1 ps at TT, +148.7 ps at FF in `func`; +738.9 ps at SS in `shift` (sign-off) | `19_release_1_1` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | +7.9 ps at SS, +12.6 ps at TT, +7.0 ps at FF, both modes (sign-off) | `19_release_1_1` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **73.0 ps** at SS, 47.1 ps at FF (extracted, `make clock-report`) | `19_release_1_1` |
+| port registers near the mean clock arrival | 47 ps | 42.3 ps worst at SS, 28.6 ps at TT, 26.1 ps at FF, 0 of 2,043 outside (sign-off) | `19_release_1_1` |
+| clock-pin slew at TT | 60 ps | 46.5 ps worst (sign-off) | `19_release_1_1` |
+| data slew at SS | 320 ps | 317.3 ps worst, 0 pins over (sign-off) | `19_release_1_1` |
+| placed cells | about 48,000 | **58,952** standard cells without taps, 5,539 of them hold cells (`make clock-report`) | `19_release_1_1` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `14_release_1_0_one_run` |
-| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `14_release_1_0_one_run` |
-| start latency | <= 6 cycles | 2 | `14_release_1_0_one_run` |
-| SLVT share of placed cells | <= 35% | 9.1% (`make slvt-share`) | `14_release_1_0_one_run` |
-| static IR drop per rail | <= 3% | VDD 2.30%, VSS 2.86%, sign-off ir fed at the planned M7 feed points, workload activity | `14_release_1_0_one_run`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `14_release_1_0_one_run` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `14_release_1_0_one_run` |
-| idle standard-cell power | <= 15% of full load | 13.93%, 2.996 of 21.51 mW at TT over the quiet part of the idle run (`make idle-power`) | `14_release_1_0_one_run` |
-| timing model against the block | within 5 ps | within 4.1 ps at SS and 3.4 ps at FF at every port group, clock latency within 3.0 ps (`make model-check`) | `14_release_1_0_one_run` |
-| DRC, LVS, routing | clean | clean (sign-off) | `14_release_1_0_one_run` |
+| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `19_release_1_1` |
+| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `19_release_1_1` |
+| start latency | <= 6 cycles | 2 | `19_release_1_1` |
+| SLVT share of placed cells | <= 35% | 9.1% (`make slvt-share`) | `19_release_1_1` |
+| static IR drop per rail | <= 3% | VDD 2.31%, VSS 2.70%, sign-off ir fed at the planned M7 feed points, workload activity | `19_release_1_1`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `19_release_1_1` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `19_release_1_1` |
+| idle standard-cell power | <= 15% of full load | 13.05%, 2.751 of 21.07 mW at TT over the quiet part of the idle run (`make idle-power`) | `19_release_1_1` |
+| timing model against the block | within 5 ps | within 4.0 ps at SS and 4.7 ps at FF at every port group, clock latency within 4.9 ps (`make model-check`) | `19_release_1_1` |
+| DRC, LVS, routing | clean | clean (sign-off) | `19_release_1_1` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
-**Release 1.1 is not released.** One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of a clean clone of e0adae4 (runs record `18_release_1_1_candidate`, 107.0 min) gave `SIGNOFF PASS rem: 27 passed`, and `signoff run signoff/rem.toml --release` on the same build `SIGNOFF PASS rem: 28 passed` (record 24 of 24), but `make model-check` fails, so the timing model and the build are not released; the fix of the model, on `main`, passes on the same database. Its figures against the targets of release 1.1:
+The targets that release 1.1 set itself, against release 1.0:
 
-| target | limit | candidate e0adae4 | release 1.0 |
+| target | limit | release 1.1 | release 1.0 |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS`, own checks pass | `SIGNOFF PASS rem: 27 passed`; own checks 7 of 8, **`make model-check` fails** (up to 8.9 ps against 5.0 at SS) | pass, 8 of 8 |
+| sign-off | `SIGNOFF PASS`, own checks pass, `--release` passes | `SIGNOFF PASS rem: 27 passed`; own checks 8 of 8; `--release` 28 passed | the same |
 | setup, `func` | slack >= 0 | +1.8 ps at SS, +99.1 ps at TT, +148.7 ps at FF (sign-off) | +14.5, +110.0, +153.4 ps |
 | hold, both modes | at least +5 ps | +7.9 ps at SS, +12.6 ps at TT, +7.0 ps at FF (sign-off) | +3.4, +5.4, +1.8 ps |
 | `clk` register spread at SS | at most 60 ps | **73.0 ps** (406.6 to 479.6 ps; `make clock-report`) | 108.1 ps |
@@ -55,11 +55,12 @@ The picture is the routed block of the release 1.1 candidate (runs record `18_re
 | standard-cell power at TT, workload | below 21.51 mW | 21.07 mW (sign-off power) | 21.51 mW |
 | idle standard-cell power | at most 15% | 13.05% (`make idle-power`) | 13.93% |
 | port registers near the mean | 47.2 ps | 42.3 ps at SS, 0 outside (sign-off) | 42.6 ps |
-| clock-pin slew at TT, data slew at SS | 60 ps, 320 ps | 46.5 ps (sign-off), 317.3 ps (flow) | 45.3 ps, 303.1 ps |
+| clock-pin slew at TT, data slew at SS | 60 ps, 320 ps | 46.5 ps, 317.3 ps (sign-off) | 45.3 ps, 303.1 ps |
 | SLVT share, static IR drop, strap share, shapes above M7 | 35%, 3%, 30%, none | 9.1%; VDD 2.31%, VSS 2.70%; M6 14.3%, M7 17.2%; none | 9.1%; 2.30%, 2.86%; same; none |
-| full detailed routes per build | one | one (20.6 min), and two routes of the ECO's changed nets (7.1 and 6.8 min) | two (91.2 and 86.0 min) |
+| timing model against the block | within 5 ps | 4.0 ps at SS, 4.7 ps at FF | 4.1 ps, 3.4 ps |
+| full detailed routes per build | one | one (21.0 min), and two routes of the ECO's changed nets (6.5 min each) | two (91.2 and 86.0 min) |
 
-The spread, the group means, the hold cells and the placed cells have missed their targets in three attempts (runs records `16_clock_tree_pilot`, `17_clock_tree_second_attempt` and this build); they stand in `signoff/pending` with the model check.
+The spread, the group means, the hold cells and the placed cells missed their targets in three attempts (runs records `16_clock_tree_pilot`, `17_clock_tree_second_attempt` and `18_release_1_1_candidate`), and release 1.1 went on from the best routed database that signs off; they stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -76,16 +77,13 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Release 1.1 is not signed off as a release: its candidate e0adae4 passes sign-off, but `make model-check` fails (runs record `18_release_1_1_candidate`); the fix is on `main` and has not been through a release build. Release 1.0 stays the latest release.
+Release 1.1 (197decd) is signed off and is the latest release. Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed in release 1.1: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, one full detailed route per build, and the timing model of the new clock pin (`make model-check`). Open, the first two items in `signoff/pending`:
 
-Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed on the 1.1 candidate: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, and one full detailed route per build. Open (`signoff/pending`):
-
-- `make model-check` failed at SS in the candidate build: the stream, descriptor, transform and scan inputs read 5.0 to 7.5 ps worse in setup and 6.8 to 8.9 ps better in hold on the model than on the block, and the outputs the other way. In 1.1 the clock pin drives the root buffer at the pin, and the model was written with a sharp edge there. `flow/views_model.sdc` now gives `clk` the slew that the constraints' driver gives at the pin, and the models written so from the candidate's database pass (within 4.0 ps at SS and 4.7 ps at FF); a release build of that flow has not been run.
 - The `clk` spread is 73.0 ps at SS against 60 ps, and the group means lie 28.6 ps apart against 15 ps, after three attempts. The balance aims every group at a mean of its SS arrival and its FF arrival scaled to SS, and groups differ in their share of wire delay, so groups balanced in that measure stay up to 20 ps apart at SS (design review, finding T7). The port window holds (42.3 ps against 47.2 ps).
 - 5,539 hold cells against 3,000, and 58,952 placed cells without taps against 55,000 (planned 48,000), after three attempts; most hold cells come from the repair after the tree.
 - Setup at SS passes by 1.8 ps, on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_`. The ECO's setup repair judges the nets that it changes on placement estimates, and a larger margin gained nothing once routed (record 18).
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
-- M6 is not widened over the west region; the west region held 2.42% against 3% at the planned feed points in release 1.0, and the plan and review finding R8 say so. It was not read again on the 1.1 candidate, whose worst drop is 2.70% on VSS.
+- M6 is not widened over the west region; the west region holds 2.43% on VSS and 1.64% on VDD against 3% at the planned feed points in release 1.1 (2.42% in release 1.0), and the plan and review finding R8 say so. The worst nodes lie in the macro field: VSS (2.70%) in the lane 1 channel at x 148.9, y 126.4 um and VDD (2.31%) at x 199.5, y 92.6 um (sign-off ir).
 
 ## Tools
 
