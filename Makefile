@@ -126,7 +126,7 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb
 ECO_HOLD ?= 1
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.spef
-	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/clock_balance.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\
+	$(call stage,$@,$< $(BUILD)/5_2_route.odb flow/eco.sh flow/route_changed.sh flow/clock_balance.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/extract.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS) $(ECO_HOLD),\
 	  ECO_HOLD=$(ECO_HOLD) OPENROAD=$(OPENROAD) $(FLOW_ENV) flow/eco.sh)
 
 $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
@@ -134,11 +134,23 @@ $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
 
 # Setup misses left after the ECO, by threshold-voltage swaps in place
 $(BUILD)/5_4_vt_swap.odb: $(BUILD)/5_3_eco.spef
-	$(call stage,$@,$< $(BUILD)/5_3_eco.odb flow/vt_swap.tcl constraints/rem_func.sdc $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,vt_swap))
+	$(call stage,$@,$< $(BUILD)/5_3_eco.odb flow/vt_swap.tcl flow/vt_cells.tcl constraints/rem_func.sdc $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,vt_swap))
 
-route: $(BUILD)/5_4_vt_swap.odb
+# Closing check: the routed database timed on its extraction with the
+# sign-off constraints, both modes, at SS, TT and FF. What misses hold
+# +5 ps or setup 0 is repaired and its changed nets routed, for at most
+# CLOSE_ROUNDS rounds; a miss left after them fails the build.
+CLOSE_ROUNDS ?= 3
+CLOSE_INPUTS := flow/close.sh flow/close.tcl flow/route_changed.sh flow/eco_route.tcl flow/eco_common.tcl \
+  flow/vt_cells.tcl flow/extract.tcl flow/hold_cells.tcl constraints/rem_func.sdc constraints/rem_shift.sdc
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_vt_swap.odb
+$(BUILD)/5_5_close.odb: $(BUILD)/5_4_vt_swap.odb
+	$(call stage,$@,$< $(CLOSE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS) $(CLOSE_ROUNDS),\
+	  CLOSE_ROUNDS=$(CLOSE_ROUNDS) OPENROAD=$(OPENROAD) $(FLOW_ENV) flow/close.sh)
+
+route: $(BUILD)/5_5_close.odb
+
+$(BUILD)/6_final.odb: $(BUILD)/5_5_close.odb
 	$(call stage,$@,$< flow/final.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,final))
 
 # GDS: the routed DEF merged with the cells' layouts. The fakeram
@@ -185,7 +197,7 @@ ir: $(BUILD)/reports/ir.rpt
         $(BUILD)/3_3_detail_place.odb $(BUILD)/4_1_cts.odb $(BUILD)/4_2_balance.odb $(BUILD)/4_3_cts_repair.odb \
         $(BUILD)/5_1_global_route.odb \
         $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(BUILD)/5_3_eco.odb \
-        $(BUILD)/5_3_eco.spef $(BUILD)/5_4_vt_swap.odb \
+        $(BUILD)/5_3_eco.spef $(BUILD)/5_4_vt_swap.odb $(BUILD)/5_5_close.odb \
         $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
         $(BUILD)/reports/ir.rpt
 

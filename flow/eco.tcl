@@ -12,6 +12,7 @@
 
 source $::env(REM_ROOT)/flow/setup.tcl
 source $::env(REM_ROOT)/flow/hold_cells.tcl
+source $::env(REM_ROOT)/flow/eco_common.tcl
 source $::env(REM_ROOT)/flow/clock_balance.tcl
 set phase $::env(ECO_PHASE)
 if {$phase eq "balance"} {
@@ -41,31 +42,7 @@ report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout 
   > $reports/5_3_${phase}_hold_before.rpt
 
 # Cells before the repair
-set placed [dict create]
-set masters [dict create]
-foreach instance [$block getInsts] {
-  dict set placed [$instance getName] [$instance getLocation]
-  dict set masters [$instance getName] [[$instance getMaster] getName]
-}
-
-# Only new and resized cells move: the others are locked while the new
-# ones are legalized, which keeps the rest of the routing. Unlocked, the
-# legalizer moved 3,497 cells for 895 hold buffers.
-proc legalize_new {block masters} {
-  set locked {}
-  foreach instance [$block getInsts] {
-    set name [$instance getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$instance getMaster] getName]
-        && [$instance getPlacementStatus] eq "PLACED"} {
-      $instance setPlacementStatus LOCKED
-      lappend locked $instance
-    }
-  }
-  detailed_placement
-  foreach instance $locked {
-    $instance setPlacementStatus PLACED
-  }
-}
+lassign [cell_snapshot $block] placed masters
 
 # Clock groups on extracted parasitics
 # Long subtree nets extract differently from group to group: on the
@@ -168,32 +145,5 @@ if {$repair_hold} {
 
 legalize_new $block $masters
 global_connect
-
-# Wires of the changed nets out
-# Every net on a new, resized or moved cell loses its wire; the
-# incremental global route has given it new guides.
-set changed_nets [dict create]
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$instance getMaster] getName]
-      && [dict get $placed $name] eq [$instance getLocation]} {
-    continue
-  }
-  foreach iterm [$instance getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_congestion.rpt
-set destroyed 0
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: [dict size $changed_nets] changed nets, $destroyed wires removed"
+changed_wires_out $block $placed $masters $reports/5_3_congestion.rpt
 save_stage $output

@@ -1,7 +1,7 @@
 # Fill and the final database
 
 source $::env(REM_ROOT)/flow/setup.tcl
-open_stage 5_4_vt_swap.odb 1
+open_stage 5_5_close.odb 1
 
 # Fill cells only; decap cells added after routing can break spacing
 # to the wires.

@@ -4,12 +4,19 @@ set_thread_count $::env(NUM_CORES)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 # Corners
-# The macros have a typical view only; it serves both corners.
+# The macros have a typical view only; it serves every corner. A stage
+# can set ::stage_corners before this file to add the typical corner.
+if {![info exists ::stage_corners]} {
+  set ::stage_corners {slow SS fast FF}
+}
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+define_corners {*}[dict keys $::stage_corners]
+foreach {corner tag} $::stage_corners {
   foreach vt {LVT SLVT} {
     foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*]] {
+      if {[info exists ::stage_seq_dir] && [string match *_SEQ_* [file tail $lib]]} {
+        set lib $::stage_seq_dir/[file tail $lib]
+      }
       read_liberty -corner $corner $lib
     }
   }
@@ -31,7 +38,7 @@ proc open_stage {database {clock_tree 0} {spef ""}} {
   # 19 ps later than the extracted mean (runs record
   # 17_clock_tree_second_attempt).
   if {$spef ne ""} {
-    foreach corner {slow fast} {
+    foreach corner [dict keys $::stage_corners] {
       read_spef -corner $corner $spef
     }
   }

@@ -8,6 +8,7 @@
 # (below).
 
 source $::env(REM_ROOT)/flow/setup.tcl
+source $::env(REM_ROOT)/flow/vt_cells.tcl
 read_db $::env(REM_BUILD)/5_3_eco.odb
 # Extraction before the constraints, so that they pick the reference
 # register of the port budgets on it (flow/setup.tcl, open_stage)
@@ -25,65 +26,12 @@ set_propagated_clock [all_clocks]
 set margin 12.0
 set db [ord::get_db]
 
-proc worst {delay corner} {
-  set paths [find_timing_paths -path_delay $delay -corner $corner]
-  if {[llength $paths] == 0} {
-    error "vt_swap: no $delay path at $corner"
-  }
-  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-}
-
-proc swappable {instance} {
-  set name [$instance getName]
-  set master [[$instance getMaster] getName]
-  if {[regexp {^(clk|hold)} $name] || [regexp {^(ICG|DFF|SDF|HB|fakeram)} $master]} {
-    return ""
-  }
-  if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
-    return ""
-  }
-  if {[$::db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
-    return ""
-  }
-  return ${base}_ASAP7_75t_SL
-}
-
 set setup_before [worst max slow]
 set hold_before [worst min fast]
 set hold_before_slow [worst min slow]
 puts [format "vt_swap: before, setup %.2f ps at SS, hold %.2f ps at SS and %.2f ps at FF (func)" $setup_before $hold_before_slow $hold_before]
-set swapped {}
-for {set round 0} {$round < 10} {incr round} {
-  if {[worst max slow] >= $margin} {
-    break
-  }
-  set changed 0
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
-                  -group_path_count 500 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} {
-        continue
-      }
-      set instance [[ord::get_db_block] findInst [get_full_name $cell]]
-      if {$instance eq "NULL"} {
-        continue
-      }
-      set target [swappable $instance]
-      if {$target ne ""} {
-        # One library cell a corner, matched by name
-        replace_cell $cell [lindex [get_lib_cells */$target] 0]
-        lappend swapped "[$instance getName] $target"
-        incr changed
-      }
-    }
-  }
-  puts [format "vt_swap: round %d, %d cells swapped, setup %.2f ps at SS" $round $changed [worst max slow]]
-  if {$changed == 0} {
-    break
-  }
-}
+set swapped [swap_setup_paths $margin vt_swap]
+
 # Slew
 # A scan hop that the reorder stretches can leave a weak scan flop
 # driving 90 um of wire, over the 320 ps limit at SS once routed. The

@@ -1,0 +1,104 @@
+# Closing check and repair of the routed database
+# check: one mode's sign-off constraints at SS, TT and FF on the
+#   database's extraction; writes the worst slack of each corner, the
+#   endpoints under the targets and the ten worst paths by group.
+# repair: hold under the aim and setup under zero, on the flow
+#   constraints (scan_en free, so both modes) at the three corners; the
+#   new cells are legalized with every other cell locked and the
+#   changed nets lose their wires for eco_route.tcl.
+# CLOSE_STEM names the database and its SPEF, CLOSE_OUT the output (a
+# summary file for check, a database for repair).
+
+set ::stage_corners {slow SS typ TT fast FF}
+# Sequential views without the condition on the clock gates' falling
+# arc, as sign-off reads them: with the condition, a gate whose SE is
+# held at 1 in shift mode passes no edge, and the registers behind it
+# go untimed.
+set ::stage_seq_dir $::env(REM_BUILD)/close_lib
+source $::env(REM_ROOT)/flow/setup.tcl
+source $::env(REM_ROOT)/flow/hold_cells.tcl
+source $::env(REM_ROOT)/flow/eco_common.tcl
+source $::env(REM_ROOT)/flow/vt_cells.tcl
+
+set phase $::env(CLOSE_PHASE)
+set stem $::env(CLOSE_STEM)
+set reports $::env(REM_BUILD)/reports
+set corners {slow SS typ TT fast FF}
+
+# Targets
+# Hold +5 ps is the margin that the block keeps for flat timing at the
+# chip. The repair aims 3 ps above it, for the placement estimates of
+# the new cells' nets, which their route changes.
+set hold_target 5.0
+set setup_target 0.0
+set hold_aim 8.0
+set setup_aim 2.0
+
+if {$phase eq "check"} {
+  set mode $::env(CLOSE_MODE)
+  read_db $::env(REM_BUILD)/$stem.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $::env(REM_BUILD)/$stem.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(REM_ROOT)/constraints/rem_$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  set lines {}
+  foreach {corner tag} $corners {
+    set setup [worst max $corner]
+    set hold [worst min $corner]
+    set setup_misses [find_timing_paths -path_delay max -corner $corner -slack_max $setup_target \
+                        -group_path_count 100000 -endpoint_path_count 1]
+    set hold_misses [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
+                       -group_path_count 100000 -endpoint_path_count 1]
+    lappend lines [format "%s %s setup %.2f %d hold %.2f %d" $mode $tag $setup \
+                     [llength $setup_misses] $hold [llength $hold_misses]]
+    foreach {kind paths} [list setup $setup_misses hold $hold_misses] {
+      foreach path [lrange [lsort -real -command {apply {{a b} {
+          expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0 19] {
+        lappend lines [format "  %s %s %.2f %s from %s" $tag $kind [get_property $path slack] \
+                         [get_full_name [get_property $path endpoint]] \
+                         [get_full_name [get_property $path startpoint]]]
+      }
+    }
+    report_checks -path_delay max -corner $corner -group_path_count 10 -format end \
+      > $reports/${stem}_${mode}_${tag}_setup.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format end \
+      > $reports/${stem}_${mode}_${tag}_hold.rpt
+  }
+  set summary [open $::env(CLOSE_OUT) w]
+  puts $summary [join $lines \n]
+  close $summary
+  puts [join $lines \n]
+} elseif {$phase eq "repair"} {
+  open_stage $stem.odb 1 $::env(REM_BUILD)/$stem.spef
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set block [ord::get_db_block]
+  lassign [cell_snapshot $block] placed masters
+  puts [format "close: before, setup %.2f ps at SS, hold %.2f / %.2f / %.2f ps at SS / TT / FF (flow constraints)" \
+    [worst max slow] [worst min slow] [worst min typ] [worst min fast]]
+
+  global_route -start_incremental
+  if {[tcl::mathfunc::min [worst min slow] [worst min typ] [worst min fast]] < $hold_aim} {
+    allow_hold_cells
+    repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_aim -max_buffer_percent 2 -skip_buffer_removal
+  }
+
+  # Setup by swaps in place: the swapped cells count as unchanged, so
+  # that their nets keep their wires.
+  foreach line [swap_setup_paths $setup_aim close] {
+    lassign $line name master
+    dict set masters $name $master
+  }
+
+  legalize_new $block $masters
+  global_connect
+  changed_wires_out $block $placed $masters $reports/${stem}_congestion.rpt
+  puts [format "close: after, setup %.2f ps at SS, hold %.2f / %.2f / %.2f ps at SS / TT / FF on estimates" \
+    [worst max slow] [worst min slow] [worst min typ] [worst min fast]]
+  write_db $::env(REM_BUILD)/$::env(CLOSE_OUT)
+} else {
+  error "close: unknown phase $phase"
+}
