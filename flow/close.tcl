@@ -33,6 +33,7 @@ set hold_target 5.0
 set setup_target 0.0
 set hold_aim 8.0
 set setup_aim 2.0
+set setup_repair_margin 10.0
 
 if {$phase eq "check"} {
   set mode $::env(CLOSE_MODE)
@@ -45,22 +46,30 @@ if {$phase eq "check"} {
   read_sdc $::env(REM_ROOT)/constraints/rem_$mode.sdc
   set_propagated_clock [all_clocks]
 
+  # Endpoints under a target as {slack endpoint startpoint}, read at once:
+  # the next search frees the paths that this one returned.
+  proc misses {delay corner target} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $target \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      lappend found [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+                       [get_full_name [get_property $path startpoint]]]
+    }
+    return [lsort -real -index 0 $found]
+  }
+
   set lines {}
   foreach {corner tag} $corners {
     set setup [worst max $corner]
     set hold [worst min $corner]
-    set setup_misses [find_timing_paths -path_delay max -corner $corner -slack_max $setup_target \
-                        -group_path_count 100000 -endpoint_path_count 1]
-    set hold_misses [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
-                       -group_path_count 100000 -endpoint_path_count 1]
+    set setup_misses [misses max $corner $setup_target]
+    set hold_misses [misses min $corner $hold_target]
     lappend lines [format "%s %s setup %.2f %d hold %.2f %d" $mode $tag $setup \
                      [llength $setup_misses] $hold [llength $hold_misses]]
-    foreach {kind paths} [list setup $setup_misses hold $hold_misses] {
-      foreach path [lrange [lsort -real -command {apply {{a b} {
-          expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0 19] {
-        lappend lines [format "  %s %s %.2f %s from %s" $tag $kind [get_property $path slack] \
-                         [get_full_name [get_property $path endpoint]] \
-                         [get_full_name [get_property $path startpoint]]]
+    foreach {kind found} [list setup $setup_misses hold $hold_misses] {
+      foreach miss [lrange $found 0 19] {
+        lassign $miss slack endpoint startpoint
+        lappend lines [format "  %s %s %.2f %s from %s" $tag $kind $slack $endpoint $startpoint]
       }
     }
     report_checks -path_delay max -corner $corner -group_path_count 10 -format end \
@@ -81,16 +90,23 @@ if {$phase eq "check"} {
     [worst max slow] [worst min slow] [worst min typ] [worst min fast]]
 
   global_route -start_incremental
-  if {[tcl::mathfunc::min [worst min slow] [worst min typ] [worst min fast]] < $hold_aim} {
-    allow_hold_cells
-    repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_aim -max_buffer_percent 2 -skip_buffer_removal
-  }
 
-  # Setup by swaps in place: the swapped cells count as unchanged, so
-  # that their nets keep their wires.
+  # Setup, first by swaps in place: the swapped cells count as unchanged,
+  # so that their nets keep their wires. What the swaps leave is sized
+  # and buffered as in the ECO stage; those nets are judged on placement
+  # estimates until they are routed, hence a margin above the aim.
   foreach line [swap_setup_paths $setup_aim close] {
     lassign $line name master
     dict set masters $name $master
+  }
+  if {[worst max slow] < $setup_aim} {
+    repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+    puts [format "close: setup after repair %.2f ps at SS" [worst max slow]]
+  }
+
+  if {[tcl::mathfunc::min [worst min slow] [worst min typ] [worst min fast]] < $hold_aim} {
+    allow_hold_cells
+    repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_aim -max_buffer_percent 2 -skip_buffer_removal
   }
 
   legalize_new $block $masters
