@@ -161,15 +161,18 @@ GDS_LEFS := $(addprefix $(PLATFORM_COPY)/lef/,asap7_tech_1x_201209.lef asap7sc7p
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_128x64.lef)
 GDS_CELLS := $(addprefix $(ROOT)/$(PLATFORM_COPY)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
+# $(call gds_stream,FOLDER) streams FOLDER/6_final.def to FOLDER/6_final.gds
+gds_stream = \
+  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_COPY)/KLayout/asap7.lyt \
+    --output $(1)/klayout.lyt --lef-files $(abspath $(GDS_LEFS)) --reference-dir $(1) && \
+  sed -i 's\#<produce-placement-blockages>true\#<produce-placement-blockages>false\#' $(1)/klayout.lyt && \
+  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rem_top -rd in_def=$(ROOT)/$(1)/6_final.def \
+    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(ROOT)/$(1)/6_final.gds \
+    -rd tech_file=$(ROOT)/$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+    > $(1)/logs/gds.log 2>&1
+
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
-	$(call stage,$@,$< $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
-	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_COPY)/KLayout/asap7.lyt \
-	    --output $(BUILD)/klayout.lyt --lef-files $(abspath $(GDS_LEFS)) --reference-dir $(BUILD) && \
-	  sed -i 's#<produce-placement-blockages>true#<produce-placement-blockages>false#' $(BUILD)/klayout.lyt && \
-	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rem_top -rd in_def=$(ROOT)/$(BUILD)/6_final.def \
-	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(ROOT)/$(BUILD)/6_final.gds \
-	    -rd tech_file=$(ROOT)/$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(BUILD)/logs/gds.log 2>&1)
+	$(call stage,$@,$< $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),$(call gds_stream,$(BUILD)))
 
 final: $(BUILD)/6_final.gds
 
@@ -226,7 +229,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/rem.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-early bench bench-other-positions signoff
+.PHONY: ci ci-function ci-eco-function ci-early bench bench-other-positions signoff eco-signoff
 
 # Bench, lock and design description, as CI runs them
 bench:
@@ -252,9 +255,16 @@ ci-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_2_scan_stitch.odb --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
 	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/early.log
 
+# The ECO's bench, coverage and mutants on the patched copy
+ci-eco-function: eco-src
+	mkdir -p $(CI_OUT)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/eco_function | tee $(CI_OUT)/eco_function.log
+	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/eco_function.log
+
 ci:
 	mkdir -p $(CI_OUT)
-	$(PYTHON_EXE) flow/ci_steps.py --parallel "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early"
+	$(PYTHON_EXE) flow/ci_steps.py --parallel "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early" \
+	  "$(MAKE) --no-print-directory ci-eco-function"
 
 # Full sign-off: the flow to GDS, then side by side the sign-off command in
 # full, the hand-off views and the project's own checks. Each runs to its
@@ -269,6 +279,16 @@ signoff:
 	  $(foreach check,$(OWN_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1") \
 	  | tee build/signoff/summary.log
 
+# The ECO on the base's routed database (flow/eco.mk), then its sign-off
+# and the own checks on its database, with a closing count
+eco-signoff:
+	$(MAKE) --no-print-directory eco-final
+	mkdir -p build/signoff
+	$(PYTHON_EXE) flow/ci_steps.py --parallel \
+	  "$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem_$(ECO_NAME) > build/signoff/rem_$(ECO_NAME).log 2>&1" \
+	  $(foreach check,$(ECO_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1") \
+	  | tee build/signoff/eco_summary.log
+
 # Own checks and hand-off views
 include tests/four_state/four_state.mk
 include tests/scan_shift/scan_shift.mk
@@ -277,3 +297,4 @@ include tests/power/power.mk
 include tests/views/views.mk
 include flow/views.mk
 include flow/power_sources.mk
+include flow/eco.mk

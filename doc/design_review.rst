@@ -159,3 +159,103 @@ The clock tree of release 1.1 (trunk, bank of root gates, subtrees, balance agai
      - The budget examples leave out the input registers' early aim and the OCV on a 450 ps tree.
      - Not restated: sign-off times every path with both.
      - sign-off
+
+Descriptor drop register and its ECO
+------------------------------------
+
+The change of release 1.2 (``DESC_DROP``, the new ``ID`` and the rule for an ``ERROR`` event that meets its clear) and the ECO plan that brings it into the routed base were reviewed against the statement of work, from the interface specification and the plan alone. The reviewer worked each case by hand (for example the specification's example, 0x301B, and 0x7007 and 0x7019 where several causes apply). Rows without a fix in the third column are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The descriptor rules said both that a header always opens a new cell-symbol and that the ``count`` descriptors after a header belong to it whatever their type bit. A header for cell 5 among the ``count`` descriptors of cell 3 had two readings.
+     - The specification states the count rule, which the RTL has had since release 1.0: such a header is dropped as an allocation (cause 2) and opens nothing. A source that sends a short count stays one cell-symbol out of step until ``rst_n``; the rule is not changed in an ECO.
+     - ``test=desc_drop`` (a header word at index 1 of cell 1, cause 2)
+   * - E2
+     - high
+     - If the record loaded one cycle before or after ``ERROR.desc`` sets, a drop beside a clear could leave an older drop in ``DESC_DROP`` (0x301B where 0x3039 is due).
+     - The record loads in the cycle in which the drop is decided, with the hold taken from the state that ``ERROR.desc`` will have when the drop reaches it one cycle later, including a clear decoded for that cycle. The front-end gate is open whenever a descriptor is checked.
+     - ``test=desc_drop``, the meet sweeps with and without a held drop
+   * - E3
+     - medium
+     - The specification gives neither the core cycle in which a register write takes effect nor the cycle in which a drop sets ``ERROR.desc``, so the same-cycle case of the meet rule cannot be pinned from the ports.
+     - 
+     - ``test=desc_drop`` pins every offset around the turn (it turns between the descriptor's handshake 44 and 45 cycles after the reference edge) but not the one cycle itself
+   * - E4
+     - medium
+     - Section Collisions still said that a register access and a descriptor meet only through the bitmap rule.
+     - It now names the meetings on ``ERROR.desc`` and ``DESC_DROP``, and a read in the cycle of a drop returns one whole state, before or after.
+     - ``test=desc_drop``: every read of 0x004 in every run must be a state of the model
+   * - E5
+     - low
+     - "Clears the whole register" could be read as all of ``ERROR``.
+     - The clear names ``ERROR.desc`` and the fields of ``DESC_DROP``.
+     - ``test=desc_drop``
+   * - E6
+     - low
+     - "Every register resets to zero" contradicted ``ID``, ``PARAM`` and the bitmap table, and the reset table left out ``DESC_DROP``.
+     - Both corrected.
+     - ``test=desc_drop`` (reset), ``test=registers``
+   * - E7
+     - low
+     - A write to 0x004 returned ``csr_err`` in release 1.1 and returns none in 1.2, which was not written down.
+     - Written, with the advice to read ``ID`` first.
+     - ``test=registers`` (writes to 0x004 and 0x005 to 0x007)
+   * - E8
+     - high
+     - The netlists are compared as synthesized, but the edits go into the closed database, whose synthesis buffers are gone and whose nets are split by hold and repair buffers.
+     - Each reused net is found through its driver's name in the database, past removed buffers, and a single-load buffer chain in front of a changed register stays in front of it. Sign-off's equivalence check proves the edited database against the patched netlist.
+     - ``equiv`` (passed on the edited release 1.1 database, runs record ``21_eco_import_trials``)
+   * - E9
+     - high
+     - Rerunning the base's closing stage could rebalance the tree and resize base cells anywhere.
+     - The closing stage balances nothing: it times, repairs what misses with new buffers, resizes and threshold-voltage swaps, and routes only changed nets. Those changes are the ECO's and are counted.
+     - ``frozen`` (placement, clock tree), ``cells_resized``
+   * - E10
+     - high
+     - After six tries with ``DRT-1231`` the route of changed nets falls back to a route of the whole block, which in the ECO would give every net new wires.
+     - 
+     - ``nets_rerouted``
+   * - E11
+     - high
+     - The patched netlist has plain flops, the new hops need hold in shift, and the new clock gate needs its test enable.
+     - The new registers are made scan flops and go into the nearest core-clock chain, the new gate takes the test enable of the nearest base gate, and the closing stage repairs hold in both modes. The shift simulation traces the chains in the database, so nothing lists them.
+     - ``make eco-scan-shift``, sign-off ``slack`` in ``shift``
+   * - E12
+     - medium
+     - The new gate hangs on a leaf that already arrives at the target, so its 19 registers arrive later by the gate's delay.
+     - 
+     - ``make eco-clock-report``
+   * - E13
+     - medium
+     - Synthesis of the patched RTL names the words of ``cfg1`` and ``cfg2`` anew, so 1,472 base registers would change name.
+     - Confirmed on the release 1.1 trial, together with its cost: sign-off pairs registers by name, and renamed in place they count as removed and added. Its own elaboration of the patched RTL also names ``cfg0`` differently from synthesis.
+     - ``rtl``, ``frozen``
+   * - E14
+     - medium
+     - The plan had no budget, and the read multiplexer's cone would be copied whole.
+     - The targets are 600 new cells and 2,000 rerouted nets. The trial copied 1,194 cells: the read multiplexer of the patched netlist shares few nets with the base's.
+     - ``cells_added``, ``nets_rerouted``
+   * - E15
+     - medium
+     - Only hold was repaired, on placement estimates, before the route.
+     - The closing stage repairs setup by swaps and then sizing and buffering on the routed block's own extraction, and hold after it, for up to three rounds.
+     - sign-off ``slack``
+   * - E16
+     - low
+     - The new 6-bit count repeats the table's count of descriptors left.
+     - 
+     - ``equiv``
+   * - E17
+     - low
+     - Stale edits after a base rebuild, and random patterns without a fixed seed.
+     - The edits' stage takes the closed base database among its inputs, and every pattern is seeded by its leaf's structural identity.
+     - two builds of the ECO from one base give the same edits

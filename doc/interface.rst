@@ -10,7 +10,7 @@ Grid words
 
 The grid of one layer is 410 words of 128 bits. Word ``w`` holds subcarriers ``8w`` to ``8w+7``, subcarrier ``8w+p`` in bits ``[16p+15:16p]``. Word 409 holds subcarriers 3,272 to 3,275 in its lower half and zero in its upper half. Every word is written once per cell-symbol, so a position that carries nothing reads as zero.
 
-The block works on windows of ``POSITIONS`` subcarriers (8 as built, 4 allowed). At 8 a window is one word. At 4 a word holds two windows, the even one in bits [63:0]. Nothing at the ports depends on ``POSITIONS`` except the throughput.
+The block works on windows of ``POSITIONS`` subcarriers (4 as built, 8 allowed). At 8 a window is one word. At 4 a word holds two windows, the even one in bits [63:0]. Nothing at the ports depends on ``POSITIONS`` except the throughput.
 
 Ports
 -----
@@ -206,7 +206,7 @@ Allocation (bit 63 = 0):
      - ``bitmap_en``
      - the bitmap applies
 
-The block checks each allocation against the ones accepted before it in the same cell-symbol. An allocation fails when bit 63 is set, when ``first_rb > last_rb``, when ``last_rb > 272``, when ``first_rb`` is not above the ``last_rb`` of the previous accepted allocation, or when ``bitmap_en`` is set with ``bitmap > 24``. A failing allocation is dropped and sets ``ERROR.desc``. Its RBs stay empty unless another allocation covers them. A descriptor with bit 63 clear where a header is expected is dropped and also sets ``ERROR.desc``. A header always opens a new cell-symbol, and the ``count`` descriptors that follow it belong to that cell-symbol whatever their type bit.
+The block checks each allocation against the ones accepted before it in the same cell-symbol. An allocation fails when bit 63 is set, when ``first_rb > last_rb``, when ``last_rb > 272``, when ``first_rb`` is not above the ``last_rb`` of the previous accepted allocation, or when ``bitmap_en`` is set with ``bitmap > 24``. A failing allocation is dropped and sets ``ERROR.desc``. Its RBs stay empty unless another allocation covers them. A descriptor with bit 63 clear where a header is expected is dropped and also sets ``ERROR.desc``. A header opens a new cell-symbol, and the ``count`` descriptors that follow it belong to that cell-symbol whatever their type bit, so a descriptor with bit 63 set among them is dropped as an allocation and opens nothing.
 
 The block holds two cell-symbols of descriptors. ``desc_ready`` is low while both are held, and the port takes at most one descriptor every two cycles, so a full cell-symbol of 64 descriptors loads in about 130 cycles. A cell-symbol's descriptors are released once the expander has read its last allocation and bitmap word, which is a few windows before its last window is coded.
 
@@ -272,7 +272,7 @@ The register port is a four-phase handshake on ``csr_clk``. The requester sets `
    * - 0x000
      - ``ID``
      - read
-     - 0x52454D01
+     - 0x52454D02
    * - 0x001
      - ``PARAM``
      - read
@@ -285,6 +285,10 @@ The register port is a four-phase handshake on ``csr_clk``. The requester sets `
      - ``ERROR``
      - read, write one to clear
      - [3:0] ``sym``, [4] ``pil``, [5] ``desc``, [6] ``pilot_overflow``
+   * - 0x004
+     - ``DESC_DROP``
+     - read
+     - [0] ``dropped``, [3:1] ``cause``, [9:4] ``index``, [15:12] ``cell``
    * - 0x100 + 8c + 4b + 0
      - ``CFG0`` of cell c, bank b
      - read, write
@@ -302,7 +306,33 @@ The register port is a four-phase handshake on ``csr_clk``. The requester sets `
      - read, write
      - h = 0 bits [31:0], h = 1 bits [63:32] of table entry e
 
-Fields that are not listed read as zero. Every register resets to zero on ``rst_n``.
+Fields that are not listed read as zero. ``ID`` and ``PARAM`` are constants, the bitmap table is not reset, and every other register resets to zero on ``rst_n``.
+
+An ``ERROR`` bit is set by its event and cleared by a write with a one in its place. When the event and the clear meet in one core cycle, the bit stays set, because the new error must not be lost.
+
+``DESC_DROP`` describes the first descriptor that was dropped after ``ERROR.desc`` was last clear. ``dropped`` is set with ``ERROR.desc`` by that drop, and the other fields are loaded with it. Later drops change nothing in the register while ``ERROR.desc`` is set. A write with a one in ``ERROR.desc`` clears ``ERROR.desc`` and every field of ``DESC_DROP``, and leaves the other ``ERROR`` bits as the write's other bits say. A drop in the core cycle of that clear is taken as the first drop after it, so ``ERROR.desc`` stays set and ``DESC_DROP`` holds that drop. ``cause`` is the lowest code that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cause``
+     - the descriptor
+   * - 1
+     - has bit 63 clear where a header is expected
+   * - 2
+     - is an allocation with bit 63 set
+   * - 3
+     - has ``first_rb > last_rb``
+   * - 4
+     - has ``last_rb > 272``
+   * - 5
+     - has ``first_rb`` not above the ``last_rb`` of the previous accepted allocation of its cell-symbol
+   * - 6
+     - has ``bitmap_en`` set with ``bitmap > 24``
+
+``index`` is the descriptor's place among the ``count`` descriptors after its header, 0 for the first, and ``cell`` is its header's ``cell``. Both read zero for cause 1. For example, a header for cell 3 with ``count`` 4, followed by allocations of RBs 0 to 9, 5 to 20, 30 to 40 and 50 to 300, drops the second with cause 5 and the fourth with cause 4, and ``DESC_DROP`` reads 0x301B (``dropped``, cause 5, index 1, cell 3) until ``ERROR.desc`` is cleared.
+
+Releases 1.1 and earlier read ``ID`` as 0x52454D01 and have no ``DESC_DROP``, so a read or a write of 0x004 there returns ``csr_err`` (a read returns zero). Software reads ``ID`` before it uses 0x004.
 
 Bitmap ``i`` is held in table entries ``5i`` to ``5i+4``, and RB ``r`` is bit ``r % 64`` of entry ``5i + r / 64``. A write to half 0 only loads a holding register. A write to half 1 writes the entry with the holding register in bits [31:0]. It is refused when an accepted allocation held in the table names bitmap ``e / 5`` with ``bitmap_en`` set (a dropped allocation holds nothing), and the decision is taken in the cycle in which the table is written. A descriptor accepted before that cycle therefore refuses the write, and one accepted after it sees the new entry. Reads of the table return the entry as it is when the read is executed. The table is not cleared by either reset, so its content is undefined after power-up. The holding register is cleared by ``rst_n``.
 
@@ -315,7 +345,7 @@ Bitmap table accesses from the register port wait for a cycle in which the expan
 
 A configuration bank is copied when its cell-symbol starts coding. A write to a bank that a held or current cell-symbol names reaches that cell-symbol or not: the order is free. Software writes the bank that no held cell-symbol names and switches to it in the next header.
 
-Two streams that carry the same cell-symbol can arrive in any order and at any rate. A register access and a descriptor never meet on one resource except through the bitmap rule above.
+Two streams that carry the same cell-symbol can arrive in any order and at any rate. A register access and a descriptor meet on one resource only through the bitmap rule above, on ``ERROR.desc`` (a drop and its clear, as in section Register port) and on ``DESC_DROP``. A read that executes in the core cycle in which a drop loads ``ERROR`` or ``DESC_DROP`` returns the register as it was either before or after the drop, every field from the same state, and the order is free.
 
 Resets
 ------
@@ -331,7 +361,7 @@ Both resets are asserted asynchronously and released synchronously to their own 
      - leaves alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - descriptors held, windows in flight, staged values, both grid halves, output streams, configuration, ``ERROR``, the core side of the register port
+     - descriptors held, windows in flight, staged values, both grid halves, output streams, configuration, ``ERROR``, ``DESC_DROP``, the core side of the register port
      - the register port side, a pending request, the bitmap table
    * - ``csr_rst_n``
      - 4 ``csr_clk`` cycles

@@ -362,3 +362,36 @@ Timing budget
 At SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, a register-to-register stage has about 870 ps for clock-to-output, logic and setup. A macro read takes about 300 ps of that (clock-to-output with the 10% derate and a two-way multiplexer), so each half's two macros sit side by side in one row and their outputs pass a two-way multiplexer into a row register next to the row, before the half select. On the write side every macro pin is driven straight from a register in the grid, one transport stage after the lane's grid write register. A read therefore returns its word four cycles after it is issued, and the read sequencer reads far enough ahead to keep one word per cycle. A port path has the period less its budget and the uncertainty, for example 943 - 380 - 28 = 535 ps from a layer input pin to its port register, and every port is driven or captured by a register with at most one gate in between.
 
 The two recurrences that cannot be pipelined are kept short. The staging read pointer adds a registered count to itself, and the output stage selects between holding and advancing on ``txL_tready``.
+
+Descriptor drop register (ECO of release 1.2)
+---------------------------------------------
+
+Release 1.2 adds the read-only register ``DESC_DROP`` and the new ``ID`` value of the interface specification, as a functional ECO on the routed database of the base. The base's RTL, bench, model and flow stay as they are, so that ``make`` rebuilds the base database, and the change of RTL, model and bench is the patch ``eco/desc_drop.patch``, which ``make`` applies to a copy under ``build/eco1``.
+
+In the RTL the descriptor table keeps a record of 13 registers (cause, index and cell) and a 6-bit count of the descriptors after the current header, 19 new registers in all on the front-end gated clock. The record loads on a drop while ``ERROR.desc`` is clear, or while its clear executes, and the register port reads it at 0x004 masked by ``ERROR.desc``, which is the ``dropped`` bit itself. So the read data of the register port (``core_rdata``), its write error (``core_err``) and the new record are the changed registers.
+
+The ECO is a sequence of stages on the base's closed database (``5_5_close``), each rerun only when its inputs change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - does
+   * - ``eco-src``, ``eco-synth``
+     - the patched copy, and its synthesis exactly as the base's (same script, settings and libraries)
+   * - ``7_0_edits.tcl`` (``flow/eco_import.py``)
+     - compares the two synthesized netlists by function and writes the database edits
+   * - ``7_1_apply_place`` (``flow/eco_apply.tcl``)
+     - makes the edits with the incremental global route watching, legalizes the new cells with every base cell locked, repairs hold of the new paths and takes the wires of the changed nets out
+   * - ``7_1_apply``
+     - routes only the changed nets, as the base's ECO does
+   * - ``5_5_close``, ``6_final``, GDS
+     - the base's closing stage, fill and stream, in ``build/eco1``
+
+Synthesis of a flat design maps the whole netlist anew for a small change, so the two netlists share register names but few gates. The import therefore works by function. Both netlists are simulated on the same biased random patterns from their common leaves (ports, macros and the registers that keep their names), and registers without a common name are paired by exact decision diagrams of their inputs and clock-gate enables. A register whose next state differs, a new register and a clock gate whose enable differs are the endpoints. Their cones are copied from the patched netlist down to nets that have the function of a base net, which is then reused, where decision diagrams or equal structure prove that function. Equal values alone are not enough, because a read of one register address is one pattern in thousands. What no longer drives anything is swept.
+
+The record loads in the cycle in which a drop is decided, with the hold taken from the state that ``ERROR.desc`` will have when the drop reaches it one cycle later, a clear decoded for that cycle included, so the record and the bit never disagree. The new registers become scan flops and go into the nearest core-clock scan chain, in order of x, and they and their clock gate hang on the leaf of the front-end subtree that lies nearest to them. The closing stage of the ECO is the base's: it balances nothing, and repairs what misses with new buffers, resizes and threshold-voltage swaps, routing only the changed nets.
+
+Synthesis of the patched RTL also names the words of ``cfg1`` and ``cfg2`` anew (``cfg1[1][5]`` was word 16 of the base and is word 1 after the patch), while sign-off pairs registers by name, with the synthesized netlist and with its own elaboration of the RTL. The import therefore renames those registers in place. On the release 1.1 database that satisfied the equivalence check against the patched netlist but not the comparison with the RTL, whose elaboration names the words of ``cfg0`` differently again, and renamed registers count as removed and added in the frozen figures (runs record ``21_eco_import_trials``). Stable names for those registers are the open item of the ECO.
+
+The targets of the ECO are 600 new cells at most, hold and buffers included, 2,000 rerouted nets and 60 minutes from the routed base to the ECO's GDS at 8 threads, with sign-off and every own check passing on its database. The figures of its runs are in the README and the runs records.

@@ -1,5 +1,6 @@
 # Layout picture from the routed database, with fill and taps left out
-# Usage: openroad -no_init -python -exit flow/picture.py DATABASE PNG
+# Usage: openroad -no_init -python -exit flow/picture.py DATABASE PNG [START]
+# With the start database of an ECO, the cells that it lacks are marked.
 import sys
 
 import odb
@@ -8,6 +9,12 @@ import klayout.lay as klay
 
 database, picture = sys.argv[1:3]
 width, height = 1000, 640
+
+start_names = None
+if len(sys.argv) > 3:
+    start = odb.dbDatabase.create()
+    odb.read_db(start, sys.argv[3])
+    start_names = {inst.getName() for inst in start.getChip().getBlock().getInsts()}
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
@@ -35,6 +42,7 @@ for name, colour, filled in (("outline", 0x606060, False),
                              ("standard cells", 0xbdbdbd, True),
                              ("hold buffers", 0x8e6cc0, True),
                              ("clock tree", 0xe6550d, True),
+                             ("ECO cells", 0xd62728, True),
                              ("pins", 0x202020, True),
                              ("text", 0x202020, False)):
     styles[name] = layout.layer(len(styles) + 1, 0)
@@ -79,6 +87,13 @@ for inst in block.getInsts():
         continue
     if master.getType() != "CORE":
         continue
+    if start_names is not None and inst.getName() not in start_names:
+        # A cell is under a pixel here, so it is drawn three pixels wide.
+        cell = inst.getBBox()
+        centre_x, centre_y = (cell.xMin() + cell.xMax()) // 2, (cell.yMin() + cell.yMax()) // 2
+        reach = int(1.5 * pixel)
+        shapes("ECO cells").insert(kdb.Box(centre_x - reach, centre_y - reach, centre_x + reach, centre_y + reach))
+        continue
     if drives_clock(inst):
         kind = "clock tree"
     elif inst.getName().startswith("hold"):
@@ -109,7 +124,10 @@ for bterm in block.getBTerms():
 size = int(12 * pixel)
 x = die.xMin()
 y = int(die.yMin() - (legend - 4) * pixel)
-for name in ("macros", "standard cells", "clock tree", "hold buffers", "pins", "M7 straps"):
+names = ["macros", "standard cells", "clock tree", "hold buffers", "pins", "M7 straps"]
+if start_names is not None:
+    names.insert(4, "ECO cells")
+for name in names:
     swatch = kdb.Box(x, y, x + size, y + size)
     if name == "macros":
         shapes("macro outlines").insert(swatch)

@@ -1,0 +1,110 @@
+# Functional ECO on the routed base database
+# The base's RTL, bench, model and flow stay as they are; the change is
+# the patch in eco/, applied to a copy under ECO_BUILD. From the base's
+# closed database (5_5_close) the ECO synthesizes the patched RTL as the
+# base is synthesized, imports the logic that changed, repairs and routes
+# only the changed nets, and ends with the closing stage, fill and GDS.
+
+ECO_NAME := eco1
+ECO_BUILD := build/$(ECO_NAME)
+ECO_PATCH ?= eco/desc_drop.patch
+ECO_SRC := $(ECO_BUILD)/src
+ECO_CONFIG := signoff/rem_$(ECO_NAME).toml
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BASE := $(BUILD)/5_5_close
+
+ECO_ENV = $(subst REM_BUILD=$(ROOT)/$(BUILD),REM_BUILD=$(ROOT)/$(ECO_BUILD),$(FLOW_ENV))
+eco_stage = $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(ECO_BUILD)/logs/$(1).log flow/$(2).tcl
+
+.PHONY: eco-src eco-synth eco-import eco-final eco-signoff \
+        $(ECO_BUILD)/design.json $(ECO_BUILD)/7_0_edits.tcl $(ECO_BUILD)/7_1_apply_place.odb \
+        $(ECO_BUILD)/7_1_apply.odb $(ECO_BUILD)/5_5_close.odb $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
+
+# Patched copy of the sources; a patch that no longer applies exactly
+# stops the build.
+ECO_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv) $(wildcard sim/*.sv) \
+  $(wildcard tests/four_state/*)
+
+$(ECO_BUILD)/design.json:
+	$(call stage,$@,$(ECO_PATCH) $(ECO_SOURCES) flow/eco_design.py,$(ECO_NAME),\
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_BUILD)/logs && cp -r design.json rtl model tb sim tests $(ECO_SRC)/ && \
+	  { patch --dry-run --batch --fuzz=0 -p1 -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_BUILD)/patch.log 2>&1 || \
+	    { cat $(ECO_BUILD)/patch.log; echo "eco: $(ECO_PATCH) no longer applies"; exit 1; }; } && \
+	  patch --batch --fuzz=0 -p1 -d $(ECO_SRC) < $(ECO_PATCH) >> $(ECO_BUILD)/patch.log && \
+	  $(PYTHON_EXE) flow/eco_design.py $(ECO_SRC) $@)
+
+eco-src: $(ECO_BUILD)/design.json
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+
+# Import of the changed logic, as an edit script for the next session,
+# and the patched netlist with the base's register names, which sign-off
+# takes as the ECO's synthesized netlist
+$(ECO_BUILD)/7_0_edits.tcl: eco-synth route
+	$(call stage,$@,$(ECO_BASE).odb $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco_import.py flow/eco_netlist.py $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
+	  mkdir -p $(ECO_BUILD)/reports && \
+	  ECO_BASE_DB=$(ECO_BASE).odb ECO_BASE_NETLIST=$(BUILD)/1_synth.v ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
+	  ECO_RENAMED_NETLIST=$(ECO_BUILD)/1_synth_renamed.v \
+	  ECO_EDITS=$@ ECO_REPORT=$(ECO_BUILD)/reports/eco_import.rpt PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) \
+	  $(OPENROAD) -no_init -python -exit flow/eco_import.py > $(ECO_BUILD)/logs/eco_import.log 2>&1 || \
+	  { tail -5 $(ECO_BUILD)/logs/eco_import.log; exit 1; })
+
+eco-import: $(ECO_BUILD)/7_0_edits.tcl
+
+$(ECO_BUILD)/7_1_apply_place.odb: $(ECO_BUILD)/7_0_edits.tcl
+	$(call stage,$@,$< $(ECO_BASE).odb $(ECO_BASE).spef flow/eco_apply.tcl flow/eco_common.tcl flow/hold_cells.tcl $(COMMON_TCL),$(FLOW_SETTINGS),\
+	  ECO_BASE=$(ROOT)/$(ECO_BASE) ECO_EDITS=$(ROOT)/$< ECO_OUT=7_1_apply_place.odb $(call eco_stage,eco_apply,eco_apply))
+
+$(ECO_BUILD)/7_1_apply.odb: $(ECO_BUILD)/7_1_apply_place.odb
+	$(call stage,$@,$< flow/route_changed.sh flow/eco_route.tcl $(COMMON_TCL),$(FLOW_SETTINGS),\
+	  $(ECO_ENV) OPENROAD=$(OPENROAD) bash -c 'set -o pipefail; source flow/route_changed.sh; \
+	    route_changed 7_1_apply_place.odb 7_1_apply.odb eco_apply_route')
+
+$(ECO_BUILD)/5_5_close.odb: $(ECO_BUILD)/7_1_apply.odb
+	$(call stage,$@,$< $(CLOSE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS) $(CLOSE_ROUNDS),\
+	  CLOSE_IN=7_1_apply CLOSE_ROUNDS=$(CLOSE_ROUNDS) OPENROAD=$(OPENROAD) $(ECO_ENV) flow/close.sh)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_5_close.odb
+	$(call stage,$@,$< flow/final.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call eco_stage,final,final))
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
+	$(call stage,$@,$< $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),$(call gds_stream,$(ECO_BUILD)))
+
+eco-final: $(ECO_BUILD)/6_final.gds
+
+# Sign-off of the ECO and the own checks on its database, in the folders
+# of the ECO build; the ECO's database is taken as it stands.
+ECO_TAKEN := -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds
+ECO_CHECKS := eco-views-checks eco-four-state eco-scan-shift eco-gds-layers eco-strap-share eco-slvt-share \
+  eco-clock-report eco-idle-power
+ECO_LAYOUT := LAYOUT_OUT=$(ECO_BUILD)/layout_checks
+
+.PHONY: $(ECO_CHECKS)
+
+eco-views-checks:
+	$(MAKE) --no-print-directory views-checks $(ECO_TAKEN) VIEWS_DIR=$(ECO_BUILD)/views \
+	  VIEWS_DATABASE=$(ECO_BUILD)/6_final.odb VIEWS_GDS=$(ECO_BUILD)/6_final.gds VIEWS_CHECKS=$(ECO_BUILD)/views_checks
+
+eco-four-state:
+	@$(call four_state_run,$(ECO_SRC),$(ECO_BUILD)/four_state)
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift $(ECO_TAKEN) SCAN_DATABASE=$(ECO_BUILD)/6_final.odb SCAN_SHIFT_OUT=$(ECO_BUILD)/scan_shift
+
+eco-gds-layers:
+	$(MAKE) --no-print-directory gds-layers $(ECO_TAKEN) DB=$(ECO_BUILD)/6_final.gds $(ECO_LAYOUT)
+
+eco-strap-share eco-slvt-share eco-clock-report: eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_TAKEN) DB=$(ECO_BUILD)/6_final.odb $(ECO_LAYOUT)
+
+eco-idle-power:
+	$(MAKE) --no-print-directory idle-power CONFIG=$(ECO_CONFIG) POWER_CHECK=$(ECO_BUILD)/power_check
+
+# The [frozen] exceptions of the ECO's configuration, written from its
+# import report (generated, committed)
+ECO_FROZEN := signoff/rem_$(ECO_NAME).frozen.toml
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/7_0_edits.tcl
+	$(PYTHON_EXE) flow/eco_frozen.py $(ECO_BUILD)/reports/eco_import.rpt $(ECO_FROZEN)
