@@ -237,7 +237,7 @@ The change of release 1.2 (``DESC_DROP``, the new ``ID`` and the rule for an ``E
    * - E13
      - medium
      - Synthesis of the patched RTL names the words of ``cfg1`` and ``cfg2`` anew, so 1,472 base registers would change name.
-     - Confirmed on the release 1.1 trial, together with its cost: sign-off pairs registers by name, and renamed in place they count as removed and added. Its own elaboration of the patched RTL also names ``cfg0`` differently from synthesis.
+     - Confirmed on the release 1.1 trial: the words are named by how synthesis merges the banks' read ports, which any change turns, and sign-off's own elaboration named ``cfg0`` differently again. The patch declares the banks as packed arrays, named by bit in both, and the import renames the 2,080 registers in place, so ``rtl`` passes; they count as removed and added in the frozen figures.
      - ``rtl``, ``frozen``
    * - E14
      - medium

@@ -368,7 +368,7 @@ Descriptor drop register (ECO of release 1.2)
 
 Release 1.2 adds the read-only register ``DESC_DROP`` and the new ``ID`` value of the interface specification, as a functional ECO on the routed database of the base. The base's RTL, bench, model and flow stay as they are, so that ``make`` rebuilds the base database, and the change of RTL, model and bench is the patch ``eco/desc_drop.patch``, which ``make`` applies to a copy under ``build/eco1``.
 
-In the RTL the descriptor table keeps a record of 13 registers (cause, index and cell) and a 6-bit count of the descriptors after the current header, 19 new registers in all on the front-end gated clock. The record loads on a drop while ``ERROR.desc`` is clear, or while its clear executes, and the register port reads it at 0x004 masked by ``ERROR.desc``, which is the ``dropped`` bit itself. So the read data of the register port (``core_rdata``), its write error (``core_err``) and the new record are the changed registers.
+In the RTL the descriptor table keeps a record of 13 registers (cause, index and cell) and a 6-bit count of the descriptors after the current header, 19 new registers in all on the front-end gated clock, and the register port declares its configuration banks as packed arrays (below). The record loads on a drop while ``ERROR.desc`` is clear, or while its clear executes, and the register port reads it at 0x004 masked by ``ERROR.desc``, which is the ``dropped`` bit itself. So the read data of the register port (``core_rdata``), its write error (``core_err``) and the new record are the changed registers.
 
 The ECO is a sequence of stages on the base's closed database (``5_5_close``), each rerun only when its inputs change:
 
@@ -392,6 +392,6 @@ Synthesis of a flat design maps the whole netlist anew for a small change, so th
 
 The record loads in the cycle in which a drop is decided, with the hold taken from the state that ``ERROR.desc`` will have when the drop reaches it one cycle later, a clear decoded for that cycle included, so the record and the bit never disagree. The new registers become scan flops and go into the nearest core-clock scan chain, in order of x, and they and their clock gate hang on the leaf of the front-end subtree that lies nearest to them. The closing stage of the ECO is the base's: it balances nothing, and repairs what misses with new buffers, resizes and threshold-voltage swaps, routing only the changed nets.
 
-Synthesis of the patched RTL also names the words of ``cfg1`` and ``cfg2`` anew (``cfg1[1][5]`` was word 16 of the base and is word 1 after the patch), while sign-off pairs registers by name, with the synthesized netlist and with its own elaboration of the RTL. The import therefore renames those registers in place. On the release 1.1 database that satisfied the equivalence check against the patched netlist but not the comparison with the RTL, whose elaboration names the words of ``cfg0`` differently again, and renamed registers count as removed and added in the frozen figures (runs record ``21_eco_import_trials``). Stable names for those registers are the open item of the ECO.
+Synthesis keeps the configuration banks (``cfg0`` to ``cfg2``) of the base as memories and names their words by how it merges the read ports, which any change of the design can turn (``cfg1[1][5]`` was word 16 of the base and became word 1 after the change), while sign-off pairs registers by name, with the synthesized netlist and with its own elaboration of the RTL. The patch therefore declares the banks as packed arrays, whose registers are named by bit in both, and the import renames those 2,080 registers in place. On the release 1.1 database that passed the equivalence check and the comparison with the RTL (runs record ``21_eco_import_trials``). The renamed registers count as removed and added in the frozen figures.
 
 The targets of the ECO are 600 new cells at most, hold and buffers included, 2,000 rerouted nets and 60 minutes from the routed base to the ECO's GDS at 8 threads, with sign-off and every own check passing on its database. The figures of its runs are in the README and the runs records.

@@ -234,7 +234,7 @@ index bd79711..ac442b2 100644
        end
      endfunction
 diff --git a/rtl/rem_csr.sv b/rtl/rem_csr.sv
-index 03303d1..dc0ba39 100644
+index 03303d1..624b4e2 100644
 --- a/rtl/rem_csr.sv
 +++ b/rtl/rem_csr.sv
 @@ -35,10 +35,15 @@ module rem_csr (
@@ -278,7 +278,7 @@ index 03303d1..dc0ba39 100644
    assign table_access = hit_bitmap && (!cmd_we || cmd_addr[0]);
    assign finish = (core_state == CORE_EXECUTE && !table_access) || (core_state == CORE_TABLE && bm_done);
  
-@@ -287,6 +297,13 @@ module rem_csr (
+@@ -287,12 +297,22 @@ module rem_csr (
      end
    end
  
@@ -292,7 +292,19 @@ index 03303d1..dc0ba39 100644
    // ---------------------------------------------------------------------------------------------
    // configuration banks (gclk)
  
-@@ -340,7 +357,7 @@ module rem_csr (
+-  logic [31:0] cfg0 [BANKS];
+-  logic [31:0] cfg1 [BANKS];
+-  logic [31:0] cfg2 [BANKS];
++  // Packed, so that no memory pass names their registers: as unpacked
++  // arrays, synthesis named the words differently after any change of
++  // the design, and sign-off pairs registers by name.
++  logic [BANKS-1:0][31:0] cfg0;
++  logic [BANKS-1:0][31:0] cfg1;
++  logic [BANKS-1:0][31:0] cfg2;
+   logic [31:0] cfg_value;
+   logic [BANKS-1:0] cfg_load [3];
+   logic [4:0]  cfg_select;
+@@ -340,7 +360,7 @@ module rem_csr (
      read_value = 32'd0;
      read_error = 1'b0;
      if (cmd_we) begin
@@ -301,7 +313,7 @@ index 03303d1..dc0ba39 100644
      end else if (hit_id) begin
        read_value = ID_VALUE;
      end else if (hit_param) begin
-@@ -349,6 +366,8 @@ module rem_csr (
+@@ -349,6 +369,8 @@ module rem_csr (
        read_value = {26'd0, status};
      end else if (hit_error) begin
        read_value = {25'd0, error_flags};

@@ -84,10 +84,17 @@ proc eco_remove_net {net} {
   dict unset ::eco_touched $net
   odb::dbNet_destroy [$::block findNet $net]
 }
+# A cell renamed in place keeps its place and master, so its nets keep
+# their wires.
 proc eco_rename {instance name} {
   set found [$::block findInst $instance]
   if {$found eq "NULL" || ![$found rename $name]} {
     error "eco_apply: cannot rename $instance to $name"
+  }
+  foreach table {::placed ::masters} {
+    if {[dict exists [set $table] $instance]} {
+      dict set $table $name [dict get [set $table] $instance]
+    }
   }
 }
 proc eco_place {instance x y} {

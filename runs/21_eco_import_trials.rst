@@ -44,9 +44,15 @@ The ``DESC_DROP`` patch then showed three things.
      - pass
      - fail, 1,253 registers
      - not run
+   * - banks as packed arrays, 2,083 registers renamed in place
+     - 1,069
+     - 926
+     - pass
+     - pass
+     - not run
 
-Two more syntheses placed the cause of the new names. With the register port's new ports added and unused, ``cfg0`` and ``cfg2`` were named anew (1,258 registers), and with the descriptor table changed and the register port untouched but for ``ID``, ``cfg1`` was (666). Yosys keeps these arrays as memories and names their words by how it merges their read ports, which any change anywhere in the design can turn. The names cannot be kept stable from the netlist side, so the next attempt must give the configuration words names that no memory pass decides (packed arrays in the patch), at the cost of renaming 2,080 registers in place, which the frozen figures count as removed and added.
+Two more syntheses placed the cause of the new names. With the register port's new ports added and unused, ``cfg0`` and ``cfg2`` were named anew (1,258 registers), and with the descriptor table changed and the register port untouched but for ``ID``, ``cfg1`` was (666). Yosys keeps these arrays as memories and names their words by how it merges their read ports, which any change anywhere in the design can turn. The names cannot be kept stable from the netlist side, so the patch now declares the three banks as packed arrays, whose registers are named by bit in synthesis and in sign-off's elaboration alike. On the same database that import paired 2,089 registers by function and renamed 2,083 in place, copied 1,069 cells and swept 926, and sign-off gave ``PASS equiv 6 of 6 items`` and ``PASS rtl 6 of 6 items passed, 126 s``. The renamed registers count as removed and added in the frozen figures, so the target of 600 new cells cannot be met this way as sign-off counts them.
 
 A correction by XOR gate of the base's read data, for endpoints whose difference from the patched netlist is a small decision diagram, was tried and taken out again: only 5 of 33 changed endpoints qualified, for 120 cells, more than their cones.
 
-Not done here: routing, the closing stage, sign-off beyond the named checks, and the own checks on an ECO database. The figures miss the ECO's targets of 600 new cells and 2,000 rerouted nets.
+Not done here: routing, the closing stage, sign-off beyond the named checks, and the own checks on an ECO database. The edits of the last trial took every net of a renamed register out of its wires (4,215 changed nets); ``flow/eco_apply.tcl`` now counts a register renamed in place as unchanged. The figures miss the ECO's targets of 600 new cells and 2,000 rerouted nets.
