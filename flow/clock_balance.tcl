@@ -187,70 +187,12 @@ proc input_port_registers {block skip} {
   return [lsort -unique $found]
 }
 
-# Registers whose data input an input port register drives through
-# buffers, inverters and hold cells alone (the staging slots)
-proc port_followers {block registers} {
-  set keys [dict create]
-  foreach register $registers {
-    dict set keys $register 1
-  }
-  set found {}
-  foreach instance [$block getInsts] {
-    if {![dict exists $keys [pin_key [$instance getName]]]} {
-      continue
-    }
-    foreach iterm [$instance getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend found {*}[follower_loads [$iterm getNet] 0]
-      }
-    }
-  }
-  lsort -unique [lmap register $found {expr {[dict exists $keys $register] ? [continue] : $register}}]
-}
-
-proc follower_loads {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set instance [$iterm getInst]
-    if {[sequential $instance]} {
-      if {[$iterm getMTerm] eq [[$instance getMaster] findMTerm D]} {
-        lappend found [pin_key [$instance getName]]
-      }
-    } elseif {$depth < 12 && [regexp {^(BUF|INV|HB)} [[$instance getMaster] getName]]} {
-      lappend found {*}[follower_loads [[$instance findITerm Y] getNet] [expr {$depth + 1}]]
-    }
-  }
-  return $found
-}
-
 # Planned offsets, in SS terms: input port registers 18 ps and macros
-# 80 ps ahead of the target. The groups whose every register follows an
-# input port register directly (the staging slots behind their gates)
-# go with the port registers, so that the transfer into them keeps no
-# planned skew against hold.
+# 80 ps ahead of the target
 proc planned_offsets {block} {
   set ::balance::offsets [dict create]
-  set registers [input_port_registers $block {^(clk|csr_clk|rst_n|csr_rst_n|scan_|test_mode)}]
-  foreach register $registers {
+  foreach register [input_port_registers $block {^(clk|csr_clk|rst_n|csr_rst_n|scan_|test_mode)}] {
     dict set ::balance::offsets $register/CLK -18.0
-  }
-  set followers [dict create]
-  foreach register [port_followers $block $registers] {
-    dict set followers $register/CLK 1
-  }
-  set ::balance::follower_groups 0
-  dict for {head info} [find_groups $block clk] {
-    set sinks [dict get $info sinks]
-    if {[llength $sinks] == 0 || [llength [lmap pin $sinks {expr {[dict exists $followers $pin] ? [continue] : $pin}}]] > 0} {
-      continue
-    }
-    foreach pin $sinks {
-      dict set ::balance::offsets $pin -18.0
-    }
-    incr ::balance::follower_groups
   }
   foreach instance [$block getInsts] {
     if {[[$instance getMaster] isBlock]} {
