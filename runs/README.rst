@@ -187,5 +187,23 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0
      - 0 router markers; deck passes
      - 33,047 (9,853 standard cells without fill and taps, and macros)
+   * - ``20_closure_on_every_rebuild``
+     - eed837c end to end, two ``make signoff`` in clean build folders at 8 and 6 threads (7c59fcf stopped in its closing stage); scratch checks of the closing stage on release 1.1's database
+     - GDS, full sign-off, ``SIGNOFF FAIL`` on the port window (0.77 ps); own checks 8 of 8
+     - +15.4 ps (sign-off)
+     - 0
+     - +8.9 ps (sign-off, +9.6 at SS, +11.6 at TT)
+     - 0
+     - 0 router markers; deck passes
+     - 33,043 (9,849 standard cells without fill and taps, and macros)
+   * - ``21_eco_import_trials``
+     - the ECO's import on release 1.1's ``5_4_vt_swap`` (scratch), patched netlists of an ``ID`` change and of ``eco/desc_drop.patch``
+     - edits placed and legalized, no route; sign-off ``equiv``, ``rtl`` and ``frozen``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``19_release_1_1`` (equal to that of ``18_release_1_1_candidate``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.

@@ -13,9 +13,13 @@ The picture is the routed block of release 1.1 (runs record `19_release_1_1`) dr
 | 1.0 | d2208cd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed | `14_release_1_0_one_run` |
 | 1.1 | 197decd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed; four of its own targets missed (below) | `19_release_1_1` |
 
-**Release 1.1 is commit 197decd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `19_release_1_1`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 107.1 min, with one full detailed route. `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). Its sign-off figures equal those of the candidate build, runs record `18_release_1_1_candidate` (e0adae4), whose timing model failed `make model-check`; release 1.1 carries the fix of the model. `main` builds release 1.1.
+**Release 1.1 is commit 197decd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `19_release_1_1`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 107.1 min, with one full detailed route. `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). Its sign-off figures equal those of the candidate build, runs record `18_release_1_1_candidate` (e0adae4), whose timing model failed `make model-check`; release 1.1 carries the fix of the model.
 
 Release 1.0 (runs record `14_release_1_0_one_run`, 257.5 min) has its clock pin elsewhere and a clock tree balanced on placement estimates. It is rebuilt from its commit: `git checkout d2208cd`, then `make signoff`.
+
+**Release 1.1 does not hold on every rebuild.** A clean clone of 197decd built with `make signoff NUM_CORES=8` on another machine of the same kind routed differently and failed sign-off's hold by 1.2 ps at FF (`u_lane3.port_data[36]` to `u_lane3.slot_data[3][36]`, both modes). No commit supersedes it yet. The flow of `main` adds a last timing stage, `5_5_close`, which times the routed database with the sign-off constraints of both modes at SS, TT and FF, repairs anything under hold +5 ps or setup 0 by routing only changed nets, and fails the build after three rounds rather than hand a miss on (runs record `20_closure_on_every_rebuild`). Two clean builds of eed837c, which also aimed the staging slots with the port registers, met every hold target after the closing stage (+9.6, +11.6 and +8.9 ps at SS, TT and FF, both modes) and every own check, but sign-off failed its port window by 0.77 ps at SS, so that aim is taken out again in d842aba. A clean build of `main` as it stands has not been run.
+
+Release 1.2 will add the register `DESC_DROP` as a functional ECO on that base (`eco/desc_drop.patch`, `flow/eco.mk`, `signoff/rem_eco1.toml`) and is not built yet. Its patch, bench and import stand (runs record `21_eco_import_trials`), and `make eco-signoff` runs it on the base's database; the open items below say what it still misses. The interface specification already describes release 1.2.
 
 | target (specification) | limit | release 1.1 | run |
 |---|---|---|---|
@@ -83,6 +87,8 @@ Release 1.1 (197decd) is signed off and is the latest release. Closed since the 
 - 5,539 hold cells against 3,000, and 58,952 placed cells without taps against 55,000 (planned 48,000), after three attempts; most hold cells come from the repair after the tree.
 - Setup at SS passes by 1.8 ps, on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_`. The ECO's setup repair judges the nets that it changes on placement estimates, and a larger margin gained nothing once routed (record 18).
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
+- Closure on every rebuild (release 1.2, part A) is not shown yet. The closing stage stands and was seen to fail on a bad input and to repair it (record 20), but no clean build of `main` as it stands has been run, and the builds of eed837c routed identically at 8 and 6 threads, so a different route was only tried on that bad input. The staging slots' transfer still carries the port registers' 18 ps of planned skew against hold; aiming the slots with the port registers broke the port window (record 20).
+- The ECO of release 1.2 has not run on its base. On the release 1.1 database (record 21) its import passes `equiv` and `rtl` with the configuration banks packed in the patch, but it copies about 1,070 cells against 600, because the patched read multiplexer shares few nets with the base's, renames 2,083 registers in place, which the frozen figures count as removed and added, and leaves about 2,500 nets to route against 2,000. Review findings E3, E10, E12 and E16 (`doc/design_review.rst`) are open, and `signoff/rem_eco1.frozen.toml` still holds the exceptions of that trial.
 - M6 is not widened over the west region; the west region holds 2.43% on VSS and 1.64% on VDD against 3% at the planned feed points in release 1.1 (2.42% in release 1.0), and the plan and review finding R8 say so. The worst nodes lie in the macro field: VSS (2.70%) in the lane 1 channel at x 148.9, y 126.4 um and VDD (2.31%) at x 199.5, y 92.6 um (sign-off ir).
 
 ## Tools
@@ -95,7 +101,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs two steps side by side: `signoff run signoff/rem.toml --only lock,design,bench,coverage,mutants`, and the flow through scan stitching with its checks (`make ci-flow`: unconstrained endpoints and unmatched constraints in every SDC, macros, supplies, floorplan and pin targets, and the scan shift simulation on the stitched database) followed by `signoff run --early` on that database. It prints a closing line of passed and failed steps.
+It runs three steps side by side: `signoff run signoff/rem.toml --only lock,design,bench,coverage,mutants`, the same checks of the ECO's configuration on its patched copy, and the flow through scan stitching with its checks (`make ci-flow`: unconstrained endpoints and unmatched constraints in every SDC, macros, supplies, floorplan and pin targets, and the scan shift simulation on the stitched database) followed by `signoff run --early` on that database. It prints a closing line of passed and failed steps.
 
 | target | does |
 |---|---|
@@ -108,6 +114,9 @@ It runs two steps side by side: `signoff run signoff/rem.toml --only lock,design
 | `make ir` | static IR drop of the placed design at the planned feed points |
 | `make bench` | lock, design and bench checks of sign-off |
 | `make bench-other-positions` | the bench on a copy of the RTL at the other value of `POSITIONS` |
+| `make eco-final` | the ECO of release 1.2 on the base's closed database in `build/eco1`: patched copy, synthesis, import, route of changed nets, closing stage, fill and GDS |
+| `make eco-signoff` | `eco-final`, then `signoff run signoff/rem_eco1.toml` and the own checks on the ECO's database, with a closing count |
+| `make eco-frozen` | writes the ECO's `[frozen]` exceptions from its import report into `signoff/rem_eco1.frozen.toml` (generated, committed) |
 
 The project's own checks, each of which has a planted bad input under `tests/cases` and a `-faults` or `-fault` target that shows it failing:
 
