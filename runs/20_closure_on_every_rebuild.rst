@@ -59,7 +59,7 @@ Commit eed837c was built twice from clean clones side by side, with ``make signo
 
 Sign-off's slack check agreed with the closing stage: setup +15.4 ps at SS (``tx3_tready`` to ``u_reader.g_layer[3].port_data[101]``), +106.9 at TT and +149.2 at FF, and hold +9.6, +11.6 and +8.9 ps at SS, TT and FF in both modes, all at least +5 ps. It failed the port window: ``fail port_skew/func/SS/clk: 0.047921 ns (at most 0.04715), u_lane3.e4_code[3]$_DFF_P_/CLK at 0.4839, mean 0.436; 1 of 2043 port registers over``. The own clock report gives the cause: the mean ``clk`` arrival at SS fell from 448.9 ps (release 1.1) to 436.0 ps, because the 4,705 sinks of the follower groups now aim 18 ps early, while the late end of ``u_gate_lane3`` stayed at 484.3 ps. The spread rose to 88.1 ps, and the hold cells did not fall (5,593 placed against 5,539). The repair's own count of inserted hold buffers (983 against 2,380) had suggested a large gain, but the cells it placed numbered 5,166 against 5,255.
 
-So aiming the slots early cannot be had without moving the reference of the port window, and it buys little: the transfer's hold rests on delay cells either way. The balance is back to the offsets of release 1.1 (d842aba), and the closing stage is what holds hold at +5 ps on every route. On the routed database of release 1.1 that stage passes in round 0 (above), so a build of d842aba on this machine should give release 1.1's database, but that build has not been run; the figures of this record belong to eed837c. The ``--release`` run was not made, since sign-off failed.
+So aiming the slots early cannot be had without moving the reference of the port window, and it buys little: the transfer's hold rests on delay cells either way. The balance is back to the offsets of release 1.1 (d842aba), and the closing stage is what holds hold at +5 ps on every route. On the routed database of release 1.1 that stage passes in round 0 (above), so a build of d842aba on this machine should give release 1.1's database, but that build has not been run; the figures of this record belong to eed837c. The 6-thread build, whose final database is equal to the 8-thread one's, ended at 16:31:40 UTC with the same verdict and its own checks 8 of 8, ``SIGNOFF FAIL rem (not signed off): 27 passed; failed: clocks`` (its ``record`` check against the committed figures of release 1.1 passed, 24 of 24). The ``--release`` run was not made, since sign-off failed.
 
 Ten worst setup paths of group ``clk`` at SS, ``func``, as the closing check lists them:
 
