@@ -11,6 +11,7 @@ ROOT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
+YOSYS ?= yosys
 NUM_CORES ?= 8
 
 BUILD ?= build/rem
@@ -229,7 +230,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/rem.toml
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-eco-function ci-early bench bench-other-positions signoff eco-signoff
+.PHONY: ci ci-function ci-eco-function ci-early bench bench-other-positions signoff base-signoff eco-signoff
 
 # Bench, lock and design description, as CI runs them
 bench:
@@ -266,28 +267,33 @@ ci:
 	$(PYTHON_EXE) flow/ci_steps.py --parallel "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early" \
 	  "$(MAKE) --no-print-directory ci-eco-function"
 
-# Full sign-off: the flow to GDS, then side by side the sign-off command in
-# full, the hand-off views and the project's own checks. Each runs to its
-# end and the last line counts them; signoff/pending lists what is open.
+# Full sign-off: the base flow to GDS and the ECO on its routed database
+# (flow/eco.mk), then side by side the sign-off command on both
+# configurations, the hand-off views and the project's own checks on both
+# databases. Each runs to its end and the last line counts them all;
+# signoff/pending lists what is open.
 OWN_CHECKS := views-checks four-state scan-shift gds-layers strap-share slvt-share clock-report idle-power
+BASE_STEPS = "$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem > build/signoff/rem.log 2>&1" \
+  $(foreach check,$(OWN_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1")
+ECO_STEPS = "$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem_$(ECO_NAME) > build/signoff/rem_$(ECO_NAME).log 2>&1" \
+  $(foreach check,$(ECO_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1")
 
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco-final
 	mkdir -p build/signoff
-	$(PYTHON_EXE) flow/ci_steps.py --parallel \
-	  "$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem > build/signoff/rem.log 2>&1" \
-	  $(foreach check,$(OWN_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1") \
-	  | tee build/signoff/summary.log
+	$(PYTHON_EXE) flow/ci_steps.py --parallel $(BASE_STEPS) $(ECO_STEPS) | tee build/signoff/summary.log
 
-# The ECO on the base's routed database (flow/eco.mk), then its sign-off
-# and the own checks on its database, with a closing count
+# The base alone, and the ECO alone on the base's routed database
+base-signoff:
+	$(MAKE) --no-print-directory final
+	mkdir -p build/signoff
+	$(PYTHON_EXE) flow/ci_steps.py --parallel $(BASE_STEPS) | tee build/signoff/base_summary.log
+
 eco-signoff:
 	$(MAKE) --no-print-directory eco-final
 	mkdir -p build/signoff
-	$(PYTHON_EXE) flow/ci_steps.py --parallel \
-	  "$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem_$(ECO_NAME) > build/signoff/rem_$(ECO_NAME).log 2>&1" \
-	  $(foreach check,$(ECO_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1") \
-	  | tee build/signoff/eco_summary.log
+	$(PYTHON_EXE) flow/ci_steps.py --parallel $(ECO_STEPS) | tee build/signoff/eco_summary.log
 
 # Own checks and hand-off views
 include tests/four_state/four_state.mk

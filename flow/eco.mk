@@ -17,7 +17,7 @@ ECO_ENV = $(subst REM_BUILD=$(ROOT)/$(BUILD),REM_BUILD=$(ROOT)/$(ECO_BUILD),$(FL
 eco_stage = $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(ECO_BUILD)/logs/$(1).log flow/$(2).tcl
 
 .PHONY: eco-src eco-synth eco-import eco-final eco-signoff \
-        $(ECO_BUILD)/design.json $(ECO_BUILD)/7_0_edits.tcl $(ECO_BUILD)/7_1_apply_place.odb \
+        $(ECO_BUILD)/design.json $(ECO_BUILD)/fix.v $(ECO_BUILD)/7_0_edits.tcl $(ECO_BUILD)/7_1_apply_place.odb \
         $(ECO_BUILD)/7_1_apply.odb $(ECO_BUILD)/5_5_close.odb $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
 
 # Patched copy of the sources; a patch that no longer applies exactly
@@ -38,13 +38,25 @@ eco-src: $(ECO_BUILD)/design.json
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
+# Hand-written correction of the read path, synthesized alone; the
+# import checks it against the patched netlist
+ECO_FIX_RTL ?= eco/desc_drop_fix.sv
+ECO_FIX_MAP ?= eco/desc_drop_fix.map
+ECO_FIX_TOP ?= rem_eco1_fix
+
+$(ECO_BUILD)/fix.v: eco-src stack
+	$(call stage,$@,$(ECO_FIX_RTL) flow/eco_fix.tcl $(PLATFORM_COPY)/.inputs.sha256,$(ECO_FIX_TOP),\
+	  ECO_FIX_RTL=$(ECO_FIX_RTL) ECO_FIX_TOP=$(ECO_FIX_TOP) ECO_FIX_NETLIST=$@ PLATFORM_DIR=$(PLATFORM_COPY) \
+	  $(YOSYS) -c flow/eco_fix.tcl > $(ECO_BUILD)/logs/eco_fix.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/eco_fix.log; exit 1; })
+
 # Import of the changed logic, as an edit script for the next session,
 # and the patched netlist with the base's register names, which sign-off
 # takes as the ECO's synthesized netlist
-$(ECO_BUILD)/7_0_edits.tcl: eco-synth route
-	$(call stage,$@,$(ECO_BASE).odb $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco_import.py flow/eco_netlist.py $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
+$(ECO_BUILD)/7_0_edits.tcl: eco-synth route $(ECO_BUILD)/fix.v
+	$(call stage,$@,$(ECO_BASE).odb $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/fix.v $(ECO_FIX_MAP) flow/eco_import.py flow/eco_netlist.py $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
 	  mkdir -p $(ECO_BUILD)/reports && \
 	  ECO_BASE_DB=$(ECO_BASE).odb ECO_BASE_NETLIST=$(BUILD)/1_synth.v ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
+	  ECO_FIX_NETLIST=$(ECO_BUILD)/fix.v ECO_FIX_MAP=$(ECO_FIX_MAP) \
 	  ECO_RENAMED_NETLIST=$(ECO_BUILD)/1_synth_renamed.v \
 	  ECO_EDITS=$@ ECO_REPORT=$(ECO_BUILD)/reports/eco_import.rpt PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) \
 	  $(OPENROAD) -no_init -python -exit flow/eco_import.py > $(ECO_BUILD)/logs/eco_import.log 2>&1 || \

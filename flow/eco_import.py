@@ -591,6 +591,94 @@ for name, pin, bit in changed:
 for name in new_registers:
     say(f"  new register {name}")
 
+# Hand-written correction (optional): a small module, synthesized alone,
+# that takes a changed register's base data net and computes its patched
+# next state, in place of the patched netlist's cone. Its ports join
+# registers by name (ECO_FIX_MAP). It must give the patched netlist's
+# next state on every pattern, and the endpoints that it drives leave the
+# list of cones to copy.
+fix = None
+fix_ports = []      # (fix port bit, kind, patched register)
+if os.environ.get("ECO_FIX_NETLIST"):
+    fix = Netlist(os.environ["ECO_FIX_NETLIST"])
+    by_stem = {}
+    for name, (kind, pins, src) in patched.cells.items():
+        if register(kind):
+            by_stem[name.split("$", 1)[0]] = name
+    with open(os.environ["ECO_FIX_MAP"]) as handle:
+        rows = [line.split() for line in handle if line.strip() and not line.lstrip().startswith("#")]
+    mapped = set()
+    for row in rows:
+        if len(row) != 3 or row[1] not in ("data", "qn", "d"):
+            fail(f"fix map: unread row {' '.join(row)}")
+        port, kind, stem_name = row
+        if port not in fix.ports:
+            fail(f"fix map: {port} is no port of the correction")
+        direction, bounds = fix.ports[port]
+        if (direction == "output") != (kind == "d"):
+            fail(f"fix map: {port} is an {direction}, not of kind {kind}")
+        if bounds:
+            msb, lsb = bounds
+            bits = [(f"{port}[{index}]", f"{stem_name}[{index}]") for index in range(min(msb, lsb), max(msb, lsb) + 1)]
+        else:
+            bits = [(port, stem_name)]
+        for bit, register_stem in bits:
+            if register_stem not in by_stem:
+                fail(f"fix map: no register {register_stem} in the patched netlist")
+            fix_ports.append((bit, kind, by_stem[register_stem]))
+        mapped.add(port)
+    unmapped = sorted(set(fix.ports) - mapped)
+    if unmapped:
+        fail(f"fix map: ports without a row: {unmapped}")
+    fix_structure = Structure(fix, lambda kind: {pin for pin in functions.get(kind, {})}, lambda kind: False, None)
+    fix_structure.register_leaves(lambda name, kind, pins, src: None)
+    fix_structure.propagate()
+    leaves = {}
+    for bit, kind, name in fix_ports:
+        if kind == "data":
+            twin_name = base_name(name)
+            if twin_name is None:
+                fail(f"fix map: {name} is new and has no base data net")
+            leaves[fix.port_bits[bit][1]] = value(base_values, base.cells[twin_name][1]["D"][0])
+        elif kind == "qn":
+            leaves[fix.port_bits[bit][1]] = value(patched_values, patched.cells[name][1]["QN"][0])
+    fix_values = Signatures(fix, fix_structure, functions, leaves=leaves)
+    fixed = set()
+    active = 0
+    for bit, kind, name in fix_ports:
+        if kind != "d":
+            continue
+        twin_name = base_name(name)
+        kind_p, pins_p, src_p = patched.cells[name]
+        kind_b, pins_b, src_b = base.cells[twin_name]
+        open_p, open_b = patched_values.mask, base_values.mask
+        for gate in enables(patched, patched_structure, pins_p["CLK"][0]):
+            open_p &= value(patched_values, gate)
+        for gate in enables(base, base_structure, pins_b["CLK"][0]):
+            open_b &= value(base_values, gate)
+        result = value(fix_values, fix.port_bits[bit][1])
+        want = (open_p & value(patched_values, pins_p["D"][0])) | (~open_p & ~value(patched_values, pins_p["QN"][0]) & patched_values.mask)
+        have = (open_b & result) | (~open_b & ~value(base_values, pins_b["QN"][0]) & base_values.mask)
+        if want != have:
+            first = ((want ^ have) & -(want ^ have)).bit_length() - 1
+            def at(number):
+                return (number >> first) & 1
+            say(f"fix: first differing pattern {first}: " + " ".join(
+                f"{port}={at(value(fix_values, fix.port_bits[port][1]))}" for port in sorted(fix.port_bits)
+                if fix.port_bits[port][0] == "input") +
+                f" open_p={at(open_p)} open_b={at(open_b)} patched_d={at(value(patched_values, pins_p['D'][0]))}"
+                f" base_d={at(value(base_values, pins_b['D'][0]))} fix={at(result)}")
+            fail(f"fix: {bit} differs from the patched next state of {name} on {bin(want ^ have).count('1')} patterns")
+        active += bin(open_b & (result ^ value(base_values, pins_b["D"][0]))).count("1")
+        fixed.add(twin_name)
+    if active == 0:
+        fail("fix: the patterns never reach a case where the correction changes a register")
+    covered = [entry for entry in changed if entry[0] in fixed and entry[1] == "D"]
+    changed = [entry for entry in changed if not (entry[0] in fixed and entry[1] == "D")]
+    say(f"fix: {len(fix.cells)} cells from {os.environ['ECO_FIX_NETLIST']} give the patched next state of "
+        f"{len(fixed)} registers on every pattern ({active} register loads changed); "
+        f"{len(covered)} changed endpoints taken, {len(changed)} left to their cones")
+
 # Cones of the endpoints
 created = {}        # patched cell -> database instance
 nets = {}           # patched bit -> database net
@@ -655,14 +743,10 @@ for name in new_registers:
 for name in new_gates:
     create(name)
 
-# Changed endpoints join their new cones. Single-load buffers in front of
-# a register's data pin (hold cells) stay in front of it.
-freed = []
-for name, pin, bit in changed:
-    instance = find_instance(name)
-    if instance is None:
-        fail(f"no instance {name} in the database")
-    target = net_for(bit)
+
+def data_head(instance, pin):
+    """The input pin that a register's data comes in by: single-load
+    buffers in front of it (hold cells) stay in front of it"""
     iterm = instance.findITerm(pin)
     while True:
         net = iterm.getNet()
@@ -672,7 +756,67 @@ for name, pin, bit in changed:
                 and not drivers[0].getInst().getName().startswith("clk"):
             iterm = [other for other in drivers[0].getInst().getITerms() if other.isInputSignal()][0]
             continue
-        break
+        return iterm
+
+
+def database_register(name):
+    """The database instance of a patched register, new or of the base"""
+    if name in created:
+        return created[name]
+    instance = find_instance(base_name(name))
+    if instance is None:
+        fail(f"no instance {base_name(name)} in the database")
+    return instance
+
+
+# The correction's cells, joined to the registers' nets
+if fix is not None:
+    fix_nets = {}
+    heads = {}
+    for bit, kind, name in fix_ports:
+        instance = database_register(name)
+        if kind == "data":
+            heads[name] = data_head(instance, "D")
+            fix_nets[fix.port_bits[bit][1]] = heads[name].getNet()
+        elif kind == "qn":
+            net = instance.findITerm("QN").getNet()
+            if net is None:
+                fail(f"fix: {name} has no QN net")
+            fix_nets[fix.port_bits[bit][1]] = net
+    fix_outputs = {fix.port_bits[bit][1] for bit, kind, name in fix_ports if kind == "d"}
+    for cell, (kind, pins, src) in fix.cells.items():
+        instance = make_instance(masters[kind], f"{PREFIX}fix_{cell.strip('_')}")
+        created[f"fix:{cell}"] = instance
+        counter[kind] += 1
+        for pin, bits in pins.items():
+            if pin not in outputs_cached(kind):
+                continue
+            if bits[0] not in fix_nets:
+                fix_nets[bits[0]] = make_net(f"{PREFIX}fix_net_{len(fix_nets)}")
+            connect(instance.findITerm(pin), fix_nets[bits[0]])
+    for cell, (kind, pins, src) in fix.cells.items():
+        instance = created[f"fix:{cell}"]
+        for pin, bits in pins.items():
+            if pin in outputs_cached(kind):
+                continue
+            if bits[0] not in fix_nets:
+                fail(f"fix: net {bits[0]} of the correction has no driver")
+            connect(instance.findITerm(pin), fix_nets[bits[0]])
+    for bit, kind, name in fix_ports:
+        if kind != "d":
+            continue
+        iterm = heads.get(name) or data_head(database_register(name), "D")
+        disconnect(iterm)
+        connect(iterm, fix_nets[fix.port_bits[bit][1]])
+
+# Changed endpoints join their new cones.
+freed = []
+for name, pin, bit in changed:
+    instance = find_instance(name)
+    if instance is None:
+        fail(f"no instance {name} in the database")
+    target = net_for(bit)
+    iterm = data_head(instance, pin)
     freed.append(iterm.getNet())
     disconnect(iterm)
     connect(iterm, target)

@@ -321,7 +321,10 @@ class Signatures:
         self.value = {}
         leaves = leaves or {}
         for bit, seed in leaves.items():
-            self.value[bit] = self.pattern(seed, width) if seed else 0
+            if isinstance(seed, int):
+                self.value[bit] = seed & self.mask
+            else:
+                self.value[bit] = self.pattern(seed, width) if seed else 0
         for bit, identity in structure.identity.items():
             if bit in leaves:
                 continue
