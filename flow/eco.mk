@@ -77,8 +77,13 @@ $(ECO_BUILD)/5_5_close.odb: $(ECO_BUILD)/7_1_apply.odb
 	$(call stage,$@,$< $(CLOSE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS) $(CLOSE_ROUNDS),\
 	  CLOSE_IN=7_1_apply CLOSE_ROUNDS=$(CLOSE_ROUNDS) OPENROAD=$(OPENROAD) $(ECO_ENV) flow/close.sh)
 
+# The ECO routes only changed nets: where the route of changed nets fell
+# back to a route of the whole block (flow/route_changed.sh, after six
+# tries with DRT-1231), the ECO stops here.
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_5_close.odb
-	$(call stage,$@,$< flow/final.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call eco_stage,final,final))
+	$(call stage,$@,$< flow/final.tcl $(COMMON_TCL),$(FLOW_SETTINGS),\
+	  { ! ls $(ECO_BUILD)/logs/*_all.log 2>/dev/null || { echo "eco: the whole block was routed"; exit 1; }; } && \
+	  $(call eco_stage,final,final))
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	$(call stage,$@,$< $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),$(call gds_stream,$(ECO_BUILD)))
