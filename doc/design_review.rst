@@ -222,8 +222,8 @@ The change of release 1.2 (``DESC_DROP``, the new ``ID`` and the rule for an ``E
    * - E10
      - high
      - After six tries with ``DRT-1231`` the route of changed nets falls back to a route of the whole block, which in the ECO would give every net new wires.
-     - 
-     - ``nets_rerouted``
+     - The base's route of changed nets stays as it is, since the base flow does not change; the ECO stops before its final stage where any of its routes fell back to the whole block.
+     - ``nets_rerouted``; the ECO's ``6_final`` stage
    * - E11
      - high
      - The patched netlist has plain flops, the new hops need hold in shift, and the new clock gate needs its test enable.
@@ -242,8 +242,8 @@ The change of release 1.2 (``DESC_DROP``, the new ``ID`` and the rule for an ``E
    * - E14
      - medium
      - The plan had no budget, and the read multiplexer's cone would be copied whole.
-     - The targets are 600 new cells and 2,000 rerouted nets. The trial copied 1,194 cells: the read multiplexer of the patched netlist shares few nets with the base's.
-     - ``cells_added``, ``nets_rerouted``
+     - The targets are 600 new cells and 2,000 rerouted nets. The trial copied 1,069 cells: the read multiplexer of the patched netlist shares few nets with the base's. The read path now takes a correction written by hand (``eco/desc_drop_fix.sv``), which the import checks against the patched netlist; on the release 1.1 trial the import then created 184 cells, 78 of them the correction, and ``equiv`` and ``rtl`` passed.
+     - ``cells_added``, ``nets_rerouted``, ``equiv``
    * - E15
      - medium
      - Only hold was repaired, on placement estimates, before the route.
