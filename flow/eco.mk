@@ -121,7 +121,8 @@ eco-idle-power:
 # The [frozen] exceptions of the ECO's configuration, written from its
 # import report (generated, committed)
 ECO_FROZEN := signoff/rem_$(ECO_NAME).frozen.toml
+ECO_FROZEN_SOURCE ?= $(ECO_BUILD)/reports/eco_import.rpt
 
 .PHONY: eco-frozen
 eco-frozen: $(ECO_BUILD)/7_0_edits.tcl
-	$(PYTHON_EXE) flow/eco_frozen.py $(ECO_BUILD)/reports/eco_import.rpt $(ECO_FROZEN)
+	$(PYTHON_EXE) flow/eco_frozen.py $(ECO_BUILD)/reports/eco_import.rpt $(ECO_FROZEN) "$(ECO_FROZEN_SOURCE)"
