@@ -720,6 +720,11 @@ def create(name):
     kind, pins, src = patched.cells[name]
     if register(kind):
         master = masters["SDFHx1_ASAP7_75t_L"]
+    elif kind.startswith("ICG"):
+        # ICGx4, as the root gates: the new gate drives its registers
+        # without a tree, and an ICGx1 on 13 of them gave 99.9 ps of
+        # clock slew at TT
+        master = masters["ICGx4_ASAP7_75t_L"]
     else:
         master = masters[kind]
     instance = make_instance(master, instance_name(name))
