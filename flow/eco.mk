@@ -126,3 +126,9 @@ ECO_FROZEN_SOURCE ?= $(ECO_BUILD)/reports/eco_import.rpt
 .PHONY: eco-frozen
 eco-frozen: $(ECO_BUILD)/7_0_edits.tcl
 	$(PYTHON_EXE) flow/eco_frozen.py $(ECO_BUILD)/reports/eco_import.rpt $(ECO_FROZEN) "$(ECO_FROZEN_SOURCE)"
+
+# The routed ECO database drawn without fill, the cells that its start
+# lacks marked
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/6_final.odb
+	$(OPENROAD) -no_init -python -exit flow/picture.py $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/routed.png $(ECO_BASE).odb $(ECO_BUILD)/reports/eco_import.rpt.names

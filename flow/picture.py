@@ -1,6 +1,7 @@
 # Layout picture from the routed database, with fill and taps left out
-# Usage: openroad -no_init -python -exit flow/picture.py DATABASE PNG [START]
-# With the start database of an ECO, the cells that it lacks are marked.
+# Usage: openroad -no_init -python -exit flow/picture.py DATABASE PNG [START [RENAMED]]
+# With the start database of an ECO, the cells that it lacks are marked;
+# RENAMED lists cells renamed in place ("old new" a line), which are not.
 import sys
 
 import odb
@@ -15,6 +16,12 @@ if len(sys.argv) > 3:
     start = odb.dbDatabase.create()
     odb.read_db(start, sys.argv[3])
     start_names = {inst.getName() for inst in start.getChip().getBlock().getInsts()}
+if len(sys.argv) > 4:
+    with open(sys.argv[4]) as handle:
+        for line in handle:
+            if line.split():
+                start_names.add(line.split()[-1].replace("[", "\\[").replace("]", "\\]"))
+                start_names.add(line.split()[-1])
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
