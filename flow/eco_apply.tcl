@@ -114,9 +114,9 @@ report_worst_slack -min
 # The base nets keep their extraction and the new ones have none yet,
 # so this repair is a first pass; the closing stage repairs setup and
 # hold again on the routed block's own extraction. At a margin of 8 ps
-# two new registers read +4.8 ps once routed, and the closing stage's
-# round then also repaired the reader's setup (finding F3), which its
-# route took to -3.9 ps; 12 ps leaves the closing stage nothing to do.
+# two new registers read +4.8 ps once routed (runs record
+# 23_eco_desc_drop). The repair covers every endpoint under the margin,
+# those of the base included.
 allow_hold_cells
 repair_timing -hold -hold_margin 12 -setup_margin 2 -max_buffer_percent 2 -skip_buffer_removal
 legalize_new $block $masters

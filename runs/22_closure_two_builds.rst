@@ -78,9 +78,42 @@ The ten worst ``clk`` paths at SS (setup) and FF (hold) by the closing stage's c
 The 4-thread build
 ------------------
 
-PENDING_R23
+The 4-thread build routed differently: its ``5_2_route`` database differs from the 8-thread one (858,764 um of wire at sign-off against 858,261), and so does every later one. Its hold-phase route of changed nets in ``5_3_eco`` was killed at 18:57 by the kernel's out-of-memory killer (``Killed process 20367 (openroad.bin) ... anon-rss:13885348kB``), while this machine also ran the 8-thread build's sign-off, its ``--release`` run and the ECO of runs record ``23_eco_desc_drop``. The same clone was resumed with the same command at 19:22; every stage before ``5_3_eco`` was up to date by its inputs' hashes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished (UTC)
+     - figure
+   * - ``5_2_route``
+     - 18:12:39
+     - 45.6 min of routing
+   * - ``5_3_eco``, ``5_4_vt_swap``
+     - 20:07:33
+     - resumed at 19:22
+   * - ``5_5_close``
+     - 20:09:42
+     - round 0: setup +3.61 ps at SS, hold +8.92, +11.29 and +8.24 ps at SS, TT and FF in both modes: targets met, no repair
+   * - sign-off and own checks
+     - 20:58
+     - ``SIGNOFF PASS rem: 27 passed``; ``8 passed, 1 failed`` (47.7 min): ``make views-checks`` failed
+   
+Sign-off: setup +5.5 ps at SS (``tx0_tready`` to ``u_reader.g_layer[0].port_data[123]``), +99.1 at TT, +149.3 at FF; hold +8.9, +11.3 and +8.2 ps at SS, TT and FF in both modes; port window 41.8 ps at SS; clock-pin slew 46.6 ps; data slew 298.0 ps at SS. 5,707 hold cells, 59,146 placed cells without taps, idle power 13.06%.
+
+The failed own check is the timing model's ``csr_clk`` latency at FF:
+
+::
+
+  model-check: fast   csr_clk            110.2          115.3    +5.1         125.9        130.9    +5.1  earliest, latest
+  model-check: FAIL 2 figures differ by more than 5.0 ps between the model and the block
+
+The model's ``csr_clk`` latency lies 4.8 to 5.1 ps after the block's at FF in every build: +4.9 and +4.8 ps in the 8-thread build and in both ECO runs, +5.1 ps here. ``flow/views_model.sdc`` gives ``clk`` the slew that the constraints' driver makes at its pin and leaves ``csr_clk`` without one, because its long first net was taken to set the slew at its first buffer; that offset now sits on the tolerance. Not fixed in this session: it is a change of the views' constraints, to be made and checked on both builds.
 
 What this shows, and what it does not
 -------------------------------------
 
-PENDING_SUMMARY
+- The closing stage held its targets on two different routes: it found nothing to repair on either, at +6.99 and +8.24 ps of hold at FF. It repairs when the route does leave a miss: on the bad input of runs record ``20_closure_on_every_rebuild``, and in the ECO of runs record ``23_eco_desc_drop``, whose closing stage repaired two rounds.
+- The 8-thread build is release 1.1's database plus a closing check that passed, signed off with ``--release``. The route of the machine on which 197decd failed could not be reproduced here, so the case of that rebuild, a miss of 1.2 ps at FF, was not run through the closing stage.
+- Part A's condition of every own check on both builds is not met: the 4-thread build's timing model misses by 0.1 ps on ``csr_clk`` at FF (above).
+- The planned 18 ps of skew on the staging slots' transfer stays, for the reason of runs record ``20_closure_on_every_rebuild``; hold cells are 5,539 and 5,707.

@@ -205,5 +205,23 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 
      - 
      - 
+   * - ``22_closure_two_builds``
+     - e12e824 end to end, two ``make signoff`` in clean build folders at 8 and 4 threads (the 4-thread one resumed after an out-of-memory kill), and ``--release`` on the 8-thread build
+     - GDS, full sign-off, ``SIGNOFF PASS`` in both; own checks 8 of 8 at 8 threads, 7 of 8 at 4 (``model-check`` by 0.1 ps); ``--release`` passes
+     - +1.8 ps and +5.5 ps (sign-off)
+     - 0
+     - +7.0 ps and +8.2 ps (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,047 (8 threads)
+   * - ``23_eco_desc_drop``
+     - the ECO of ``DESC_DROP`` on the 8-thread base of ``22_closure_two_builds``, three runs of ``make eco-signoff`` (8c75bc1 to 02d92fd)
+     - ECO GDS and full sign-off of ``rem_eco1``; ``SIGNOFF FAIL`` in runs 1 and 2 (see the record for run 3)
+     - -0.03 ps (run 2, sign-off)
+     - 
+     - +9.0 ps (run 2, sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``19_release_1_1`` (equal to that of ``18_release_1_1_candidate``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record.
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``19_release_1_1`` (equal to that of ``18_release_1_1_candidate``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record. ``eco1_routed.png`` is the routed ECO database of the second run of ``23_eco_desc_drop``, its new cells in red (``make eco-picture``).
