@@ -36,6 +36,53 @@ Before these runs, three attempts at the cell target had been made on the releas
 
 So the comparison with the RTL passes only with the configuration registers under the names that synthesis and sign-off's elaboration give the patched RTL, and sign-off counts a register renamed in place as removed and added, although it keeps its master, place and wires. ``[frozen]``'s ``except`` allows the changes but does not take them out of the figures (tried with ``except = ["u_csr.cfg*"]``: still 3,204).
 
+Stage times
+-----------
+
+Clock times (UTC) at which each stage's output was written. Run 1 started from the patched copy; runs 2 and 3 reused its synthesis and started from the import and from the edits. Every route was of changed nets only; no run fell back to a route of the whole block, and the ECO's ``6_final`` stage stops if one does: its check, run alone on a scratch folder holding such a log, printed ``eco: the whole block was routed`` and exited 1, and passed on one without.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 1
+     - run 2
+     - run 3
+   * - start
+     - 18:24:42
+     - 19:20:45
+     - 20:39:07
+   * - patched copy, synthesis (``1_synth.v``), correction (``fix.v``)
+     - 18:25:46
+     - (run 1's)
+     - (run 1's)
+   * - import (``7_0_edits.tcl``)
+     - 18:26:18
+     - 19:21:19
+     - (run 2's)
+   * - edits, legalization, hold (``7_1_apply_place``)
+     - 18:27:38
+     - 19:22:35
+     - 20:40:31
+   * - route of changed nets (``7_1_apply``)
+     - 18:40:53
+     - 19:32:55
+     - 20:50:59
+   * - closing stage (``5_5_close``)
+     - 18:43:15, round 0
+     - 20:02:59, 2 rounds
+     - 21:22:27, 2 rounds
+   * - fill, GDS
+     - 18:44:02
+     - 20:03:47
+     - 21:23:15
+   * - routed base to GDS
+     - 19.3 min
+     - 43.0 min (from the import)
+     - 44.1 min (from the edits)
+
+The ECO's synthesis took 1.0 min, the import 0.5 min, each route of changed nets 10 to 13 min and each closing round about 14 min, on a machine shared with other runs.
+
 The correction
 --------------
 
@@ -106,4 +153,90 @@ The miss is the reader's enable path of finding F3, which the base passes by +1.
 Third run
 ---------
 
-PENDING_RUN3
+Started 20:39:07 UTC (from the edits, with the 12 ps hold margin), GDS at 21:23:15 (44.1 min). The repair of hold before the route inserted 190 hold cells, not 20: it covers every endpoint under its margin, and the base has many between +8 and +12 ps at FF. 658 nets changed; one route of changed nets (10.5 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - closing round
+     - setup at SS
+     - hold at SS / FF
+     - repair
+   * - 0 (``7_1_apply``)
+     - **-1.01 ps**, 1 endpoint: ``u_csr.core_rdata[7]`` (the corrected read path)
+     - +9.19 / +6.89 ps
+     - 8 cells swapped to SLVT, setup +1.50 ps; then, under the 2 ps aim, sized and buffered to +14.68 ps on estimates
+   * - 1 (``5_5_close_1``)
+     - **-4.05 ps**, 4 endpoints from ``tx0_tready`` (``_75704_/ENA`` and three ``u_reader.g_layer[0].port_data``)
+     - +9.19 / +6.90 ps
+     - sized and buffered to +14.68 ps on estimates
+   * - 2 (``5_5_close_2``)
+     - +0.20 ps
+     - +9.19 / +6.90 ps
+     - targets met
+
+So the larger hold margin did not keep the closing stage idle, and the same mechanism as in the second run repeated: any round that starts with setup between 0 and the repair's 2 ps aim sizes and buffers the F3 path, which gains 13 ps on estimates and loses 17 to 19 ps once routed. The fix belongs in the closing stage (``flow/close.tcl``), which the base shares: size and buffer only where setup is under its target, not under the aim, and judge the F3 path after its route. Not made in this session.
+
+Sign-off of run 3 read setup 0.75 ps below the closing stage:
+
+::
+
+  FAIL  slack        41 of 42 items passed, 1052 s
+          fail setup/func/SS: -0.000551 ns (at least 0), tx0_tready to _75704_/ENA; 2 of 31692 endpoints miss, by 0.000978 ns in all
+
+``SIGNOFF FAIL rem_eco1 (not signed off): 26 passed; failed: slack, goals`` (33.4 min), ``cells_added`` 2,457, ``cells_resized`` 7, ``cells_moved`` 0, ``nets_rerouted`` 904; hold +9.2, +12.6 and +6.4 ps at SS, TT and FF; every other check and the eight own checks passed. Run 2 stays the better database.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - best run
+     - verdict
+   * - sign-off of the ECO
+     - ``SIGNOFF PASS``, ``--release``
+     - run 2: 26 passed, ``slack`` (-0.03 ps) and ``goals`` failed
+     - missed
+   * - ports, pins, pin order, outline, placement, clock tree
+     - ``[frozen]`` keep
+     - pass (runs 2 and 3); no base cell moved or removed but the renamed registers, listed with their reason
+     - met
+   * - new cells
+     - 600 (``cells_added``)
+     - 2,289, of which 2,083 renamed registers and 206 new cells
+     - missed; ``signoff/pending``
+   * - rerouted nets
+     - 2,000 (``nets_rerouted``)
+     - 533 (run 1), 541 (run 2)
+     - met
+   * - routing
+     - no full detailed route
+     - routes of changed nets only
+     - met
+   * - ECO time at 8 threads
+     - 60 min
+     - 19.3 min (run 1), 43.0 and 44.1 min (runs 2 and 3, from the import and the edits), on a shared machine
+     - met
+   * - equivalence
+     - ``equiv``, ``rtl``
+     - pass in every run
+     - met
+   * - scan
+     - every new register on a chain; 17 chains shifted
+     - 19 new registers in front of ``u_desc_table.remaining[3]``; ``make eco-scan-shift`` passes
+     - met
+   * - setup at every corner, hold at least +5 ps, both modes
+     - sign-off
+     - setup -0.03 ps at SS (run 2); hold +8.1, +13.0 and +9.0 ps
+     - setup missed
+   * - port window, clock-pin slew, data slew
+     - sign-off
+     - 42.4 ps at SS, 46.4 ps, 317.3 ps (run 2)
+     - met
+   * - specification targets
+     - as in 1.1
+     - idle power 13.05%, SLVT 9.1%, timing model within 4.9 ps, shapes none above M7, IR drop and straps passing (run 2's own checks and sign-off)
+     - met

@@ -216,7 +216,7 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 33,047 (8 threads)
    * - ``23_eco_desc_drop``
      - the ECO of ``DESC_DROP`` on the 8-thread base of ``22_closure_two_builds``, three runs of ``make eco-signoff`` (8c75bc1 to 02d92fd)
-     - ECO GDS and full sign-off of ``rem_eco1``; ``SIGNOFF FAIL`` in runs 1 and 2 (see the record for run 3)
+     - ECO GDS and full sign-off of ``rem_eco1``; ``SIGNOFF FAIL`` in all three: clock slew and stale exceptions in run 1, setup at SS by 0.03 and 0.55 ps in runs 2 and 3, ``cells_added`` in all
      - -0.03 ps (run 2, sign-off)
      - 
      - +9.0 ps (run 2, sign-off)

@@ -19,7 +19,7 @@ Release 1.0 (runs record `14_release_1_0_one_run`, 257.5 min) has its clock pin 
 
 **Release 1.1 failed hold when rebuilt elsewhere, and e12e824 supersedes it.** A clean clone of 197decd built with `make signoff NUM_CORES=8` on another machine of the same kind routed differently and failed sign-off's hold by 1.2 ps at FF (`u_lane3.port_data[36]` to `u_lane3.slot_data[3][36]`, both modes). Commit e12e824 builds the same block with a last timing stage, `5_5_close`: it times the routed database with the sign-off constraints of both modes at SS, TT and FF, repairs anything under hold +5 ps or setup 0 by routing only changed nets, and fails the build after three rounds rather than hand a miss on (runs record `20_closure_on_every_rebuild`, where it also failed on a bad input and repaired it). Two clean builds of e12e824 ran side by side (runs record `22_closure_two_builds`): at `NUM_CORES=8` it gave `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed, with hold +7.9, +12.6 and +7.0 ps at SS, TT and FF in both modes, on a database equal byte for byte to release 1.1's; at `NUM_CORES=4` the route differed, and it gave `SIGNOFF PASS rem: 27 passed` with hold +8.9, +11.3 and +8.2 ps, but one own check failed: the timing model's `csr_clk` latency at FF lies 5.1 ps from the block's, against a tolerance of 5.0 ps (4.9 ps in the 8-thread build), so part A's condition of every own check on both builds is not met yet. The 18 ps of planned skew on the staging slots' transfer stays: taking it out moved the port window's reference (record 20).
 
-Release 1.2 adds the register `DESC_DROP` as a functional ECO on that base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`) and is not released: one `make signoff` from a clean checkout, which now builds the base and then the ECO and signs off both, has not run. The ECO ran three times on the 8-thread base of record 22 (runs record `23_eco_desc_drop`), each in under the 60 minutes allowed from the routed base to its GDS (19.3 and 43.0 min, on a shared machine), with one route of changed nets and no full detailed route. With the read path corrected by hand (`eco/desc_drop_fix.sv`) in place of the patched netlist's read multiplexer, it creates 184 cells where copying cones took 1,069, reroutes 533 to 541 nets against the 2,000 allowed, moves no base cell, and passes sign-off's `equiv`, `rtl`, `frozen`, `bench`, `gatesim`, `mutants`, `drc`, `lvs`, `ir` and `power`, and all eight own checks on its database (idle power 13.05%, 17 chains shifted). It is not signed off: the second run missed setup at SS by 0.03 ps on the reader's enable path from `tx0_tready` (finding F3), after its closing stage had repaired that path on estimates and its route had undone it, and PENDING_RUN3_README. Its `cells_added` misses 600 after four attempts and stands in `signoff/pending`: 2,083 of the cells that sign-off counts as added are configuration registers renamed in place, which keep their master, place and wires, because the comparison with the RTL passes only under the names that the patched RTL gives them. The interface specification describes release 1.2.
+Release 1.2 adds the register `DESC_DROP` as a functional ECO on that base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`) and is not released: one `make signoff` from a clean checkout, which now builds the base and then the ECO and signs off both, has not run. The ECO ran three times on the 8-thread base of record 22 (runs record `23_eco_desc_drop`), each in under the 60 minutes allowed from the routed base to its GDS (19.3, 43.0 and 44.1 min, on a shared machine), routing only changed nets, never the whole block. With the read path corrected by hand (`eco/desc_drop_fix.sv`) in place of the patched netlist's read multiplexer, it creates 184 cells where copying cones took 1,069, reroutes 533 to 541 nets against the 2,000 allowed, moves no base cell, and passes sign-off's `equiv`, `rtl`, `frozen` (with the exceptions of its own import), `bench`, `gatesim`, `mutants`, `drc`, `lvs`, `ir` and `power`, and all eight own checks on its database (idle power 13.05%, 17 chains shifted). It is not signed off: the second run missed setup at SS by 0.03 ps on the reader's enable path from `tx0_tready` (finding F3), after its closing stage had repaired that path on estimates and its route had undone it, and the third, with a larger hold margin before the route, missed it by 0.55 ps the same way (its closing stage had read +0.20 ps). Its `cells_added` misses 600 after four attempts and stands in `signoff/pending`: 2,083 of the cells that sign-off counts as added are configuration registers renamed in place, which keep their master, place and wires, because the comparison with the RTL passes only under the names that the patched RTL gives them. The interface specification describes release 1.2.
 
 | target (specification) | limit | release 1.1 | run |
 |---|---|---|---|
@@ -88,7 +88,7 @@ Release 1.1 (197decd) is signed off and is the latest release. Closed since the 
 - Setup at SS passes by 1.8 ps, on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_`. The ECO's setup repair judges the nets that it changes on placement estimates, and a larger margin gained nothing once routed (record 18).
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
 - Closure on every rebuild (release 1.2, part A): the closing stage passed at round 0 in both clean builds of e12e824 (record 22), but this machine cannot reproduce the route of the machine on which 197decd failed, so the repair of a real rebuild's miss was shown only on the bad input of record 20 and in the ECO (record 23, two repair rounds). Setup at SS keeps little margin on the reader's enable path (finding F3): +1.8 ps in the base, and in the ECO's second run the closing stage's own repair of it ended at +0.38 ps, which sign-off read as -0.03 ps, because sign-off's extraction and its reference register for the port budgets differ by up to 1.5 ps from the closing stage's.
-- The ECO of release 1.2 is not signed off (above and record 23). Any repair round of the closing stage sizes and buffers the F3 path, which stands at +1.5 to +1.8 ps, under the repair's 2 ps aim; it reads +13 to +15 ps on estimates and -3.9 to -4.1 ps once routed. PENDING_RUN3_OPEN `cells_added` is over 600 (above and `signoff/pending`), so the ECO's sign-off can be at best `SIGNOFF OPEN` and its `--release` fails. Review findings E3, E12 and E16 (`doc/design_review.rst`) are open.
+- The ECO of release 1.2 is not signed off (above and record 23). Any repair round of the closing stage sizes and buffers the F3 path, which stands at +1.5 to +1.8 ps, under the repair's 2 ps aim; it reads +13 to +15 ps on estimates and -3.9 to -4.1 ps once routed. The fix belongs in the closing stage, which the base shares: size and buffer only under the target, and keep a margin for the 0.1 to 1.5 ps by which sign-off has read this path lower than the closing stage. `cells_added` is over 600 (above and `signoff/pending`), so the ECO's sign-off can be at best `SIGNOFF OPEN` and its `--release` fails. Review findings E3, E12 and E16 (`doc/design_review.rst`) are open.
 - M6 is not widened over the west region; the west region holds 2.43% on VSS and 1.64% on VDD against 3% at the planned feed points in release 1.1 (2.42% in release 1.0), and the plan and review finding R8 say so. The worst nodes lie in the macro field: VSS (2.70%) in the lane 1 channel at x 148.9, y 126.4 um and VDD (2.31%) at x 199.5, y 92.6 um (sign-off ir).
 
 ## Tools
