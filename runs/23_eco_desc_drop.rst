@@ -1,9 +1,9 @@
 The descriptor drop ECO on the routed base
 ==========================================
 
-Part of release 1.2. The ECO of ``DESC_DROP`` (``eco/desc_drop.patch``, ``flow/eco.mk``, ``signoff/rem_eco1.toml``) ran twice on the routed base of the 8-thread build of runs record ``22_closure_two_builds``, in that build's clone, with ``make eco-signoff NUM_CORES=8``. Both runs shared the machine with the 4-thread build of that record and, the first, with the base's ``--release`` run, so their times are upper bounds. Nothing here is a release figure: release 1.2 is one ``make signoff`` from a clean checkout, which has not run yet.
+Part of release 1.2. The ECO of ``DESC_DROP`` (``eco/desc_drop.patch``, ``flow/eco.mk``, ``signoff/rem_eco1.toml``) ran three times on the routed base of the 8-thread build of runs record ``22_closure_two_builds``, in that build's clone, with ``make eco-signoff NUM_CORES=8`` (the second and third with ``SIGNOFF_ARGS=--record``). The runs shared the machine with the 4-thread build of that record and, the first, with the base's ``--release`` run, so their times are upper bounds. Nothing here is a release figure: release 1.2 is one ``make signoff`` from a clean checkout, which has not run yet.
 
-Before these runs, three attempts at the cell target had been made on the release 1.1 database (runs record ``21_eco_import_trials`` and probes in this session):
+Before these runs, the attempts at the cell target were made on the release 1.1 database (runs record ``21_eco_import_trials``, and scratch runs of sign-off's ``frozen``, ``equiv`` and ``rtl`` on placed databases):
 
 .. list-table::
    :header-rows: 1
