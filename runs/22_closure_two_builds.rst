@@ -108,7 +108,7 @@ The failed own check is the timing model's ``csr_clk`` latency at FF:
   model-check: fast   csr_clk            110.2          115.3    +5.1         125.9        130.9    +5.1  earliest, latest
   model-check: FAIL 2 figures differ by more than 5.0 ps between the model and the block
 
-The model's ``csr_clk`` latency lies 4.8 to 5.1 ps after the block's at FF in every build: +4.9 and +4.8 ps in the 8-thread build and in both ECO runs, +5.1 ps here. ``flow/views_model.sdc`` gives ``clk`` the slew that the constraints' driver makes at its pin and leaves ``csr_clk`` without one, because its long first net was taken to set the slew at its first buffer; that offset now sits on the tolerance. Not fixed in this session: it is a change of the views' constraints, to be made and checked on both builds.
+The model's ``csr_clk`` latency lies 4.8 to 5.1 ps after the block's at FF in every build: +4.9 and +4.8 ps in the 8-thread build and in the ECO runs on it, +5.1 ps here. ``flow/views_model.sdc`` gives ``clk`` the slew that the constraints' driver makes at its pin and leaves ``csr_clk`` without one, because its long first net was taken to set the slew at its first buffer; that offset now sits on the tolerance. Not fixed yet: it is a change of the views' constraints, to be made and checked on both builds.
 
 What this shows, and what it does not
 -------------------------------------

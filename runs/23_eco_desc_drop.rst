@@ -175,7 +175,7 @@ Started 20:39:07 UTC (from the edits, with the 12 ps hold margin), GDS at 21:23:
      - +9.19 / +6.90 ps
      - targets met
 
-So the larger hold margin did not keep the closing stage idle, and the same mechanism as in the second run repeated: any round that starts with setup between 0 and the repair's 2 ps aim sizes and buffers the F3 path, which gains 13 ps on estimates and loses 17 to 19 ps once routed. The fix belongs in the closing stage (``flow/close.tcl``), which the base shares: size and buffer only where setup is under its target, not under the aim, and judge the F3 path after its route. Not made in this session.
+So the larger hold margin did not keep the closing stage idle, and the same mechanism as in the second run repeated: any round that starts with setup between 0 and the repair's 2 ps aim sizes and buffers the F3 path, which gains 13 ps on estimates and loses 17 to 19 ps once routed. The fix belongs in the closing stage (``flow/close.tcl``), which the base shares: size and buffer only where setup is under its target, not under the aim, and judge the F3 path after its route. Not made yet.
 
 Sign-off of run 3 read setup 0.75 ps below the closing stage:
 
