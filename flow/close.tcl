@@ -91,16 +91,21 @@ if {$phase eq "check"} {
 
   global_route -start_incremental
 
-  # Setup, first by swaps in place: the swapped cells count as unchanged,
-  # so that their nets keep their wires. What the swaps leave is sized
-  # and buffered as in the ECO stage; those nets are judged on placement
-  # estimates until they are routed, hence a margin above the aim.
+  # Setup, first by swaps in place up to the aim: the swapped cells
+  # count as unchanged, so that their nets keep their wires. Only a miss
+  # that the swaps leave is sized and buffered. Those nets are judged on
+  # placement estimates until they are routed, hence a margin above the
+  # aim; a path that passes is not touched, since its new route can
+  # lose what the estimate gained (a pin swap on the tx0_tready path
+  # read +13 ps on estimates and -19 ps once routed, runs record
+  # 23_eco_desc_drop). Pin swaps are left out for the same reason.
   foreach line [swap_setup_paths $setup_aim close] {
     lassign $line name master
     dict set masters $name $master
   }
-  if {[worst max slow] < $setup_aim} {
-    repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+  if {[worst max slow] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
+      -skip_pin_swap
     puts [format "close: setup after repair %.2f ps at SS" [worst max slow]]
   }
 

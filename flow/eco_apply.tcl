@@ -113,12 +113,13 @@ report_worst_slack -min
 # Hold of the new paths
 # The base nets keep their extraction and the new ones have none yet,
 # so this repair is a first pass; the closing stage repairs setup and
-# hold again on the routed block's own extraction. At a margin of 8 ps
-# two new registers read +4.8 ps once routed (runs record
-# 23_eco_desc_drop). The repair covers every endpoint under the margin,
-# those of the base included.
+# hold again on the routed block's own extraction. The repair covers
+# every endpoint under the margin, those of the base included: at 12 ps
+# it placed 190 hold cells and the routed block read -1.0 ps of setup on
+# the read path, at 8 ps 22 cells with two new registers at +4.8 ps of
+# hold, which the closing stage repairs (runs record 23_eco_desc_drop).
 allow_hold_cells
-repair_timing -hold -hold_margin 12 -setup_margin 2 -max_buffer_percent 2 -skip_buffer_removal
+repair_timing -hold -hold_margin 8 -setup_margin 2 -max_buffer_percent 2 -skip_buffer_removal
 legalize_new $block $masters
 global_connect
 
