@@ -5,7 +5,10 @@
 # repair: hold under the aim and setup under zero, on the flow
 #   constraints (scan_en free, so both modes) at the three corners; the
 #   new cells are legalized with every other cell locked and the
-#   changed nets lose their wires for eco_route.tcl.
+#   changed nets lose their wires for eco_route.tcl. Hold is read on
+#   the database's extraction and mended with delay cells in front of
+#   each endpoint, not by repair_timing, which times on placement
+#   estimates.
 # CLOSE_STEM names the database and its SPEF, CLOSE_OUT the output (a
 # summary file for check, a database for repair).
 
@@ -34,6 +37,13 @@ set setup_target 0.0
 set hold_aim 8.0
 set setup_aim 2.0
 set setup_repair_margin 10.0
+
+# Delay cells for hold, with the least delay that each added at FF in
+# front of a staging slot register of the release build (runs record
+# 24_release_1_2); at SS and TT they add more.
+set hold_cells {HB1xp67_ASAP7_75t_L 10.0 HB2xp67_ASAP7_75t_L 16.0 HB3xp67_ASAP7_75t_L 22.0 HB4xp67_ASAP7_75t_L 30.0}
+# Margin that a cell's delay keeps over the miss, for the new wires
+set hold_cell_margin 2.0
 
 if {$phase eq "check"} {
   set mode $::env(CLOSE_MODE)
@@ -89,6 +99,29 @@ if {$phase eq "check"} {
   puts [format "close: before, setup %.2f ps at SS, hold %.2f / %.2f / %.2f ps at SS / TT / FF (flow constraints)" \
     [worst max slow] [worst min slow] [worst min typ] [worst min fast]]
 
+  # Hold misses on the extraction, before any change
+  # repair_timing re-estimates every net from placement once it runs, so
+  # a miss that the routed wires make does not show to it: on the
+  # release build its hold repair read -1.22 ps at FF as +8.25 ps and
+  # inserted nothing, three rounds running (runs record 24_release_1_2).
+  # Each miss is read here with its setup slack at SS and mended below.
+  set hold_misses [dict create]
+  foreach corner {slow typ fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_aim \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $hold_misses $name] || $slack < [lindex [dict get $hold_misses $name] 0]} {
+        dict set hold_misses $name [list $slack $corner]
+      }
+    }
+  }
+  dict for {name miss} $hold_misses {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $name]] 0]
+    dict set hold_misses $name [list {*}$miss [expr {$path eq "" ? "" : [get_property $path slack]}]]
+  }
+
   global_route -start_incremental
 
   # Setup, first by swaps in place up to the aim: the swapped cells
@@ -109,9 +142,52 @@ if {$phase eq "check"} {
     puts [format "close: setup after repair %.2f ps at SS" [worst max slow]]
   }
 
-  if {[tcl::mathfunc::min [worst min slow] [worst min typ] [worst min fast]] < $hold_aim} {
-    allow_hold_cells
-    repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_aim -max_buffer_percent 2 -skip_buffer_removal
+  # Hold: delay cells in front of each endpoint under the aim
+  # The smallest cell whose delay covers the miss and the margin, or a
+  # chain of the largest; none where setup at SS (about twice the FF
+  # delay) would fall under its aim. The next round's check reads the
+  # result on the new extraction.
+  allow_hold_cells
+  set inserted 0
+  set left {}
+  dict for {name miss} $hold_misses {
+    lassign $miss slack corner setup
+    set need [expr {$hold_aim - $slack + $hold_cell_margin}]
+    set chain {}
+    while {$need > 0} {
+      set pick ""
+      foreach {cell delay} $hold_cells {
+        if {$delay >= $need} {
+          set pick $cell
+          break
+        }
+      }
+      if {$pick eq ""} {
+        set pick $cell
+      }
+      lappend chain $pick
+      set need [expr {$need - [dict get $hold_cells $pick]}]
+    }
+    set cost [tcl::mathop::+ {*}[lmap cell $chain {expr {2.0 * [dict get $hold_cells $cell]}}]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || $setup eq "" || $setup - $cost < $setup_aim || [llength $chain] > 3} {
+      lappend left [format "%s %.2f ps at %s, setup %s" $name $slack $corner $setup]
+      continue
+    }
+    foreach cell $chain {
+      set index 0
+      while {[$block findInst close_hold_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell [get_full_name [lindex [get_lib_cells */$cell] 0]] -load_pins $pin \
+        -buffer_name close_hold_$index -net_name close_hold_net_$index
+      incr inserted
+    }
+  }
+  puts [format "close: %d hold misses under %.1f ps, %d delay cells inserted, %d left" \
+    [dict size $hold_misses] $hold_aim $inserted [llength $left]]
+  foreach line $left {
+    puts "close: hold left $line"
   }
 
   legalize_new $block $masters
