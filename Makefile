@@ -272,10 +272,16 @@ ci:
 # configurations, the hand-off views and the project's own checks on both
 # databases. Each runs to its end and the last line counts them all;
 # signoff/pending lists what is open.
+# A sign-off step passes on SIGNOFF PASS alone: the command also exits 0
+# on SIGNOFF OPEN, which the count took as a pass (runs record
+# 24_release_1_2).
 OWN_CHECKS := views-checks four-state scan-shift gds-layers strap-share slvt-share clock-report idle-power
-BASE_STEPS = "$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem > build/signoff/rem.log 2>&1" \
+# $(call signoff_step,CONFIG,NAME)
+signoff_step = "$(SIGNOFF) run $(1) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 \
+  && grep -q '^SIGNOFF PASS' build/signoff/$(2).log"
+BASE_STEPS = $(call signoff_step,$(CONFIG),rem) \
   $(foreach check,$(OWN_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1")
-ECO_STEPS = "$(SIGNOFF) run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/rem_$(ECO_NAME) > build/signoff/rem_$(ECO_NAME).log 2>&1" \
+ECO_STEPS = $(call signoff_step,$(ECO_CONFIG),rem_$(ECO_NAME)) \
   $(foreach check,$(ECO_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1")
 
 signoff:

@@ -233,7 +233,7 @@ The change of release 1.2 (``DESC_DROP``, the new ``ID`` and the rule for an ``E
      - medium
      - The new gate hangs on a leaf that already arrives at the target, so its 19 registers arrive later by the gate's delay.
      - 
-     - ``make eco-clock-report``
+     - ``make eco-clock-report``: they arrive at up to 517.4 ps at SS, 38.6 ps after the base's latest register (runs record ``24_release_1_2``); hold and setup pass at sign-off
    * - E13
      - medium
      - Synthesis of the patched RTL names the words of ``cfg1`` and ``cfg2`` anew, so 1,472 base registers would change name.
@@ -247,7 +247,7 @@ The change of release 1.2 (``DESC_DROP``, the new ``ID`` and the rule for an ``E
    * - E15
      - medium
      - Only hold was repaired, on placement estimates, before the route.
-     - The closing stage repairs setup by swaps and then sizing and buffering on the routed block's own extraction, and hold after it, for up to three rounds.
+     - The closing stage times the routed block on its own extraction and repairs, for up to three rounds: setup by threshold-voltage swaps, and by sizing and buffering only under zero; hold by delay cells in front of each endpoint under its aim, chosen from the misses read on the extraction, since ``repair_timing`` times on placement estimates and inserted nothing for a miss that the wires made (runs record ``24_release_1_2``).
      - sign-off ``slack``
    * - E16
      - low

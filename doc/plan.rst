@@ -394,7 +394,7 @@ Synthesis of a flat design maps the whole netlist anew for a small change, so th
 
 The read multiplexer of the register port is the exception. Synthesis maps it anew, so that its cone shares few nets with the base's, and copying it took 1,069 cells on the release 1.1 database (runs record ``21_eco_import_trials``). The 33 changed registers of the read path (``core_rdata`` and ``core_err``) therefore take a correction written by hand, as for a manual ECO: ``eco/desc_drop_fix.sv`` keeps the base's next state and changes it only where the patched RTL reads otherwise, on a read of ``DESC_DROP``, in the two bits of ``ID`` that change, and on an access to 0x004, which is no longer an error. It decodes from the base's registered hits in the priority of the patched multiplexer, so it is exact in every state, reachable or not. ``eco/desc_drop_fix.map`` joins its ports to the registers by name: a register's ``QN`` net, or its base data net ahead of its hold cells, which the correction's output then replaces. The import gives the correction the values of the base and patched netlists and fails unless it yields the patched next state of every register that it drives on every pattern, and unless some pattern reaches a changed load. Sign-off's ``equiv`` then proves the result against the patched netlist. The rest, the record and its count, comes from the patched netlist's cones as above.
 
-The record loads in the cycle in which a drop is decided, with the hold taken from the state that ``ERROR.desc`` will have when the drop reaches it one cycle later, a clear decoded for that cycle included, so the record and the bit never disagree. The new registers become scan flops and go into the nearest core-clock scan chain, in order of x, and they and their clock gate hang on the leaf of the front-end subtree that lies nearest to them. The gate is an ICGx4, as the tree's root gates, since it drives its 13 registers without a tree of its own (an ICGx1 gave them 99.9 ps of clock slew at TT, runs record ``23_eco_desc_drop``). Hold is repaired before the route of the new nets at a 12 ps margin on estimates; the repair covers every endpoint under that margin, those of the base included. The closing stage of the ECO is the base's: it balances nothing, and repairs what misses with new buffers, resizes and threshold-voltage swaps, routing only the changed nets.
+The record loads in the cycle in which a drop is decided, with the hold taken from the state that ``ERROR.desc`` will have when the drop reaches it one cycle later, a clear decoded for that cycle included, so the record and the bit never disagree. The new registers become scan flops and go into the nearest core-clock scan chain, in order of x, and they and their clock gate hang on the leaf of the front-end subtree that lies nearest to them. The gate is an ICGx4, as the tree's root gates, since it drives its 13 registers without a tree of its own (an ICGx1 gave them 99.9 ps of clock slew at TT, runs record ``23_eco_desc_drop``). Hold is repaired before the route of the new nets at an 8 ps margin on estimates; the repair covers every endpoint under that margin, those of the base included (a 12 ps margin placed 190 hold cells, runs record ``23_eco_desc_drop``). The closing stage of the ECO is the base's: it balances nothing; it reads the misses on the routed block's extraction, puts delay cells in front of the hold misses, swaps threshold voltages on setup paths under its 2 ps aim and sizes or buffers only under zero, and routes only the changed nets (runs record ``24_release_1_2``).
 
 Synthesis keeps the configuration banks (``cfg0`` to ``cfg2``) of the base as memories and names their words by how it merges the read ports, which any change of the design can turn (``cfg1[1][5]`` was word 16 of the base and became word 1 after the change), while sign-off pairs registers by name, with the synthesized netlist and with its own elaboration of the RTL. The patch therefore declares the banks as packed arrays, whose registers are named by bit in both, and the import renames those registers in place (2,083 with the five ``core_rdata`` registers whose flop type synthesis names differently). On the release 1.1 database that passed the equivalence check and the comparison with the RTL (runs record ``21_eco_import_trials``). Keeping the base's names fails the comparison with the RTL: with the banks packed, sign-off's ``rtl`` on the release 1.1 database without the edits found 358 registers that differ, the 33 of the read path and 325 in the prefix stage and the lanes, which the patch does not change. A renamed register keeps its master, place and wires, but the frozen figures count it as removed and added, since sign-off knows a cell by its name.
 

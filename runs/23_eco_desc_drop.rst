@@ -1,7 +1,7 @@
 The descriptor drop ECO on the routed base
 ==========================================
 
-Part of release 1.2. The ECO of ``DESC_DROP`` (``eco/desc_drop.patch``, ``flow/eco.mk``, ``signoff/rem_eco1.toml``) ran three times on the routed base of the 8-thread build of runs record ``22_closure_two_builds``, in that build's clone, with ``make eco-signoff NUM_CORES=8`` (the second and third with ``SIGNOFF_ARGS=--record``). The runs shared the machine with the 4-thread build of that record and, the first, with the base's ``--release`` run, so their times are upper bounds. Nothing here is a release figure: release 1.2 is one ``make signoff`` from a clean checkout, which has not run yet.
+Part of release 1.2. The ECO of ``DESC_DROP`` (``eco/desc_drop.patch``, ``flow/eco.mk``, ``signoff/rem_eco1.toml``) ran four times on the routed base of the 8-thread build of runs record ``22_closure_two_builds``, in that build's clone, with ``make eco-signoff NUM_CORES=8`` (the second and third with ``SIGNOFF_ARGS=--record``). The runs shared the machine with the 4-thread build of that record and, the first, with the base's ``--release`` run, so their times are upper bounds. Nothing here is a release figure: release 1.2 is one ``make signoff`` from a clean checkout, which has not run yet.
 
 Before these runs, the attempts at the cell target were made on the release 1.1 database (runs record ``21_eco_import_trials``, and scratch runs of sign-off's ``frozen``, ``equiv`` and ``rtl`` on placed databases):
 
@@ -175,7 +175,7 @@ Started 20:39:07 UTC (from the edits, with the 12 ps hold margin), GDS at 21:23:
      - +9.19 / +6.90 ps
      - targets met
 
-So the larger hold margin did not keep the closing stage idle, and the same mechanism as in the second run repeated: any round that starts with setup between 0 and the repair's 2 ps aim sizes and buffers the F3 path, which gains 13 ps on estimates and loses 17 to 19 ps once routed. The fix belongs in the closing stage (``flow/close.tcl``), which the base shares: size and buffer only where setup is under its target, not under the aim, and judge the F3 path after its route. Not made yet.
+So the larger hold margin did not keep the closing stage idle, and the same mechanism as in the second run repeated: any round that starts with setup between 0 and the repair's 2 ps aim sizes and buffers the F3 path, which gains 13 ps on estimates and loses 17 to 19 ps once routed. The fix belongs in the closing stage (``flow/close.tcl``), which the base shares: size and buffer only where setup is under its target, not under the aim, and judge the F3 path after its route. Made for the fourth run.
 
 Sign-off of run 3 read setup 0.75 ps below the closing stage:
 
@@ -185,6 +185,38 @@ Sign-off of run 3 read setup 0.75 ps below the closing stage:
           fail setup/func/SS: -0.000551 ns (at least 0), tx0_tready to _75704_/ENA; 2 of 31692 endpoints miss, by 0.000978 ns in all
 
 ``SIGNOFF FAIL rem_eco1 (not signed off): 26 passed; failed: slack, goals`` (33.4 min), ``cells_added`` 2,457, ``cells_resized`` 7, ``cells_moved`` 0, ``nets_rerouted`` 904; hold +9.2, +12.6 and +6.4 ps at SS, TT and FF; every other check and the eight own checks passed. Run 2 stays the better database.
+
+Fourth run
+----------
+
+``flow/close.tcl`` now sizes and buffers setup only where the swaps leave it under zero, with pin swaps left out, and ``flow/eco_apply.tcl`` repairs the new paths' hold at 8 ps again, which placed 20 hold cells where 12 ps placed 190 (commit 388ee1c). Started 22:28:41 UTC in the same clone, with ``make eco-signoff NUM_CORES=8``, beside the clean build of runs record ``24_release_1_2``. The base's closing stage ran again for the changed script and met its targets in round 0 (22:30:34), so the base database was unchanged. The ECO reused run 1's synthesis and run 2's import (same inputs), and wrote its GDS at 22:59:49, 29.3 min after the base's closing stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - closing round
+     - setup at SS
+     - hold at SS / TT / FF
+     - repair
+   * - 0 (``7_1_apply``, 22:42:09)
+     - +1.76 ps
+     - +8.13 / +12.03 / **+4.79** ps, the same 2 new registers as in run 2
+     - no cell swapped; setup left as it stood (above zero); 2 hold cells
+   * - 1 (``5_5_close_1``, 22:56:40)
+     - +1.76 ps
+     - +8.12 / +13.02 / +8.96 ps
+     - targets met
+
+The edits inserted 20 hold cells and changed 330 nets; the routes of changed nets took 10.4 and 10.5 min. Sign-off (38.8 min, beside the clean build's base):
+
+::
+
+  PASS  slack        42 of 42 items passed, 1223 s
+  OPEN  goals        9 of 10 items passed, 0 s
+          fail cells_added: 2289 (at most 600) [open: 2,289 against 600 after four attempts ...]
+  SIGNOFF OPEN rem_eco1 (not signed off): 28 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+Setup at SS was +0.73 ps on the F3 path (``tx0_tready`` to ``_75704_/ENA``), which the closing stage read as +1.76 ps, so sign-off read it 1.03 ps lower; hold +8.1, +13.0 and +9.0 ps at SS, TT and FF in both modes; port window 42.4 ps at SS; clock-pin slew 46.4 ps at TT. Figures: ``cells_added`` 2,289 (2,083 renamed registers, 184 from the import, 22 hold cells), ``cells_removed`` 2,083, ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 530. Every other check passed, and the eight own checks passed on the ECO database: idle power 13.05%, SLVT 9.1% of 59,158 cells, 17 chains shifted, no shape above M7, the model within 4.9 ps of the block (``csr_clk`` latency at FF).
 
 Summary
 -------
@@ -198,19 +230,19 @@ Summary
      - verdict
    * - sign-off of the ECO
      - ``SIGNOFF PASS``, ``--release``
-     - run 2: 26 passed, ``slack`` (-0.03 ps) and ``goals`` failed
-     - missed
+     - run 4: ``SIGNOFF OPEN``, 28 passed, ``goals`` open (``cells_added``); ``--release`` not run here (record 24)
+     - missed, by ``cells_added`` alone
    * - ports, pins, pin order, outline, placement, clock tree
      - ``[frozen]`` keep
      - pass (runs 2 and 3); no base cell moved or removed but the renamed registers, listed with their reason
      - met
    * - new cells
      - 600 (``cells_added``)
-     - 2,289, of which 2,083 renamed registers and 206 new cells
+     - 2,289 (runs 2 and 4), of which 2,083 renamed registers and 206 new cells
      - missed; ``signoff/pending``
    * - rerouted nets
      - 2,000 (``nets_rerouted``)
-     - 533 (run 1), 541 (run 2)
+     - 530 (run 4); 533 to 904 in runs 1 to 3
      - met
    * - routing
      - no full detailed route
@@ -218,7 +250,7 @@ Summary
      - met
    * - ECO time at 8 threads
      - 60 min
-     - 19.3 min (run 1), 43.0 and 44.1 min (runs 2 and 3, from the import and the edits), on a shared machine
+     - 19.3 min (run 1), 43.0 and 44.1 min (runs 2 and 3, from the import and the edits), 29.3 min (run 4, from the edits), on a shared machine
      - met
    * - equivalence
      - ``equiv``, ``rtl``
@@ -230,13 +262,13 @@ Summary
      - met
    * - setup at every corner, hold at least +5 ps, both modes
      - sign-off
-     - setup -0.03 ps at SS (run 2); hold +8.1, +13.0 and +9.0 ps
-     - setup missed
+     - setup +0.73 ps at SS (run 4; -0.03 and -0.55 ps in runs 2 and 3); hold +8.1, +13.0 and +9.0 ps
+     - met
    * - port window, clock-pin slew, data slew
      - sign-off
-     - 42.4 ps at SS, 46.4 ps, 317.3 ps (run 2)
+     - 42.4 ps at SS, 46.4 ps, 317.3 ps (runs 2 and 4)
      - met
    * - specification targets
      - as in 1.1
-     - idle power 13.05%, SLVT 9.1%, timing model within 4.9 ps, shapes none above M7, IR drop and straps passing (run 2's own checks and sign-off)
+     - idle power 13.05%, SLVT 9.1%, timing model within 4.9 ps, shapes none above M7, IR drop and straps passing (runs 2 and 4, own checks and sign-off)
      - met

@@ -215,13 +215,22 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0 router markers; deck passes
      - 33,047 (8 threads)
    * - ``23_eco_desc_drop``
-     - the ECO of ``DESC_DROP`` on the 8-thread base of ``22_closure_two_builds``, three runs of ``make eco-signoff`` (8c75bc1 to 02d92fd)
-     - ECO GDS and full sign-off of ``rem_eco1``; ``SIGNOFF FAIL`` in all three: clock slew and stale exceptions in run 1, setup at SS by 0.03 and 0.55 ps in runs 2 and 3, ``cells_added`` in all
-     - -0.03 ps (run 2, sign-off)
-     - 
-     - +9.0 ps (run 2, sign-off)
+     - the ECO of ``DESC_DROP`` on the 8-thread base of ``22_closure_two_builds``, four runs of ``make eco-signoff`` (8c75bc1 to 388ee1c)
+     - ECO GDS and full sign-off of ``rem_eco1``; ``SIGNOFF FAIL`` in runs 1 to 3: clock slew and stale exceptions in run 1, setup at SS by 0.03 and 0.55 ps in runs 2 and 3; ``SIGNOFF OPEN`` in run 4, ``cells_added`` open in all
+     - +0.73 ps (run 4, sign-off)
+     - 0
+     - +9.0 ps (run 4, sign-off)
      - 0
      - 0 router markers; deck passes
      - 
+   * - ``24_release_1_2``
+     - 388ee1c in a clean clone to the closing stage, which stopped the build; the same build resumed at 9a3795a from ``5_4_vt_swap``, the ECO on its base and sign-off of both (a clean build of 9a3795a beside it was killed for memory in its detailed route)
+     - GDS of the base and the ECO, full sign-off: ``SIGNOFF PASS rem``, ``SIGNOFF OPEN rem_eco1`` (``cells_added``); own checks 8 of 8 on both
+     - +3.4 ps base, +2.4 ps ECO (sign-off)
+     - 0
+     - +8.6 ps (sign-off, both)
+     - 0
+     - 0 router markers; deck passes
+     - 33,068 base, 33,094 ECO
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``19_release_1_1`` (equal to that of ``18_release_1_1_candidate``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record. ``eco1_routed.png`` is the routed ECO database of the second run of ``23_eco_desc_drop``, its new cells in red (``make eco-picture``).
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``19_release_1_1`` (equal to that of ``18_release_1_1_candidate``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record. ``eco1_routed.png`` is the routed ECO database of ``24_release_1_2``, its new cells in red (``make eco-picture``).

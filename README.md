@@ -12,35 +12,38 @@ The picture is the routed block of release 1.1 (runs record `19_release_1_1`) dr
 |---|---|---|---|
 | 1.0 | d2208cd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed | `14_release_1_0_one_run` |
 | 1.1 | 197decd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed; four of its own targets missed (below) | `19_release_1_1` |
+| 1.2 | not released; 9a3795a is the candidate | base `SIGNOFF PASS rem: 27 passed`, ECO `SIGNOFF OPEN rem_eco1` (`cells_added`), own checks 8 of 8 on both, from a build that ran 388ee1c to its closing stage and 9a3795a from there; no clean build of one commit, no `--release` | `24_release_1_2` |
 
 **Release 1.1 is commit 197decd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `19_release_1_1`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 107.1 min, with one full detailed route. `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). Its sign-off figures equal those of the candidate build, runs record `18_release_1_1_candidate` (e0adae4), whose timing model failed `make model-check`; release 1.1 carries the fix of the model.
 
 Release 1.0 (runs record `14_release_1_0_one_run`, 257.5 min) has its clock pin elsewhere and a clock tree balanced on placement estimates. It is rebuilt from its commit: `git checkout d2208cd`, then `make signoff`.
 
-**Release 1.1 failed hold when rebuilt elsewhere, and e12e824 supersedes it.** A clean clone of 197decd built with `make signoff NUM_CORES=8` on another machine of the same kind routed differently and failed sign-off's hold by 1.2 ps at FF (`u_lane3.port_data[36]` to `u_lane3.slot_data[3][36]`, both modes). Commit e12e824 builds the same block with a last timing stage, `5_5_close`: it times the routed database with the sign-off constraints of both modes at SS, TT and FF, repairs anything under hold +5 ps or setup 0 by routing only changed nets, and fails the build after three rounds rather than hand a miss on (runs record `20_closure_on_every_rebuild`, where it also failed on a bad input and repaired it). Two clean builds of e12e824 ran side by side (runs record `22_closure_two_builds`): at `NUM_CORES=8` it gave `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed, with hold +7.9, +12.6 and +7.0 ps at SS, TT and FF in both modes, on a database equal byte for byte to release 1.1's; at `NUM_CORES=4` the route differed, and it gave `SIGNOFF PASS rem: 27 passed` with hold +8.9, +11.3 and +8.2 ps, but one own check failed: the timing model's `csr_clk` latency at FF lies 5.1 ps from the block's, against a tolerance of 5.0 ps (4.9 ps in the 8-thread build), so part A's condition of every own check on both builds is not met yet. The 18 ps of planned skew on the staging slots' transfer stays: taking it out moved the port window's reference (record 20).
+**Release 1.1 failed hold when rebuilt elsewhere, and 9a3795a supersedes it.** A clean clone of 197decd built with `make signoff NUM_CORES=8` on another machine of the same kind routed differently and failed sign-off's hold by 1.2 ps at FF (`u_lane3.port_data[36]` to `u_lane3.slot_data[3][36]`, both modes). The detailed route is not repeatable at a fixed thread count, on that machine or on this one (runs record `24_release_1_2`). The flow therefore ends with a closing stage, `5_5_close`: it times the routed database with the sign-off constraints of both modes at SS, TT and FF, repairs anything under hold +5 ps or setup 0 by routing only changed nets, and fails the build after three rounds rather than hand a miss on (runs record `20_closure_on_every_rebuild`, where it also failed on a bad input). Two clean builds of e12e824 side by side (runs record `22_closure_two_builds`) passed sign-off at 8 and 4 threads (`SIGNOFF PASS rem: 27 passed` in both, `--release` 28 passed at 8 threads, hold at least +7.0 ps), with nothing to repair; the 4-thread build's timing model missed its tolerance by 0.1 ps (below). The release build of record 24 then routed as the failing rebuild had and read the same -1.22 ps, and e12e824's closing stage could not mend it: its hold repair, `repair_timing`, times on placement estimates, on which the miss does not show, and after three empty rounds the stage stopped the build. Commit 9a3795a reads hold misses on the routed extraction and puts delay cells in front of them: the same build, resumed from its last routed stage, passed in one round with six cells (hold +8.25, +11.66 and +8.64 ps at SS, TT and FF at sign-off, setup +3.4 ps) and gave `SIGNOFF PASS rem: 27 passed` with every own check. No clean build of 9a3795a has finished: the one started beside it was killed for memory. The 18 ps of planned skew on the staging slots' transfer stays: taking it out moved the port window's reference (record 20).
 
-Release 1.2 adds the register `DESC_DROP` as a functional ECO on that base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`) and is not released: one `make signoff` from a clean checkout, which now builds the base and then the ECO and signs off both, has not run. The ECO ran three times on the 8-thread base of record 22 (runs record `23_eco_desc_drop`), each in under the 60 minutes allowed from the routed base to its GDS (19.3, 43.0 and 44.1 min, on a shared machine), routing only changed nets, never the whole block. With the read path corrected by hand (`eco/desc_drop_fix.sv`) in place of the patched netlist's read multiplexer, it creates 184 cells where copying cones took 1,069, reroutes 533 to 541 nets against the 2,000 allowed, moves no base cell, and passes sign-off's `equiv`, `rtl`, `frozen` (with the exceptions of its own import), `bench`, `gatesim`, `mutants`, `drc`, `lvs`, `ir` and `power`, and all eight own checks on its database (idle power 13.05%, 17 chains shifted). It is not signed off: the second run missed setup at SS by 0.03 ps on the reader's enable path from `tx0_tready` (finding F3), after its closing stage had repaired that path on estimates and its route had undone it, and the third, with a larger hold margin before the route, missed it by 0.55 ps the same way (its closing stage had read +0.20 ps). Its `cells_added` misses 600 after four attempts and stands in `signoff/pending`: 2,083 of the cells that sign-off counts as added are configuration registers renamed in place, which keep their master, place and wires, because the comparison with the RTL passes only under the names that the patched RTL gives them. The interface specification describes release 1.2.
+Release 1.2 adds the register `DESC_DROP` as a functional ECO on that base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`) and is not released. `make signoff` builds the base and then the ECO from a clean checkout and signs off both; in the build of record 24 the ECO took 37.4 min from the base's GDS to its own, routing only changed nets, and gave `SIGNOFF OPEN rem_eco1: 27 passed; open: goals`, every own check passing on its database. It creates 184 cells where copying cones took 1,069 (the read path takes a correction written by hand, `eco/desc_drop_fix.sv`), adds 21 hold cells, reroutes 515 nets against the 2,000 allowed, moves no base cell, and passes `equiv`, `rtl`, `frozen`, `bench`, `gatesim`, `mutants`, `drc`, `lvs`, `ir` and `slack` (setup +2.4 ps at SS, hold +8.25 ps). Its `cells_added` misses 600 after four attempts and stands in `signoff/pending` with its best figure, 2,288: 2,083 of the cells that sign-off counts as added are configuration registers renamed in place, which keep their master, place and wires, because the comparison with the RTL passes only under the names that the patched RTL gives them (runs records `21_eco_import_trials` and `23_eco_desc_drop`). The ECO's four earlier runs on the base of record 22 are in record 23; the last of them, after the closing stage stopped sizing paths that pass, also gave `SIGNOFF OPEN` with `cells_added` alone open. The interface specification describes release 1.2.
 
-| target (specification) | limit | release 1.1 | run |
+The figures below are those of the ECO's database in the build of runs record `24_release_1_2`, the release 1.2 candidate, which is not released; release 1.1's stand in record `19_release_1_1` and in the second table.
+
+| target (specification) | limit | release 1.2 candidate, ECO database | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +1.8 ps at SS, +99.1 ps at TT, +148.7 ps at FF in `func`; +738.9 ps at SS in `shift` (sign-off) | `19_release_1_1` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | +7.9 ps at SS, +12.6 ps at TT, +7.0 ps at FF, both modes (sign-off) | `19_release_1_1` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **73.0 ps** at SS, 47.1 ps at FF (extracted, `make clock-report`) | `19_release_1_1` |
-| port registers near the mean clock arrival | 47 ps | 42.3 ps worst at SS, 28.6 ps at TT, 26.1 ps at FF, 0 of 2,043 outside (sign-off) | `19_release_1_1` |
-| clock-pin slew at TT | 60 ps | 46.5 ps worst (sign-off) | `19_release_1_1` |
-| data slew at SS | 320 ps | 317.3 ps worst, 0 pins over (sign-off) | `19_release_1_1` |
-| placed cells | about 48,000 | **58,952** standard cells without taps, 5,539 of them hold cells (`make clock-report`) | `19_release_1_1` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +2.4 ps at SS, +107.1 ps at TT, +157.1 ps at FF in `func`; +733.9 ps at SS in `shift` (sign-off) | `24_release_1_2` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | +8.25 ps at SS, +11.66 ps at TT, +8.64 ps at FF, both modes (sign-off) | `24_release_1_2` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **112.1 ps** at SS (73.5 ps in the base; the ECO's 19 registers behind its new gate arrive at 517.4 ps), 49.0 ps at FF (extracted, `make clock-report`) | `24_release_1_2` |
+| port registers near the mean clock arrival | 47 ps | 43.8 ps worst at SS, 29.4 ps at TT, 24.5 ps at FF, 0 of 2,043 outside (sign-off) | `24_release_1_2` |
+| clock-pin slew at TT | 60 ps | 47.2 ps worst (sign-off) | `24_release_1_2` |
+| data slew at SS | 320 ps | 300.8 ps worst, 0 pins over (sign-off) | `24_release_1_2` |
+| placed cells | about 48,000 | **59,366** standard cells without taps, 5,757 of them hold cells named `hold*` (`make clock-report`) | `24_release_1_2` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `19_release_1_1` |
-| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `19_release_1_1` |
-| start latency | <= 6 cycles | 2 | `19_release_1_1` |
-| SLVT share of placed cells | <= 35% | 9.1% (`make slvt-share`) | `19_release_1_1` |
-| static IR drop per rail | <= 3% | VDD 2.31%, VSS 2.70%, sign-off ir fed at the planned M7 feed points, workload activity | `19_release_1_1`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `19_release_1_1` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `19_release_1_1` |
-| idle standard-cell power | <= 15% of full load | 13.05%, 2.751 of 21.07 mW at TT over the quiet part of the idle run (`make idle-power`) | `19_release_1_1` |
-| timing model against the block | within 5 ps | within 4.0 ps at SS and 4.7 ps at FF at every port group, clock latency within 4.9 ps (`make model-check`) | `19_release_1_1` |
-| DRC, LVS, routing | clean | clean (sign-off) | `19_release_1_1` |
+| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `24_release_1_2` |
+| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `24_release_1_2` |
+| start latency | <= 6 cycles | 2 | `24_release_1_2` |
+| SLVT share of placed cells | <= 35% | 9.1% of 59,366 (`make slvt-share`) | `24_release_1_2` |
+| static IR drop per rail | <= 3% | VDD 2.31%, VSS 2.70%, sign-off ir fed at the planned M7 feed points, workload activity | `24_release_1_2`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `24_release_1_2` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `24_release_1_2` |
+| idle standard-cell power | <= 15% of full load | 13.00%, 2.743 of 21.10 mW at TT over the quiet part of the idle run (`make idle-power`) | `24_release_1_2` |
+| timing model against the block | within 5 ps | within 4.3 ps at SS and 4.7 ps at FF at every port group, clock latency within 4.8 ps (`make model-check`); 5.1 ps on `csr_clk` at FF in the 4-thread build of record 22 | `24_release_1_2` |
+| DRC, LVS, routing | clean | clean (sign-off) | `24_release_1_2` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
@@ -81,14 +84,15 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Release 1.1 (197decd) is signed off and is the latest release. Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed in release 1.1: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, one full detailed route per build, and the timing model of the new clock pin (`make model-check`). Open, the first two items in `signoff/pending`:
+Release 1.1 (197decd) is signed off and is the latest release; 9a3795a supersedes it as the base (above). Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed in release 1.1: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, one full detailed route per build, and the timing model of the new clock pin (`make model-check`). Open, the first three items in `signoff/pending`:
 
-- The `clk` spread is 73.0 ps at SS against 60 ps, and the group means lie 28.6 ps apart against 15 ps, after three attempts. The balance aims every group at a mean of its SS arrival and its FF arrival scaled to SS, and groups differ in their share of wire delay, so groups balanced in that measure stay up to 20 ps apart at SS (design review, finding T7). The port window holds (42.3 ps against 47.2 ps).
-- 5,539 hold cells against 3,000, and 58,952 placed cells without taps against 55,000 (planned 48,000), after three attempts; most hold cells come from the repair after the tree.
-- Setup at SS passes by 1.8 ps, on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_`. The ECO's setup repair judges the nets that it changes on placement estimates, and a larger margin gained nothing once routed (record 18).
+- The `clk` spread is 73.0 ps at SS against 60 ps (73.5 ps in the base of record 24, 112.1 ps with the ECO's registers), and the group means lie 28.6 ps apart against 15 ps, after three attempts. The balance aims every group at a mean of its SS arrival and its FF arrival scaled to SS, and groups differ in their share of wire delay, so groups balanced in that measure stay up to 20 ps apart at SS (design review, finding T7). The port window holds (43.8 ps against 47.2 ps).
+- 5,539 hold cells against 3,000, and 58,952 placed cells without taps against 55,000 (planned 48,000), after three attempts (5,744 and 59,161 in the base of record 24); most hold cells come from the repair after the tree.
+- Release 1.2 is not released. Its ECO's `cells_added` is 2,288 against 600 after four attempts (`signoff/pending`, records 21, 23 and 24), so its sign-off is at best `SIGNOFF OPEN` and its `--release` fails. No clean `make signoff` of one commit of the current flow has finished: the build of record 24 ran 388ee1c to its closing stage and 9a3795a from there, and the clean build of 9a3795a beside it was killed for memory.
+- Part A of release 1.2 asks for two clean builds side by side of the flow that closes on every rebuild. The two of record 22 are of e12e824, whose closing stage could not mend a miss made by the wires (record 24), and the 4-thread one failed `make model-check` by 0.1 ps: the model's `csr_clk` latency at FF is 5.1 ps later than the block's, against 5.0. The `csr_clk` root buffer stands 111 um from its pin, and the Liberty model lumps that wire's 21.9 fF into the pin, so the model runs 3.2 to 5.1 ps late in every build; the fix is a root buffer at the pin in a later base.
+- Setup at SS passes by 2.4 to 3.4 ps in record 24 (1.8 ps in release 1.1), on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_` (finding F3). The closing stage swaps threshold voltages on a path under 2 ps and sizes or buffers only under zero, since `repair_timing` judges on placement estimates and its changes to this path read 13 ps better there than once routed (record 23). Sign-off reads the path 0.1 to 1.5 ps lower than the closing stage.
 - Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
-- Closure on every rebuild (release 1.2, part A): the closing stage passed at round 0 in both clean builds of e12e824 (record 22), but this machine cannot reproduce the route of the machine on which 197decd failed, so the repair of a real rebuild's miss was shown only on the bad input of record 20 and in the ECO (record 23, two repair rounds). Setup at SS keeps little margin on the reader's enable path (finding F3): +1.8 ps in the base, and in the ECO's second run the closing stage's own repair of it ended at +0.38 ps, which sign-off read as -0.03 ps, because sign-off's extraction and its reference register for the port budgets differ by up to 1.5 ps from the closing stage's.
-- The ECO of release 1.2 is not signed off (above and record 23). Any repair round of the closing stage sizes and buffers the F3 path, which stands at +1.5 to +1.8 ps, under the repair's 2 ps aim; it reads +13 to +15 ps on estimates and -3.9 to -4.1 ps once routed. The fix belongs in the closing stage, which the base shares: size and buffer only under the target, and keep a margin for the 0.1 to 1.5 ps by which sign-off has read this path lower than the closing stage. `cells_added` is over 600 (above and `signoff/pending`), so the ECO's sign-off can be at best `SIGNOFF OPEN` and its `--release` fails. Review findings E3, E12 and E16 (`doc/design_review.rst`) are open.
+- Review findings E3, E12 and E16 (`doc/design_review.rst`) are open. E12 shows in the ECO's clock report: its 19 registers behind the new gate arrive at 517.4 ps at SS, 38.6 ps after the base's latest.
 - M6 is not widened over the west region; the west region holds 2.43% on VSS and 1.64% on VDD against 3% at the planned feed points in release 1.1 (2.42% in release 1.0), and the plan and review finding R8 say so. The worst nodes lie in the macro field: VSS (2.70%) in the lane 1 channel at x 148.9, y 126.4 um and VDD (2.31%) at x 199.5, y 92.6 um (sign-off ir).
 
 ## Tools
@@ -110,7 +114,7 @@ It runs three steps side by side: `signoff run signoff/rem.toml --only lock,desi
 | `make views` | hand-off views in `build/rem/views`: GDS, LEF abstract, netlists, SPEF per corner, late and early Liberty models per corner, SDC per mode |
 | `make power-sources` | writes the planned M7 feed points of the routed grid into `signoff/rem.sources.toml` (generated, committed) |
 | `make picture`, `make clock-picture` | the layout without fill and the clock tree over the floorplan, drawn from a database (`PICTURE_ODB`) |
-| `make signoff` | the base flow to GDS and the ECO on its routed database, then side by side `signoff run` of `signoff/rem.toml` and `signoff/rem_eco1.toml` in full and the project's own checks below on both databases, with one closing count |
+| `make signoff` | the base flow to GDS and the ECO on its routed database, then side by side `signoff run` of `signoff/rem.toml` and `signoff/rem_eco1.toml` in full and the project's own checks below on both databases, with one closing count, in which a sign-off counts as passed on `SIGNOFF PASS` alone |
 | `make base-signoff` | the base alone: its flow to GDS, `signoff run signoff/rem.toml` and the own checks |
 | `make ir` | static IR drop of the placed design at the planned feed points |
 | `make bench` | lock, design and bench checks of sign-off |
