@@ -97,7 +97,16 @@ Both configurations and the 16 own checks ran side by side from 01:43 and ended 
   SIGNOFF OPEN rem_eco1 (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
   18 passed, 0 failed
 
-The last line counted ``SIGNOFF OPEN`` as a pass, because the command exits 0 on it. The sign-off steps of ``make signoff`` now pass on ``SIGNOFF PASS`` alone (``Makefile``, ``signoff_step``); the gate, run through ``flow/ci_steps.py`` on this build's two logs, failed on the ``rem_eco1`` log and passed on the ``rem`` log. Counted so, this build gives 17 passed and 1 failed. ``record`` is not applicable in a ``--record`` run; the rows it wrote are in ``runs/signoff.csv``. ``--release`` was not run: the build is not one run of one commit, and the ECO's open ``cells_added`` fails it.
+The last line counted ``SIGNOFF OPEN`` as a pass, because the command exits 0 on it. The sign-off steps of ``make signoff`` now pass on ``SIGNOFF PASS`` alone (``Makefile``, ``signoff_step``); the gate, run through ``flow/ci_steps.py`` on this build's two logs, failed on the ``rem_eco1`` log and passed on the ``rem`` log. Counted so, this build gives 17 passed and 1 failed. ``record`` is not applicable in a ``--record`` run; the rows it wrote are in ``runs/signoff.csv``. ``signoff run ... --release`` then ran on this build for both configurations, side by side, from 02:32 (the build is not one run of one commit, so this is no release):
+
+::
+
+  SIGNOFF PASS rem: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  FAIL  goals        9 of 10 items passed, 0 s
+          fail cells_added: 2288 (at most 600) [open: ...]
+  SIGNOFF FAIL rem_eco1 (not signed off): 28 passed; failed: goals; not applicable: lock, antenna, rebuilt, levels, faults
+
+``--release`` takes an open item as a failure, so the ECO's ``--release`` fails while ``cells_added`` stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ The picture is the routed block of release 1.1 (runs record `19_release_1_1`) dr
 |---|---|---|---|
 | 1.0 | d2208cd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed | `14_release_1_0_one_run` |
 | 1.1 | 197decd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed; four of its own targets missed (below) | `19_release_1_1` |
-| 1.2 | not released; 9a3795a is the candidate | base `SIGNOFF PASS rem: 27 passed`, ECO `SIGNOFF OPEN rem_eco1` (`cells_added`), own checks 8 of 8 on both, from a build that ran 388ee1c to its closing stage and 9a3795a from there; no clean build of one commit, no `--release` | `24_release_1_2` |
+| 1.2 | not released; 9a3795a is the candidate | base `SIGNOFF PASS rem: 27 passed`, ECO `SIGNOFF OPEN rem_eco1` (`cells_added`), own checks 8 of 8 on both, from a build that ran 388ee1c to its closing stage and 9a3795a from there; `--release`: base 28 passed, ECO `SIGNOFF FAIL` on `cells_added`; no clean build of one commit | `24_release_1_2` |
 
 **Release 1.1 is commit 197decd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `19_release_1_1`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 107.1 min, with one full detailed route. `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). Its sign-off figures equal those of the candidate build, runs record `18_release_1_1_candidate` (e0adae4), whose timing model failed `make model-check`; release 1.1 carries the fix of the model.
 
