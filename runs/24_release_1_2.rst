@@ -38,7 +38,7 @@ Each of the three repair rounds printed the same lines and inserted nothing, and
 
 and after the third: ``close: targets missed after 3 repair rounds; the database is not handed on``, ``make: *** [Makefile:282: signoff] Error 2``, at 00:42. The stage did what part A asks of it, not handing a miss on, but its repair could not mend a miss that the wires make.
 
-Cause. ``repair_timing`` estimates every net's parasitics from placement when it starts, whatever SPEF the session has read, so it repairs against estimates. Two scratch sessions on this build's ``5_4_vt_swap`` with its SPEF read -1.22 ps at FF before ``repair_timing -hold -hold_margin 8`` and +8.64 ps after it, with nothing inserted, both with and without ``global_route -start_incremental`` before it. The bad input of record 20 was made by threshold-voltage swaps, which estimates show, so it did not catch this. The same mechanism explains why setup repairs read 13 ps better on estimates than once routed (record 23).
+Cause. ``repair_timing`` replaces the read SPEF with its own placement estimates for every net, so it repairs against estimates. Two scratch sessions on this build's ``5_4_vt_swap`` with its SPEF read -1.22 ps at FF before ``repair_timing -hold -hold_margin 8`` and +8.64 ps after it, with nothing inserted, both with and without ``global_route -start_incremental`` before it. The bad input of record 20 was made by threshold-voltage swaps, which estimates show, so it did not catch this. The same estimates are the likely reason why the setup repairs of record 23 read 13 ps better than once routed.
 
 A third scratch session inserted delay cells by ``insert_buffer -load_pins`` in front of three of the lane 3 slot registers and timed them on the SPEF: the slacks at FF rose by 6.6 ps (HB1xp67, at ``slot_data[3][36]``), 14.5 ps (HB2xp67) and 30.5 ps (HB4xp67). The net that they split loses its extraction in the session (its other loads read 5.6 ps faster), so the cells' own delays are about that much larger.
 
