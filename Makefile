@@ -46,6 +46,8 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/rem/base
 
 # A stage runs only when the hash of its inputs' content and settings
 # differs from the one recorded beside its output.
+# The command runs in a subshell: bash -e does not stop on a failure
+# inside an && list, and an old output would then be stamped anew.
 # $(call stage,OUTPUT,INPUT FILES,SETTINGS,COMMAND)
 define stage
 	@mkdir -p $(BUILD)/logs
@@ -54,7 +56,7 @@ define stage
 	  echo "$(1) is up to date"; \
 	else \
 	  rm -f $(1).sha256; \
-	  $(4); \
+	  ( $(4) ); \
 	  test -f $(1); \
 	  echo "$$hash" > $(1).sha256; \
 	fi

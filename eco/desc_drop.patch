@@ -234,7 +234,7 @@ index bd79711..ac442b2 100644
        end
      endfunction
 diff --git a/rtl/rem_csr.sv b/rtl/rem_csr.sv
-index 03303d1..624b4e2 100644
+index 03303d1..1312a27 100644
 --- a/rtl/rem_csr.sv
 +++ b/rtl/rem_csr.sv
 @@ -35,10 +35,15 @@ module rem_csr (
@@ -278,7 +278,7 @@ index 03303d1..624b4e2 100644
    assign table_access = hit_bitmap && (!cmd_we || cmd_addr[0]);
    assign finish = (core_state == CORE_EXECUTE && !table_access) || (core_state == CORE_TABLE && bm_done);
  
-@@ -287,12 +297,22 @@ module rem_csr (
+@@ -287,12 +297,27 @@ module rem_csr (
      end
    end
  
@@ -295,16 +295,107 @@ index 03303d1..624b4e2 100644
 -  logic [31:0] cfg0 [BANKS];
 -  logic [31:0] cfg1 [BANKS];
 -  logic [31:0] cfg2 [BANKS];
-+  // Packed, so that no memory pass names their registers: as unpacked
-+  // arrays, synthesis named the words differently after any change of
-+  // the design, and sign-off pairs registers by name.
-+  logic [BANKS-1:0][31:0] cfg0;
-+  logic [BANKS-1:0][31:0] cfg1;
-+  logic [BANKS-1:0][31:0] cfg2;
++  // Stored under the names that synthesis gives the base's banks, so
++  // that the ECO keeps every configuration register: two words of 16
++  // banks per register, each bank its field bits packed low to high.
++  // Sign-off pairs registers with the RTL by name.
++  localparam int CFG0_BITS = $countones(CFG0_FIELDS);
++  localparam int CFG1_BITS = $countones(CFG1_FIELDS);
++  localparam int CFG2_BITS = $countones(CFG2_FIELDS);
++
++  logic [16*CFG0_BITS-1:0] \cfg0[0] , \cfg0[1] ;
++  logic [16*CFG1_BITS-1:0] \cfg1[0] , \cfg1[1] ;
++  logic [16*CFG2_BITS-1:0] \cfg2[0] , \cfg2[1] ;
    logic [31:0] cfg_value;
    logic [BANKS-1:0] cfg_load [3];
    logic [4:0]  cfg_select;
-@@ -340,7 +360,7 @@ module rem_csr (
+@@ -309,16 +334,62 @@ module rem_csr (
+     end
+   end
+ 
+-  for (genvar i = 0; i < BANKS; i++) begin : g_bank
++  // Field bits packed low and back, one pair per register; the check
++  // below ties them to the field masks.
++  function automatic logic [CFG0_BITS-1:0] pack0(logic [31:0] v);
++    return {v[31:28], v[24:16], v[11:8], v[4], v[0]};
++  endfunction
++
++  function automatic logic [CFG1_BITS-1:0] pack1(logic [31:0] v);
++    return {v[31:28], v[24:16], v[8:0]};
++  endfunction
++
++  function automatic logic [CFG2_BITS-1:0] pack2(logic [31:0] v);
++    return {v[27:16], v[11:0]};
++  endfunction
++
++  function automatic logic [31:0] unpack0(logic [CFG0_BITS-1:0] p);
++    return {p[18:15], 3'd0, p[14:6], 4'd0, p[5:2], 3'd0, p[1], 3'd0, p[0]};
++  endfunction
++
++  function automatic logic [31:0] unpack1(logic [CFG1_BITS-1:0] p);
++    return {p[21:18], 3'd0, p[17:9], 7'd0, p[8:0]};
++  endfunction
++
++  function automatic logic [31:0] unpack2(logic [CFG2_BITS-1:0] p);
++    return {4'd0, p[23:12], 4'd0, p[11:0]};
++  endfunction
++
++  if (unpack0(pack0('1)) != CFG0_FIELDS || unpack1(pack1('1)) != CFG1_FIELDS || unpack2(pack2('1)) != CFG2_FIELDS)
++    begin : g_fields_check
++    $error("rem_csr: field packing does not match the field masks");
++  end
++
++  // one bank's three registers
++  function automatic logic [95:0] bank_fields(logic [CFG0_BITS-1:0] p0, logic [CFG1_BITS-1:0] p1,
++                                              logic [CFG2_BITS-1:0] p2);
++    return {unpack2(p2), unpack1(p1), unpack0(p0)};
++  endfunction
++
++  for (genvar i = 0; i < 16; i++) begin : g_bank
+     always_ff @(posedge gclk) begin
+       if (cfg_load[0][i]) begin
+-        cfg0[i] <= cfg_value & CFG0_FIELDS;
++        \cfg0[0] [i*CFG0_BITS +: CFG0_BITS] <= pack0(cfg_value);
++      end
++      if (cfg_load[0][i+16]) begin
++        \cfg0[1] [i*CFG0_BITS +: CFG0_BITS] <= pack0(cfg_value);
+       end
+       if (cfg_load[1][i]) begin
+-        cfg1[i] <= cfg_value & CFG1_FIELDS;
++        \cfg1[0] [i*CFG1_BITS +: CFG1_BITS] <= pack1(cfg_value);
++      end
++      if (cfg_load[1][i+16]) begin
++        \cfg1[1] [i*CFG1_BITS +: CFG1_BITS] <= pack1(cfg_value);
+       end
+       if (cfg_load[2][i]) begin
+-        cfg2[i] <= cfg_value & CFG2_FIELDS;
++        \cfg2[0] [i*CFG2_BITS +: CFG2_BITS] <= pack2(cfg_value);
++      end
++      if (cfg_load[2][i+16]) begin
++        \cfg2[1] [i*CFG2_BITS +: CFG2_BITS] <= pack2(cfg_value);
+       end
+     end
+   end
+@@ -329,9 +400,15 @@ module rem_csr (
+   always_comb begin
+     cfg_data = '0;
+     bank_value = '0;
+-    for (int i = 0; i < BANKS; i++) begin
+-      cfg_data |= {96{cfg_select == 5'(i)}} & {cfg2[i], cfg1[i], cfg0[i]};
+-      bank_value |= {96{cfg_index == 5'(i)}} & {cfg2[i], cfg1[i], cfg0[i]};
++    for (int i = 0; i < 16; i++) begin
++      cfg_data |= {96{cfg_select == 5'(i)}} & bank_fields(\cfg0[0] [i*CFG0_BITS +: CFG0_BITS],
++          \cfg1[0] [i*CFG1_BITS +: CFG1_BITS], \cfg2[0] [i*CFG2_BITS +: CFG2_BITS]);
++      cfg_data |= {96{cfg_select == 5'(i + 16)}} & bank_fields(\cfg0[1] [i*CFG0_BITS +: CFG0_BITS],
++          \cfg1[1] [i*CFG1_BITS +: CFG1_BITS], \cfg2[1] [i*CFG2_BITS +: CFG2_BITS]);
++      bank_value |= {96{cfg_index == 5'(i)}} & bank_fields(\cfg0[0] [i*CFG0_BITS +: CFG0_BITS],
++          \cfg1[0] [i*CFG1_BITS +: CFG1_BITS], \cfg2[0] [i*CFG2_BITS +: CFG2_BITS]);
++      bank_value |= {96{cfg_index == 5'(i + 16)}} & bank_fields(\cfg0[1] [i*CFG0_BITS +: CFG0_BITS],
++          \cfg1[1] [i*CFG1_BITS +: CFG1_BITS], \cfg2[1] [i*CFG2_BITS +: CFG2_BITS]);
+     end
+   end
+ 
+@@ -340,7 +417,7 @@ module rem_csr (
      read_value = 32'd0;
      read_error = 1'b0;
      if (cmd_we) begin
@@ -313,7 +404,7 @@ index 03303d1..624b4e2 100644
      end else if (hit_id) begin
        read_value = ID_VALUE;
      end else if (hit_param) begin
-@@ -349,6 +369,8 @@ module rem_csr (
+@@ -349,6 +426,8 @@ module rem_csr (
        read_value = {26'd0, status};
      end else if (hit_error) begin
        read_value = {25'd0, error_flags};
