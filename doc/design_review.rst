@@ -233,11 +233,11 @@ The change of release 1.2 (``DESC_DROP``, the new ``ID`` and the rule for an ``E
      - medium
      - The new gate hangs on a leaf that already arrives at the target, so its 19 registers arrive later by the gate's delay.
      - 
-     - ``make eco-clock-report``: they arrive at up to 517.4 ps at SS, 38.6 ps after the base's latest register (runs record ``24_release_1_2``); hold and setup pass at sign-off
+     - ``make eco-clock-report``: they arrive at up to 520.6 ps at SS, 41.0 ps after the base's latest register (runs record ``25_release_1_2``; 517.4 ps in record ``24_release_1_2``); hold and setup pass at sign-off
    * - E13
      - medium
      - Synthesis of the patched RTL names the words of ``cfg1`` and ``cfg2`` anew, so 1,472 base registers would change name.
-     - Confirmed on the release 1.1 trial: the words are named by how synthesis merges the banks' read ports, which any change turns, and sign-off's own elaboration named ``cfg0`` differently again. The patch declares the banks as packed arrays, named by bit in both, and the import renames the 2,080 registers in place, so ``rtl`` passes; they count as removed and added in the frozen figures.
+     - Confirmed on the release 1.1 trial: the words are named by how synthesis merges the banks' read ports, which any change turns, and sign-off's own elaboration named ``cfg0`` differently again. Packed arrays, named by bit, made ``rtl`` pass with 2,080 registers renamed in place, which the frozen figures count as removed and added. The patch now stores the banks in vectors named as the base's words (two of 16 banks per register, field bits packed), so every configuration register keeps its name and only three registers are renamed (runs record ``25_release_1_2``).
      - ``rtl``, ``frozen``
    * - E14
      - medium

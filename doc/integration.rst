@@ -3,7 +3,7 @@ Caminha-REM integration notes
 
 Caminha-REM (``rem_top``) is a hard block of 325.080 x 203.040 um on the ASAP7 stack cut at M7. It takes descriptors on the north edge, the layer and pilot streams on the west edge, streams the finished grid out on the east edge, and has its register port, scan, clock and resets on the south edge. The block uses every layer from M1 to M7 for its own signals and its power grid, and it is fed on M7. These notes give what the chip team needs to place, connect, time and power it. Behaviour at the ports is specified in the interface specification.
 
-Every figure below comes from the release build of release 1.1, commit 197decd (runs record ``19_release_1_1``), unless it names another run. The notes of release 1.0, whose clock pin lies elsewhere, stand at commit d2208cd. Release 1.2 is not released yet; section Release 1.2 gives what changes with it, from the ECO database of its candidate build (runs record ``24_release_1_2``).
+Every figure below comes from the release build of release 1.1, commit 197decd (runs record ``19_release_1_1``), unless it names another run. The notes of release 1.0, whose clock pin lies elsewhere, stand at commit d2208cd. Section Release 1.2 gives what changes with release 1.2, commit 885cdaa, from the ECO database of its release build (runs record ``25_release_1_2``).
 
 Release 1.2
 -----------
@@ -28,46 +28,37 @@ Release 1.2 adds one read-only register to the register port, as a functional EC
 
 Software reads ``ID`` before it uses 0x004. The interface specification gives the causes and the rule where a drop and the clear of ``ERROR.desc`` meet in one cycle.
 
-Figures of the ECO database that differ from release 1.1's below (runs record ``24_release_1_2``; the base of that build in parentheses where it differs from the ECO):
+Figures of the ECO database that differ from release 1.1's below (runs record ``25_release_1_2``). The base of that build gave release 1.1's figures to the tenth of a picosecond in setup and hold.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.2 candidate
+     - release 1.2
      - release 1.1
    * - hold at SS / TT / FF, both modes (sign-off)
-     - +8.25 / +11.66 / +8.64 ps
+     - +7.50 / +11.67 / +8.96 ps
      - +7.9 / +12.6 / +7.0 ps
    * - setup at SS, ``func`` (sign-off)
-     - +2.4 ps (base +3.4 ps)
+     - +1.3 ps
      - +1.8 ps
    * - ``clk`` registers at SS: min, mean, max
-     - 405.3, 449.1, 517.4 ps (base max 478.8 ps)
+     - 406.6, 449.0, 520.6 ps
      - 406.6, 448.9, 479.6 ps
    * - ``clk`` registers at FF: min, mean, max
-     - 251.6, 272.9, 300.6 ps
+     - 251.8, 272.9, 304.8 ps
      - 251.8, 272.8, 299.0 ps
-   * - ``clk`` macros at SS, mean (estimate)
-     - 370.6 ps
-     - 366.7 ps
-   * - ``csr_clk`` registers at SS and FF, mean
-     - 189.8 and 115.6 ps
-     - 189.7 and 115.5 ps
    * - model ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` at SS
-     - 334.9 and 528.0 ps
+     - 335.3 and 531.7 ps
      - 335.3 and 488.3 ps
    * - port registers' window at SS
-     - 43.8 ps
+     - 42.4 ps
      - 42.3 ps
-   * - static drop VDD / VSS, workload at TT
-     - 2.31% / 2.70%
-     - 2.31% / 2.70%
-   * - total power at TT, workload; idle standard-cell share
-     - 95.03 mW; 13.00%
-     - 95.00 mW; 13.05%
+   * - total power at TT, workload
+     - 95.01 mW
+     - 95.00 mW
 
-The latest ``clk`` arrival and the model's ``max_clock_tree_path`` rise by about 39 ps because the ECO's 19 new registers hang behind a new clock gate on an existing leaf (design review, finding E12); the port budgets, which count from the mean, do not move. The model's ``csr_clk`` latency runs 3.2 to 5.1 ps later than the block's in every build so far, because the ``csr_clk`` root buffer stands 111 um inside its pin and the Liberty pin lumps that wire's 21.9 fF: a top that times hold at the register port on the model gains up to 5 ps that the block does not give.
+The latest ``clk`` arrival and the model's ``max_clock_tree_path`` rise by 41 and 43 ps because the ECO's 19 new registers hang behind a new clock gate on an existing leaf (design review, finding E12); the port budgets, which count from the mean, do not move. The model's ``csr_clk`` latency runs 3.2 to 5.1 ps later than the block's in every build so far, because the ``csr_clk`` root buffer stands 111 um inside its pin and the Liberty pin lumps that wire's 21.9 fF: a top that times hold at the register port on the model gains up to 5 ps that the block does not give.
 
 Outline and keep-outs
 ---------------------

@@ -396,6 +396,6 @@ The read multiplexer of the register port is the exception. Synthesis maps it an
 
 The record loads in the cycle in which a drop is decided, with the hold taken from the state that ``ERROR.desc`` will have when the drop reaches it one cycle later, a clear decoded for that cycle included, so the record and the bit never disagree. The new registers become scan flops and go into the nearest core-clock scan chain, in order of x, and they and their clock gate hang on the leaf of the front-end subtree that lies nearest to them. The gate is an ICGx4, as the tree's root gates, since it drives its 13 registers without a tree of its own (an ICGx1 gave them 99.9 ps of clock slew at TT, runs record ``23_eco_desc_drop``). Hold is repaired before the route of the new nets at an 8 ps margin on estimates; the repair covers every endpoint under that margin, those of the base included (a 12 ps margin placed 190 hold cells, runs record ``23_eco_desc_drop``). The closing stage of the ECO is the base's: it balances nothing; it reads the misses on the routed block's extraction, puts delay cells in front of the hold misses, swaps threshold voltages on setup paths under its 2 ps aim and sizes or buffers only under zero, and routes only the changed nets (runs record ``24_release_1_2``).
 
-Synthesis keeps the configuration banks (``cfg0`` to ``cfg2``) of the base as memories and names their words by how it merges the read ports, which any change of the design can turn (``cfg1[1][5]`` was word 16 of the base and became word 1 after the change), while sign-off pairs registers by name, with the synthesized netlist and with its own elaboration of the RTL. The patch therefore declares the banks as packed arrays, whose registers are named by bit in both, and the import renames those registers in place (2,083 with the five ``core_rdata`` registers whose flop type synthesis names differently). On the release 1.1 database that passed the equivalence check and the comparison with the RTL (runs record ``21_eco_import_trials``). Keeping the base's names fails the comparison with the RTL: with the banks packed, sign-off's ``rtl`` on the release 1.1 database without the edits found 358 registers that differ, the 33 of the read path and 325 in the prefix stage and the lanes, which the patch does not change. A renamed register keeps its master, place and wires, but the frozen figures count it as removed and added, since sign-off knows a cell by its name.
+Synthesis keeps the configuration banks (``cfg0`` to ``cfg2``) of the base as memories and names their words by how it merges the read ports, which any change of the design can turn, while sign-off pairs registers by name, with the synthesized netlist and with its own elaboration of the RTL. In the base each bank register is two words of 16 banks, ``cfg0[0]`` and ``cfg0[1]`` for banks 0 to 15 and 16 to 31, each bank's field bits packed low to high (19, 22 and 24 bits for ``CFG0`` to ``CFG2``), so that base register ``cfg0[0][100]`` holds bit 11 of bank 5. The patch stores the banks in vectors of exactly those names, written and read through functions that pack and unpack the field bits; an elaboration-time check ties those functions to the field masks. Synthesis and sign-off's elaboration then name every configuration register as the base does, the import pairs all 2,080 by name, and only the three ``core_rdata`` registers whose flop type synthesis changes are renamed in place. The earlier patch declared the banks as packed arrays named by bit and renamed 2,083 registers in place, which the frozen figures count as removed and added (runs records ``21_eco_import_trials`` and ``23_eco_desc_drop``); keeping the base's names with packed arrays failed ``rtl`` on 358 registers, since the configuration registers that the prefix stage and the lanes read then differ by name. With the base's names, the placed ECO on the base of runs record ``24_release_1_2`` passed ``equiv``, ``rtl`` and ``frozen`` with 203 cells added (runs record ``25_release_1_2``).
 
 The targets of the ECO are 600 new cells at most, hold and buffers included, 2,000 rerouted nets and 60 minutes from the routed base to the ECO's GDS at 8 threads, with sign-off and every own check passing on its database. The figures of its runs are in the README and the runs records.

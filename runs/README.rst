@@ -233,4 +233,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0 router markers; deck passes
      - 33,068 base, 33,094 ECO
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed block of ``19_release_1_1`` (equal to that of ``18_release_1_1_candidate``) drawn without fill by ``flow/picture.py`` (``make picture``), and ``clock_tree.png`` its clock tree drawn by ``flow/clock_picture.py`` (``make clock-picture``), both from ``build/rem/6_final.odb`` of that record. ``eco1_routed.png`` is the routed ECO database of ``24_release_1_2``, its new cells in red (``make eco-picture``).
+   * - ``25_release_1_2``
+     - 885cdaa in two clean clones side by side: ``make signoff`` at 8 threads (the release build) and ``make base-signoff`` at 4 threads (resumed once from its stamped stages after the out-of-memory killer stopped its hold-phase route)
+     - GDS of the base and the ECO, full sign-off: ``SIGNOFF PASS rem``, ``SIGNOFF PASS rem_eco1``; own checks 8 of 8 on both; 4-thread build ``SIGNOFF PASS rem``, own checks 7 of 8 (``make model-check`` by 0.1 ps)
+     - +1.8 ps base, +1.3 ps ECO (sign-off, 8 threads)
+     - 0
+     - +7.0 ps base, +7.5 ps ECO (sign-off, 8 threads)
+     - 0
+     - 0 router markers; deck passes
+     - 33,047 base, 33,072 ECO
+
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed ECO database of ``25_release_1_2`` drawn without fill by ``flow/picture.py`` (``make picture PICTURE_ODB=build/eco1/6_final.odb``), and ``eco1_routed.png`` the same database with its new cells in red (``make eco-picture``). ``clock_tree.png`` is the clock tree of ``19_release_1_1`` drawn by ``flow/clock_picture.py`` (``make clock-picture``) from ``build/rem/6_final.odb`` of that record.

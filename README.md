@@ -4,7 +4,7 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 ![layout without fill](runs/routed.png)
 
-The picture is the routed block of release 1.1 (runs record `19_release_1_1`) drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/clock_tree.png` draws its clock tree over the floorplan (`make clock-picture`): the trunk from the clock pin at the first slab's channel up to the bank of root gates, and each gate's subtree.
+The picture is the routed block of release 1.2, the ECO's database (runs record `25_release_1_2`), drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/eco1_routed.png` marks the ECO's cells in the same picture. `runs/clock_tree.png` draws the clock tree of release 1.1 over the floorplan (`make clock-picture`); the ECO adds its 19 registers and one gate on existing leaves: the trunk from the clock pin at the first slab's channel up to the bank of root gates, and each gate's subtree.
 
 ## Releases
 
@@ -12,38 +12,42 @@ The picture is the routed block of release 1.1 (runs record `19_release_1_1`) dr
 |---|---|---|---|
 | 1.0 | d2208cd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed | `14_release_1_0_one_run` |
 | 1.1 | 197decd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed; four of its own targets missed (below) | `19_release_1_1` |
-| 1.2 | not released; 9a3795a is the candidate | base `SIGNOFF PASS rem: 27 passed`, ECO `SIGNOFF OPEN rem_eco1` (`cells_added`), own checks 8 of 8 on both, from a build that ran 388ee1c to its closing stage and 9a3795a from there; `--release`: base 28 passed, ECO `SIGNOFF FAIL` on `cells_added`; no clean build of one commit | `24_release_1_2` |
+| 1.2 | 885cdaa | base `SIGNOFF PASS rem: 27 passed`, ECO `SIGNOFF PASS rem_eco1: 28 passed`, own checks 8 of 8 on both, in one clean `make signoff`; `--release`: base 28 passed, ECO 29 passed | `25_release_1_2` |
 
-**Release 1.1 is commit 197decd, and `rem` is signed off: `SIGNOFF PASS rem: 27 passed`.** All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `19_release_1_1`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 107.1 min, with one full detailed route. `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). Its sign-off figures equal those of the candidate build, runs record `18_release_1_1_candidate` (e0adae4), whose timing model failed `make model-check`; release 1.1 carries the fix of the model.
+**Release 1.2 is commit 885cdaa, and the base and the ECO are signed off: `SIGNOFF PASS rem: 27 passed` and `SIGNOFF PASS rem_eco1: 28 passed`.** All 8 of the project's own checks pass on each database (`make signoff`: `18 passed, 0 failed`). The release record is runs record `25_release_1_2`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks. The base's GDS took 98.0 min, with one full detailed route, and the ECO 22.6 min more. `signoff run ... --release` then ran on the same build for both configurations and gave `SIGNOFF PASS rem: 28 passed` and `SIGNOFF PASS rem_eco1: 29 passed`, each with its 24 figures equal to those recorded in `runs/signoff.csv`.
+
+Release 1.1 is commit 197decd, signed off as `SIGNOFF PASS rem: 27 passed`. All 8 of the project's own checks pass beside it (`make signoff`: `9 passed, 0 failed`). The release record is runs record `19_release_1_1`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks, in 107.1 min, with one full detailed route. `signoff run signoff/rem.toml --release` then ran on the same build and gave `SIGNOFF PASS rem: 28 passed` (the release bars add the comparison with `runs/signoff.csv`, 24 of 24 figures equal). Its sign-off figures equal those of the candidate build, runs record `18_release_1_1_candidate` (e0adae4), whose timing model failed `make model-check`; release 1.1 carries the fix of the model.
 
 Release 1.0 (runs record `14_release_1_0_one_run`, 257.5 min) has its clock pin elsewhere and a clock tree balanced on placement estimates. It is rebuilt from its commit: `git checkout d2208cd`, then `make signoff`.
 
-**Release 1.1 failed hold when rebuilt elsewhere, and 9a3795a supersedes it.** A clean clone of 197decd built with `make signoff NUM_CORES=8` on another machine of the same kind routed differently and failed sign-off's hold by 1.2 ps at FF (`u_lane3.port_data[36]` to `u_lane3.slot_data[3][36]`, both modes). The detailed route is not repeatable at a fixed thread count, on that machine or on this one (runs record `24_release_1_2`). The flow therefore ends with a closing stage, `5_5_close`: it times the routed database with the sign-off constraints of both modes at SS, TT and FF, repairs anything under hold +5 ps or setup 0 by routing only changed nets, and fails the build after three rounds rather than hand a miss on (runs record `20_closure_on_every_rebuild`, where it also failed on a bad input). Two clean builds of e12e824 side by side (runs record `22_closure_two_builds`) passed sign-off at 8 and 4 threads (`SIGNOFF PASS rem: 27 passed` in both, `--release` 28 passed at 8 threads, hold at least +7.0 ps), with nothing to repair; the 4-thread build's timing model missed its tolerance by 0.1 ps (below). The release build of record 24 then routed as the failing rebuild had and read the same -1.22 ps, and e12e824's closing stage could not mend it: its hold repair, `repair_timing`, times on placement estimates, on which the miss does not show, and after three empty rounds the stage stopped the build. Commit 9a3795a reads hold misses on the routed extraction and puts delay cells in front of them: the same build, resumed from its last routed stage, passed in one round with six cells (hold +8.25, +11.66 and +8.64 ps at SS, TT and FF at sign-off, setup +3.4 ps) and gave `SIGNOFF PASS rem: 27 passed` with every own check. No clean build of 9a3795a has finished: the one started beside it was killed for memory. The 18 ps of planned skew on the staging slots' transfer stays: taking it out moved the port window's reference (record 20).
+**Release 1.1 failed hold when rebuilt elsewhere, and release 1.2 (885cdaa) supersedes it.** A clean clone of 197decd built with `make signoff NUM_CORES=8` on another machine of the same kind routed differently and failed sign-off's hold by 1.2 ps at FF (`u_lane3.port_data[36]` to `u_lane3.slot_data[3][36]`, both modes). The detailed route is not repeatable at a fixed thread count, on that machine or on this one (runs record `24_release_1_2`). The flow therefore ends with a closing stage, `5_5_close`. It times the routed database with the sign-off constraints of both modes at SS, TT and FF. It repairs anything under hold +5 ps or setup 0 by routing only changed nets, and fails the build after three rounds rather than hand a miss on (runs record `20_closure_on_every_rebuild`, where it also failed on a bad input). Its hold repair reads the misses on the routed extraction and puts delay cells in front of them (9a3795a). `repair_timing` times on placement estimates, on which a miss that the wires make does not show: in record 24 it read that build's -1.22 ps as passing and inserted nothing, and the delay cells then mended it in one round. The 18 ps of planned skew on the staging slots' transfer stays: taking it out moved the port window's reference (record 20).
 
-Release 1.2 adds the register `DESC_DROP` as a functional ECO on that base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`) and is not released. `make signoff` builds the base and then the ECO from a clean checkout and signs off both; in the build of record 24 the ECO took 37.4 min from the base's GDS to its own, routing only changed nets, and gave `SIGNOFF OPEN rem_eco1: 27 passed; open: goals`, every own check passing on its database. It creates 184 cells where copying cones took 1,069 (the read path takes a correction written by hand, `eco/desc_drop_fix.sv`), adds 21 hold cells, reroutes 515 nets against the 2,000 allowed, moves no base cell, and passes `equiv`, `rtl`, `frozen`, `bench`, `gatesim`, `mutants`, `drc`, `lvs`, `ir` and `slack` (setup +2.4 ps at SS, hold +8.25 ps). Its `cells_added` misses 600 after four attempts and stands in `signoff/pending` with its best figure, 2,288: 2,083 of the cells that sign-off counts as added are configuration registers renamed in place, which keep their master, place and wires, because the comparison with the RTL passes only under the names that the patched RTL gives them (runs records `21_eco_import_trials` and `23_eco_desc_drop`). The ECO's four earlier runs on the base of record 22 are in record 23; the last of them, after the closing stage stopped sizing paths that pass, also gave `SIGNOFF OPEN` with `cells_added` alone open. The interface specification describes release 1.2.
+Two clean builds of 885cdaa ran side by side (runs record `25_release_1_2`). The 8-thread build, `make signoff`, gave `SIGNOFF PASS` for the base and the ECO with every own check (`18 passed, 0 failed`). Its closing stage found nothing to repair on either database: hold +7.94 / +12.64 / +6.99 ps at SS, TT and FF on the base, setup +1.76 ps. The 4-thread build of the base routed differently and also needed no repair: hold +8.92 / +11.29 / +8.24 ps, setup +3.61 ps, as the closing stage read them. Its sign-off gave `SIGNOFF PASS rem: 27 passed` (setup +5.5 ps at SS, hold +8.92 / +11.29 / +8.24 ps at SS, TT and FF), and 7 of its 8 own checks passed (`8 passed, 1 failed`). It failed one own check, `make model-check`, by 0.1 ps, as record 22's 4-thread build did. The model's `csr_clk` latency at FF is 5.1 ps later than the block's, against 5.0 (below). Part A's two builds therefore do not both pass every own check, and the fix, a root buffer at the `csr_clk` pin, needs a new base. The 4-thread build's hold-phase route was also stopped once by the out-of-memory killer while the release build signed off, and was resumed from its stamped stages.
 
-The figures below are those of the ECO's database in the build of runs record `24_release_1_2`, the release 1.2 candidate, which is not released; release 1.1's stand in record `19_release_1_1` and in the second table.
+Release 1.2 adds the register `DESC_DROP` as a functional ECO on the routed base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`). `make signoff` builds the base and then the ECO from a clean checkout and signs off both. In the release build the ECO took 22.6 min from the base's GDS to its own and routed only changed nets. It created 183 cells, renamed 3 registers in place and added 19 hold cells, so `cells_added` is 205 against 600. It rerouted 498 nets against 2,000 and moved no base cell. The read path takes a correction written by hand (`eco/desc_drop_fix.sv`), where copying its cones took 1,069 cells. The configuration registers keep their base names: the patch stores the banks in vectors named as the base's synthesis names their words. In record 24, with the banks named by bit, sign-off counted 2,083 renamed registers as added (2,288 in all; runs records `21_eco_import_trials`, `23_eco_desc_drop` and `25_release_1_2`). The interface specification describes release 1.2.
 
-| target (specification) | limit | release 1.2 candidate, ECO database | run |
+The figures below are those of the ECO's database in the release build of runs record `25_release_1_2`; release 1.1's stand in record `19_release_1_1` and in the second table.
+
+| target (specification) | limit | release 1.2, ECO database | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +2.4 ps at SS, +107.1 ps at TT, +157.1 ps at FF in `func`; +733.9 ps at SS in `shift` (sign-off) | `24_release_1_2` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | +8.25 ps at SS, +11.66 ps at TT, +8.64 ps at FF, both modes (sign-off) | `24_release_1_2` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **112.1 ps** at SS (73.5 ps in the base; the ECO's 19 registers behind its new gate arrive at 517.4 ps), 49.0 ps at FF (extracted, `make clock-report`) | `24_release_1_2` |
-| port registers near the mean clock arrival | 47 ps | 43.8 ps worst at SS, 29.4 ps at TT, 24.5 ps at FF, 0 of 2,043 outside (sign-off) | `24_release_1_2` |
-| clock-pin slew at TT | 60 ps | 47.2 ps worst (sign-off) | `24_release_1_2` |
-| data slew at SS | 320 ps | 300.8 ps worst, 0 pins over (sign-off) | `24_release_1_2` |
-| placed cells | about 48,000 | **59,366** standard cells without taps, 5,757 of them hold cells named `hold*` (`make clock-report`) | `24_release_1_2` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +1.3 ps at SS, +100.3 ps at TT, +148.2 ps at FF in `func`; +739.3 ps at SS in `shift` (sign-off) | `25_release_1_2` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | +7.50 ps at SS, +11.67 ps at TT, +8.96 ps at FF, both modes (sign-off) | `25_release_1_2` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **114.0 ps** at SS (73.0 ps in the base; the ECO's 19 registers behind its new gate arrive at up to 520.6 ps), 52.9 ps at FF (extracted, `make clock-report`) | `25_release_1_2` |
+| port registers near the mean clock arrival | 47 ps | 42.4 ps worst at SS, 28.7 ps at TT, 26.0 ps at FF, 0 of 2,043 outside (sign-off) | `25_release_1_2` |
+| clock-pin slew at TT | 60 ps | 46.4 ps worst (sign-off) | `25_release_1_2` |
+| data slew at SS | 320 ps | 317.3 ps worst, 0 pins over (sign-off) | `25_release_1_2` |
+| placed cells | about 48,000 | **59,154** standard cells without taps, 5,558 of them hold cells named `hold*` (`make clock-report`) | `25_release_1_2` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `24_release_1_2` |
-| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `24_release_1_2` |
-| start latency | <= 6 cycles | 2 | `24_release_1_2` |
-| SLVT share of placed cells | <= 35% | 9.1% of 59,366 (`make slvt-share`) | `24_release_1_2` |
-| static IR drop per rail | <= 3% | VDD 2.31%, VSS 2.70%, sign-off ir fed at the planned M7 feed points, workload activity | `24_release_1_2`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `24_release_1_2` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `24_release_1_2` |
-| idle standard-cell power | <= 15% of full load | 13.00%, 2.743 of 21.10 mW at TT over the quiet part of the idle run (`make idle-power`) | `24_release_1_2` |
-| timing model against the block | within 5 ps | within 4.3 ps at SS and 4.7 ps at FF at every port group, clock latency within 4.8 ps (`make model-check`); 5.1 ps on `csr_clk` at FF in the 4-thread build of record 22 | `24_release_1_2` |
-| DRC, LVS, routing | clean | clean (sign-off) | `24_release_1_2` |
+| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `25_release_1_2` |
+| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `25_release_1_2` |
+| start latency | <= 6 cycles | 2 | `25_release_1_2` |
+| SLVT share of placed cells | <= 35% | 9.1% of 59,154 (`make slvt-share`) | `25_release_1_2` |
+| static IR drop per rail | <= 3% | VDD 2.31%, VSS 2.70%, sign-off ir fed at the planned M7 feed points, workload activity | `25_release_1_2`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks | <= 30% | M6 14.3%, M7 17.2% (25.6% west, 14.7% field), routed block (`make strap-share`) | `25_release_1_2` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `25_release_1_2` |
+| idle standard-cell power | <= 15% of full load | 13.05%, 2.752 of 21.08 mW at TT over the quiet part of the idle run (`make idle-power`) | `25_release_1_2` |
+| timing model against the block | within 5 ps | within 5 ps at every port group and corner; `csr_clk` latency +4.9 ps at FF, the closest (`make model-check`); **5.1 ps** in the 4-thread build of the same record, where `make model-check` fails | `25_release_1_2` |
+| DRC, LVS, routing | clean | clean (sign-off) | `25_release_1_2` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
@@ -84,15 +88,17 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Release 1.1 (197decd) is signed off and is the latest release; 9a3795a supersedes it as the base (above). Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed in release 1.1: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, one full detailed route per build, and the timing model of the new clock pin (`make model-check`). Open, the first three items in `signoff/pending`:
+Release 1.2 (885cdaa) is signed off and is the latest release. Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed in release 1.1: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, one full detailed route per build, and the timing model of the new clock pin (`make model-check`). Closed in release 1.2: a closing stage that holds its targets on the database that it hands on, and the ECO's targets, `cells_added` included (205 against 600). Open, the first two items in `signoff/pending`:
 
-- The `clk` spread is 73.0 ps at SS against 60 ps (73.5 ps in the base of record 24, 112.1 ps with the ECO's registers), and the group means lie 28.6 ps apart against 15 ps, after three attempts. The balance aims every group at a mean of its SS arrival and its FF arrival scaled to SS, and groups differ in their share of wire delay, so groups balanced in that measure stay up to 20 ps apart at SS (design review, finding T7). The port window holds (43.8 ps against 47.2 ps).
-- 5,539 hold cells against 3,000, and 58,952 placed cells without taps against 55,000 (planned 48,000), after three attempts (5,744 and 59,161 in the base of record 24); most hold cells come from the repair after the tree.
-- Release 1.2 is not released. Its ECO's `cells_added` is 2,288 against 600 after four attempts (`signoff/pending`, records 21, 23 and 24), so its sign-off is at best `SIGNOFF OPEN` and its `--release` fails. No clean `make signoff` of one commit of the current flow has finished: the build of record 24 ran 388ee1c to its closing stage and 9a3795a from there, and the clean build of 9a3795a beside it was killed for memory.
-- Part A of release 1.2 asks for two clean builds side by side of the flow that closes on every rebuild. The two of record 22 are of e12e824, whose closing stage could not mend a miss made by the wires (record 24), and the 4-thread one failed `make model-check` by 0.1 ps: the model's `csr_clk` latency at FF is 5.1 ps later than the block's, against 5.0. The `csr_clk` root buffer stands 111 um from its pin, and the Liberty model lumps that wire's 21.9 fF into the pin, so the model runs 3.2 to 5.1 ps late in every build; the fix is a root buffer at the pin in a later base.
-- Setup at SS passes by 2.4 to 3.4 ps in record 24 (1.8 ps in release 1.1), on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_` (finding F3). The closing stage swaps threshold voltages on a path under 2 ps and sizes or buffers only under zero, since `repair_timing` judges on placement estimates and its changes to this path read 13 ps better there than once routed (record 23). Sign-off reads the path 0.1 to 1.5 ps lower than the closing stage.
-- Mutant 108 survives: it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
-- Review findings E3, E12 and E16 (`doc/design_review.rst`) are open. E12 shows in the ECO's clock report: its 19 registers behind the new gate arrive at 517.4 ps at SS, 38.6 ps after the base's latest.
+- The `clk` spread is 73.0 ps at SS against 60 ps (114.0 ps with the ECO's registers), and the group means lie 28.6 ps apart against 15 ps, after three attempts. The balance aims every group at a mean of its SS arrival and its FF arrival scaled to SS, and groups differ in their share of wire delay, so groups balanced in that measure stay up to 20 ps apart at SS (design review, finding T7). The port window holds (42.4 ps against 47.2 ps).
+- 5,539 hold cells against 3,000, and 58,952 placed cells without taps against 55,000 (planned 48,000), after three attempts (5,558 and 59,154 with the ECO); most hold cells come from the repair after the tree.
+- The timing model's `csr_clk` latency at FF is 4.8 to 4.9 ps later than the block's in the release build, against 5.0 ps (`make model-check` passes), and 5.1 ps in the 4-thread builds of records 22 and 25, where `make model-check` fails. The `csr_clk` root buffer stands 111 um from its pin, and the Liberty model lumps that wire's 21.9 fF into the pin, so the model runs 3.2 to 5.1 ps late in every build; the fix is a root buffer at the pin in a later base.
+- Setup at SS passes by 1.3 ps on the ECO and 1.8 ps on the base (record 25), on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_` (finding F3). The closing stage swaps threshold voltages on a path under 2 ps and sizes or buffers only under zero, since `repair_timing` judges on placement estimates and its changes to this path read 13 ps better there than once routed (record 23).
+- Mutant 108 survives (109 in the ECO's draw): it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
+- Review findings E3, E12 and E16 (`doc/design_review.rst`) are open. E12 shows in the ECO's clock report: its 19 registers behind the new gate arrive at up to 520.6 ps at SS, 41.0 ps after the base's latest.
+- The detailed route is not repeatable at a fixed thread count (records 22, 24 and 25), so a rebuild gives other wires; the closing stage keeps the targets, not the figures.
+- The platform copy's stamp hashes the path of `flow/stack.tcl`, so a checkout in another folder rebuilds every stage; a stage's inputs are otherwise hashed by content.
+- In `flow/close.tcl` the hold repair names its cells in a loop that `insert_buffer` makes redundant, since the tool numbers them itself.
 - M6 is not widened over the west region; the west region holds 2.43% on VSS and 1.64% on VDD against 3% at the planned feed points in release 1.1 (2.42% in release 1.0), and the plan and review finding R8 say so. The worst nodes lie in the macro field: VSS (2.70%) in the lane 1 channel at x 148.9, y 126.4 um and VDD (2.31%) at x 199.5, y 92.6 um (sign-off ir).
 
 ## Tools
