@@ -249,16 +249,16 @@ The surplus beats of a long stream are dropped at one per cycle, starting in the
 Transform outputs
 -----------------
 
-Each finished cell-symbol is streamed on the four outputs at once. Output ``L`` sends the 410 grid words of layer ``L`` in ascending order. ``txL_tuser`` carries ``{cell, symbol}`` from the header on word 0 and zero on the others, and ``txL_tlast`` is set on word 409. Each output has its own ``txL_tready``, so the outputs can drift apart within one cell-symbol. An output sends one word per cycle while its ``txL_tready`` stays high. After a stall (cycles with ``txL_tready`` low) the output can take up to three more cycles before words flow again, because the block reads the grid ahead speculatively behind an output register and two spare registers and reads a word again when it finds no room.
+Each finished cell-symbol is streamed on the four outputs at once. Output ``L`` sends the 410 grid words of layer ``L`` in ascending order. ``txL_tuser`` carries ``{cell, symbol}`` from the header on word 0 and zero on the others, and ``txL_tlast`` is set on word 409. Each output has its own ``txL_tready``, so the outputs can drift apart within one cell-symbol. An output sends one word per cycle while its ``txL_tready`` stays high, except that after the start and after each stall (cycles with ``txL_tready`` low) it can leave up to three cycles without a word before it sends one word per cycle again. The block reads the grid ahead speculatively into an output register and two spare registers, and reads a word again when it finds no room.
 
-``tx_start`` and ``tx_pending`` form a handshake. ``tx_pending`` is high while a finished cell-symbol waits, the previous cell-symbol has sent word 409 on all four outputs, and the block is ready to send. A cell-symbol starts in a cycle in which ``tx_start`` and ``tx_pending`` are both high, and ``tx_pending`` is low in the next cycle. The transform holds ``tx_start`` until it sees the start. ``tx_start`` while ``tx_pending`` is low waits and has no other effect. Word 0 is valid on every output at most 6 cycles after the start cycle. Cell-symbols are streamed in the order in which they were written.
+``tx_start`` and ``tx_pending`` form a handshake. ``tx_pending`` is high while a finished cell-symbol waits, the previous cell-symbol has sent word 409 on all four outputs, and the block is ready to send. Once high, ``tx_pending`` stays high until the start. A cell-symbol starts in a cycle in which ``tx_start`` and ``tx_pending`` are both high, and ``tx_pending`` is low in the next cycle. The transform holds ``tx_start`` until it sees the start. ``tx_start`` while ``tx_pending`` is low waits and has no other effect. Word 0 is valid on every output at most 6 cycles after the start cycle. Outside a started cell-symbol every ``txL_tvalid`` is low. Cell-symbols are streamed in the order in which they were written.
 
 A cell-symbol is written into one of two grid halves, and the other half can be streamed at the same time. A half is released when word 409 has been sent on all four outputs. With both halves full, the write side stops and back-pressure reaches the input streams.
 
 Register port
 -------------
 
-The register port is a four-phase handshake on ``csr_clk``. The requester sets ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``, and holds them until ``csr_ack`` is high. ``csr_ack`` rises with ``csr_rdata`` and ``csr_err`` valid, and stays high until ``csr_req`` is seen low, even through a core reset. The requester then drops ``csr_req``, ``csr_ack`` falls, and the next request may be raised once ``csr_ack`` is seen low. A request is executed and acknowledged exactly once. A request takes about 12 ``csr_clk`` cycles, more while the core is in reset or a table access waits for a free cycle.
+The register port is a four-phase handshake on ``csr_clk``. The requester sets ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``, and holds them until ``csr_ack`` is high. ``csr_ack`` rises with ``csr_rdata`` and ``csr_err`` valid, and stays high until ``csr_req`` is seen low, even through a core reset. The requester then drops ``csr_req``, ``csr_ack`` falls, and the next request may be raised once ``csr_ack`` is seen low. A request is executed and acknowledged exactly once. A request is acknowledged about 5 ``csr_clk`` cycles after ``csr_req`` rises, and the four-phase exchange takes about 8, more while the core is in reset or a table access waits for a free cycle.
 
 ``csr_err`` is set for an address that is not in the table below and for a refused bitmap write. A refused or unmapped write changes nothing, and an unmapped read returns zero. A write to a read-only register is ignored without an error.
 
@@ -280,7 +280,7 @@ The register port is a four-phase handshake on ``csr_clk``. The requester sets `
    * - 0x002
      - ``STATUS``
      - read
-     - [1:0] descriptor cell-symbols held, [3:2] finished grid halves not yet started, [4] ``tx_pending``, [5] a cell-symbol is streaming
+     - [1:0] cell-symbols whose header has been taken and whose descriptors are not yet released, [3:2] finished grid halves not yet started, [4] ``tx_pending``, [5] a cell-symbol is streaming
    * - 0x003
      - ``ERROR``
      - read, write one to clear
@@ -334,7 +334,7 @@ An ``ERROR`` bit is set by its event and cleared by a write with a one in its pl
 
 Releases 1.1 and earlier read ``ID`` as 0x52454D01 and have no ``DESC_DROP``, so a read or a write of 0x004 there returns ``csr_err`` (a read returns zero). Software reads ``ID`` before it uses 0x004.
 
-Bitmap ``i`` is held in table entries ``5i`` to ``5i+4``, and RB ``r`` is bit ``r % 64`` of entry ``5i + r / 64``. A write to half 0 only loads a holding register. A write to half 1 writes the entry with the holding register in bits [31:0]. It is refused when an accepted allocation held in the table names bitmap ``e / 5`` with ``bitmap_en`` set (a dropped allocation holds nothing), and the decision is taken in the cycle in which the table is written. A descriptor accepted before that cycle therefore refuses the write, and one accepted after it sees the new entry. Reads of the table return the entry as it is when the read is executed. The table is not cleared by either reset, so its content is undefined after power-up. The holding register is cleared by ``rst_n``.
+Bitmap ``i`` is held in table entries ``5i`` to ``5i+4``, and RB ``r`` is bit ``r % 64`` of entry ``5i + r / 64``. A write to half 0 only loads a holding register. A write to half 1 writes the entry with the holding register in bits [31:0]. It is refused when an accepted allocation held in the table names bitmap ``e / 5`` with ``bitmap_en`` set (a dropped allocation holds nothing), and the decision is taken in the cycle in which the table is written. A descriptor accepted before that cycle therefore refuses the write, and one accepted after it sees the new entry. Reads of the table return the entry as it is when the read is executed. The table is not cleared by either reset, so its content is undefined after power-up. The holding register is cleared by ``rst_n``, and nothing but a write to half 0 changes it.
 
 Collisions
 ----------
@@ -368,9 +368,9 @@ Both resets are asserted asynchronously and released synchronously to their own 
      - ``csr_ack``, ``csr_rdata``, ``csr_err``, the register port side of the handshake
      - all core state, configuration, the bitmap table
 
-While ``rst_n`` is low and for a few cycles after, every ready and ``tx_pending`` is low and every ``txL_tvalid`` is low. A cell-symbol that was being written or streamed is abandoned, so an output can end without ``txL_tlast``. After ``rst_n`` every source restarts at a cell-symbol boundary: the next descriptor is a header and the next beat of each stream is the first of a cell-symbol.
+While ``rst_n`` is low and up to the third ``clk`` edge after it rises, every ready and ``tx_pending`` is low and every ``txL_tvalid`` is low. A cell-symbol that was being written or streamed is abandoned, so an output can end without ``txL_tlast``. After ``rst_n`` every source restarts at a cell-symbol boundary: the next descriptor is a header and the next beat of each stream is the first of a cell-symbol.
 
-A register request that the core has not yet executed when ``rst_n`` is asserted waits and is executed once after ``rst_n`` ends. A request that the core executed shortly before ``rst_n`` is not run again, and its acknowledge can arrive while ``rst_n`` is still low, up to about two ``csr_clk`` cycles after it falls. A configuration write acknowledged then has been cleared by the reset, like every other configuration register, so software writes the configuration again after every core reset. A request that has been acknowledged keeps ``csr_ack`` high until ``csr_req`` falls.
+A register request that the core has not yet executed when ``rst_n`` is asserted waits and is executed once after ``rst_n`` ends. A request that the core executed shortly before ``rst_n`` is not run again, and its acknowledge can arrive while ``rst_n`` is still low, up to two ``csr_clk`` cycles and one ``clk`` cycle after it falls. A configuration write acknowledged then has been cleared by the reset, like every other configuration register, so software writes the configuration again after every core reset. A request that has been acknowledged keeps ``csr_ack`` high until ``csr_req`` falls.
 
 While ``csr_rst_n`` is low, ``csr_ack`` is low and no request is taken. A request that was in progress is abandoned and never acknowledged. If it was a write, it may or may not have taken effect. After ``csr_rst_n``, a request that is high in the first cycle is taken as a new request.
 

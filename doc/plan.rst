@@ -10,7 +10,7 @@ Throughput
 
 A cell-symbol is 273 RBs, 3,276 subcarriers. The write side handles ``POSITIONS`` subcarriers of all four layers per cycle, which we call a window. At 8 positions a cell-symbol is 410 windows (the last holds four subcarriers and four padding positions), and at 4 positions it is 819.
 
-The block is built with 4 positions, the size whose placed cell count comes nearer to the planned 48,000 (trial synthesis record in runs/). With one window per cycle a cell-symbol enters in about 821 cycles, 774 ns, and sixteen cells take 12.4 us, 35% of the 35.7 us symbol period at 30 kHz. That is inside the two fifths that the L1 timeline allows. The read side sends one 128-bit word per cycle on each of the four outputs, so a cell-symbol leaves in 410 cycles plus the start handshake, and in steady state it leaves at the rate it enters. At 8 positions both sides take about 425 cycles.
+The block is built with 4 positions, the size whose placed cell count comes nearer to the planned 48,000 (trial synthesis record in runs/). With one window per cycle a cell-symbol enters in about 821 cycles, 774 ns, and sixteen cells take 12.4 us, 35% of the 35.7 us symbol period at 30 kHz. That is inside the two fifths that the L1 timeline allows. The read side sends one 128-bit word per cycle on each of the four outputs, so a cell-symbol leaves in 410 cycles plus the start handshake and up to three empty cycles after the start, and in steady state it leaves at the rate it enters. At 8 positions both sides take about 425 cycles.
 
 Units and pipeline
 ------------------
@@ -359,7 +359,7 @@ The west region holds the limit with 0.57 points (4.0 mV) to spare on VSS, and i
 Timing budget
 -------------
 
-At SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, a register-to-register stage has about 870 ps for clock-to-output, logic and setup. A macro read takes about 300 ps of that (clock-to-output with the 10% derate and a two-way multiplexer), so each half's two macros sit side by side in one row and their outputs pass a two-way multiplexer into a row register next to the row, before the half select. On the write side every macro pin is driven straight from a register in the grid, one transport stage after the lane's grid write register. A read therefore returns its word four cycles after it is issued, and the read sequencer reads far enough ahead to keep one word per cycle. A port path has the period less its budget and the uncertainty, for example 943 - 380 - 28 = 535 ps from a layer input pin to its port register, and every port is driven or captured by a register with at most one gate in between.
+At SS (0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, a register-to-register stage has about 870 ps for clock-to-output, logic and setup. A macro read takes about 300 ps of that (clock-to-output with the 10% derate and a two-way multiplexer), so each half's two macros sit side by side in one row and their outputs pass a two-way multiplexer into a row register next to the row, before the half select. On the write side every macro pin is driven straight from a register in the grid, one transport stage after the lane's grid write register. A read therefore returns its word four cycles after it is issued. The read sequencer reads ahead into an output register and two spare registers, so an output sends one word per cycle except for up to three empty cycles after the start and after each stall. A port path has the period less its budget and the uncertainty, for example 943 - 380 - 28 = 535 ps from a layer input pin to its port register, and every port is driven or captured by a register with at most one gate in between.
 
 The two recurrences that cannot be pipelined are kept short. The staging read pointer adds a registered count to itself, and the output stage selects between holding and advancing on ``txL_tready``.
 

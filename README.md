@@ -38,8 +38,8 @@ The figures below are those of the ECO's database in the release build of runs r
 | data slew at SS | 320 ps | 317.3 ps worst, 0 pins over (sign-off) | `25_release_1_2` |
 | placed cells | about 48,000 | **59,154** standard cells without taps, 5,558 of them hold cells named `hold*` (`make clock-report`) | `25_release_1_2` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, at 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `25_release_1_2` |
-| cell-symbol out, at 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `25_release_1_2` |
+| cell-symbol in, 4-position build scaled to 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `25_release_1_2` |
+| cell-symbol out, 4-position build scaled to 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `25_release_1_2` |
 | start latency | <= 6 cycles | 2 | `25_release_1_2` |
 | SLVT share of placed cells | <= 35% | 9.1% of 59,154 (`make slvt-share`) | `25_release_1_2` |
 | static IR drop per rail | <= 3% | VDD 2.31%, VSS 2.70%, sign-off ir fed at the planned M7 feed points, workload activity | `25_release_1_2`, feed points of `signoff/rem.sources.toml` |
