@@ -45,8 +45,8 @@ clock-report:
 
 # Bad inputs
 # Each check must fail on its bad input with the message given, and on a
-# missing and an unreadable input with an error. The strap case is a copy
-# of the power-grid database, the first one that has the straps.
+# missing and an unreadable input with an error. The strap cases are
+# copies of the power-grid database, the first one that has the straps.
 LAYOUT_FAULTS := $(LAYOUT_OUT)/faults
 LAYOUT_BAD_FILE := tests/cases/not_a_layout.txt
 
@@ -68,6 +68,9 @@ layout-checks-faults:
 	CASE_SOURCE=$(BUILD)/2_4_pdn.odb CASE_OUTPUT=$(LAYOUT_FAULTS)/strap_wide.odb \
 	  $(LAYOUT_OPENROAD) tests/cases/strap_widen.tcl
 	$(call layout_fault,strap_wide,strap-share: FAIL .*M7 west region,strap-share DB=$(LAYOUT_FAULTS)/strap_wide.odb)
+	CASE_SOURCE=$(BUILD)/2_4_pdn.odb CASE_OUTPUT=$(LAYOUT_FAULTS)/strap_rule_range.odb \
+	  $(LAYOUT_OPENROAD) tests/cases/strap_rule_range.tcl
+	$(call layout_fault,strap_rule_range,strap-share: ERROR M7 has a conditional SPACING rule,strap-share DB=$(LAYOUT_FAULTS)/strap_rule_range.odb)
 	$(call layout_fault,slvt_heavy,slvt-share: FAIL SLVT,slvt-share DB=tests/cases/slvt_heavy.def)
 	$(call layout_fault,gds-layers_missing,gds-layers: ERROR,gds-layers DB=$(LAYOUT_FAULTS)/missing)
 	$(call layout_fault,gds-layers_unreadable,gds-layers: ERROR,gds-layers DB=$(LAYOUT_BAD_FILE))

@@ -28,7 +28,7 @@ set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 
 proc microns {value} {
-  return [format %.3f [ord::dbu_to_microns $value]]
+  return [format %.3f [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
 
 # Regions
@@ -56,17 +56,83 @@ set regions [list \
   west [list [$core xMin] [$core yMin] $field_x0 [$core yMax]] \
   field [list $field_x0 [$core yMin] $field_x1 [$core yMax]]]
 
+# Spacing beside a strap
+# Returns the spacing that a minimum-width wire must keep from a strap of the
+# given width over the given parallel run, with the rule that sets it. Only
+# rules between parallel sides are read, because a wire on a track along a
+# strap never meets its line end or corner. A rule that this script cannot
+# evaluate stops the check, so that it never counts as no spacing.
+proc strap_spacing {layer width run} {
+  set name [$layer getName]
+  set wire [$layer getMinWidth]
+  set wider [expr {max($width, $wire)}]
+  set spacing [$layer getSpacing]
+  if {$wire <= 0 || $spacing <= 0} {
+    stop "$name has no minimum width or no SPACING"
+  }
+  set rule SPACING
+
+  foreach v54 [$layer getV54SpacingRules] {
+    if {[$v54 getCutSameNet]} {
+      continue
+    }
+    if {![$v54 isUnconditional]} {
+      stop "$name has a conditional SPACING rule ([microns [$v54 getSpacing]] um) that cannot be evaluated"
+    }
+    if {[$v54 getSpacing] > $spacing} {
+      set spacing [$v54 getSpacing]
+    }
+  }
+
+  if {[$layer hasV55SpacingRules]} {
+    set value [$layer findV55Spacing $wider $run]
+    if {$value <= 0} {
+      stop "cannot read the PARALLELRUNLENGTH spacing table of $name"
+    }
+    if {$value > $spacing} {
+      set spacing $value
+      set rule PARALLELRUNLENGTH
+    }
+  }
+
+  if {[$layer hasTwoWidthsSpacingRules]} {
+    set value [$layer findTwSpacing $width $wire $run]
+    if {$value <= 0} {
+      stop "cannot read the TWOWIDTHS spacing table of $name"
+    }
+    if {$value > $spacing} {
+      set spacing $value
+      set rule TWOWIDTHS
+    }
+  }
+
+  foreach table [$layer getTechLayerSpacingTablePrlRules] {
+    if {[$table isWrongDirection]} {
+      continue
+    }
+    set value [$table getSpacing $wider $run]
+    if {$value <= 0} {
+      stop "cannot read a LEF58_SPACINGTABLE rule of $name"
+    }
+    if {$value > $spacing} {
+      set spacing $value
+      set rule LEF58_SPACINGTABLE
+    }
+  }
+
+  return [list $spacing $rule]
+}
+
 # Tracks and straps per layer
-# A track is taken when a strap, widened by the layer's minimum spacing on
-# each side, covers its centre line anywhere inside the region.
+# A track is taken when a minimum-width wire centred on it would come closer
+# to a strap than the spacing above, anywhere inside the region.
 set lines {}
 lappend lines "database: [file normalize $database]"
 lappend lines "west region: x [microns [$core xMin]] to [microns $field_x0] um"
 lappend lines "macro field: x [microns $field_x0] to [microns $field_x1] um"
 lappend lines "limit: $limit_pct% of the tracks of each layer"
-lappend lines ""
-lappend lines [format "%-6s %-6s %7s %-16s %-24s %8s %8s %8s" \
-  layer region straps width_um pitch_um covered tracks share]
+set rules {}
+set shares {}
 set failures {}
 
 foreach layer_name {M6 M7} {
@@ -74,7 +140,6 @@ foreach layer_name {M6 M7} {
   if {$layer eq "NULL"} {
     stop "no layer $layer_name in the technology"
   }
-  set spacing [$layer getSpacing]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
   set grid [$block findTrackGrid $layer]
   if {$grid eq "NULL"} {
@@ -136,6 +201,38 @@ foreach layer_name {M6 M7} {
   }
   set straps [lsort -integer -index 1 $straps]
 
+  # Clearance per strap
+  # The clearance runs from the strap edge to the nearest centre line of a
+  # track that a wire may use: the spacing plus half the wire width.
+  set half_wire [expr {[$layer getMinWidth] / 2.0}]
+  array unset clearance
+  set classes [dict create]
+  foreach strap $straps {
+    lassign $strap net strap_low strap_high strap_along_low strap_along_high
+    set width [expr {$strap_high - $strap_low}]
+    set run [expr {$strap_along_high - $strap_along_low}]
+    lassign [strap_spacing $layer $width $run] spacing rule
+    set clearance($strap) [expr {$spacing + $half_wire}]
+    set class [list $width $spacing $rule]
+    if {[dict exists $classes $class]} {
+      lassign [dict get $classes $class] count run_low run_high
+      dict set classes $class [list [incr count] [expr {min($run_low, $run)}] [expr {max($run_high, $run)}]]
+    } else {
+      dict set classes $class [list 1 $run $run]
+    }
+  }
+  dict for {class summary} $classes {
+    lassign $class width spacing rule
+    lassign $summary count run_low run_high
+    set run_text [microns $run_low]
+    if {$run_high != $run_low} {
+      append run_text " to [microns $run_high]"
+    }
+    lappend rules [format "%-6s %7d %-9s %-20s %-9s %-11s %-18s %s" \
+      $layer_name $count [microns $width] $run_text [microns [$layer getMinWidth]] \
+      [microns $spacing] $rule [microns [expr {$spacing + $half_wire}]]]
+  }
+
   foreach {region area} $regions {
     lassign $area x0 y0 x1 y1
     if {$horizontal} {
@@ -156,8 +253,9 @@ foreach layer_name {M6 M7} {
     array unset taken
     foreach strap $in_region {
       lassign $strap net strap_low strap_high
-      set index [expr {[lsearch -sorted -integer -bisect $tracks [expr {$strap_low - $spacing}]] + 1}]
-      while {$index < [llength $tracks] && [lindex $tracks $index] < $strap_high + $spacing} {
+      set reach $clearance($strap)
+      set index [expr {[lsearch -sorted -real -bisect $tracks [expr {$strap_low - $reach}]] + 1}]
+      while {$index < [llength $tracks] && [lindex $tracks $index] < $strap_high + $reach} {
         set taken([lindex $tracks $index]) 1
         incr index
       }
@@ -199,7 +297,7 @@ foreach layer_name {M6 M7} {
     }
 
     set share [expr {100.0 * $covered / $total}]
-    lappend lines [format "%-6s %-6s %7d %-16s %-24s %8d %8d %7.1f%%" \
+    lappend shares [format "%-6s %-6s %7d %-16s %-24s %8d %8d %7.1f%%" \
       $layer_name $region [llength $in_region] [join $width_text {, }] [join $pitch_text {, }] \
       $covered $total $share]
     if {$share > $limit_pct} {
@@ -209,8 +307,19 @@ foreach layer_name {M6 M7} {
 }
 
 lappend lines ""
+lappend lines [format "%-6s %7s %-9s %-20s %-9s %-11s %-18s %s" \
+  layer straps width_um run_um wire_um spacing_um rule clearance_um]
+lappend lines {*}$rules
+lappend lines ""
+lappend lines [format "%-6s %-6s %7s %-16s %-24s %8s %8s %8s" \
+  layer region straps width_um pitch_um covered tracks share]
+lappend lines {*}$shares
+lappend lines ""
 lappend lines "Widths and pitches are in um with their counts in parentheses. The pitch is"
-lappend lines "the distance between neighbouring straps of the same net."
+lappend lines "the distance between neighbouring straps of the same net. The spacing is"
+lappend lines "the largest of the layer's rules for a wire of the minimum width beside the"
+lappend lines "strap over its whole run, and a track is taken when its centre lies closer"
+lappend lines "to the strap edge than the clearance."
 lappend lines ""
 if {[llength $failures] > 0} {
   lappend lines "strap-share: FAIL above $limit_pct%: [join $failures {, }]"
