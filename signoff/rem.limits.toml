@@ -13,6 +13,10 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M7"
 
+# power, the idle share and static IR drop at the corner of the targets: SS, 0.63 V, 100 C
+[power]
+corner = "SS"
+
 # macro power at one access per cycle, for power and static IR drop
 [power.macro_mw]
 fakeram_256x128 = 1.8

@@ -6,6 +6,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 LIMIT_PCT = 15.0
 
@@ -123,18 +124,34 @@ def standard_cell_power(run, path, window_names=None):
     return cells, (found[2], found[3])
 
 
+def power_corner(path):
+    """The corner of the power targets, from the limits file"""
+    try:
+        with open(path, "rb") as file:
+            corner = tomllib.load(file).get("power", {}).get("corner")
+    except (OSError, ValueError) as error:
+        raise CannotRun(f"{path}: {error}")
+    if not isinstance(corner, str) or not corner:
+        raise CannotRun(f"{path} sets no [power] corner")
+    return corner
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--full", nargs=2, required=True, metavar=("RUN", "REPORT"))
     parser.add_argument("--idle", nargs=2, required=True, metavar=("RUN", "REPORT"))
     parser.add_argument("--window", nargs=2, default=("idle_from_ns", "idle_to_ns"), metavar=("FROM", "TO"),
                         help="FIGURE names that mark the quiet part of the idle run")
+    parser.add_argument("--limits", required=True, help="limits file whose [power] corner the runs must be at")
     args = parser.parse_args()
     try:
+        corner = power_corner(args.limits)
         full, full_where = standard_cell_power(*args.full)
         idle, idle_where = standard_cell_power(*args.idle, window_names=tuple(args.window))
         if full_where != idle_where:
             raise CannotRun(f"the runs differ in mode or corner: {full_where} against {idle_where}")
+        if full_where[1] != corner:
+            raise CannotRun(f"the runs are at the corner {full_where[1]}, and {args.limits} sets {corner}")
         if full <= 0:
             raise CannotRun(f"the full-load standard-cell power is {full:.4g} mW")
     except CannotRun as error:

@@ -4,7 +4,7 @@ POWER_CHECK ?= build/power_check
 POWER_ARGS ?=
 POWER_FULL_RUN := test=workload
 POWER_IDLE_RUN := test=idle
-IDLE_POWER := $(PYTHON_EXE) tests/power/idle_power.py
+IDLE_POWER := $(PYTHON_EXE) tests/power/idle_power.py --limits signoff/rem.limits.toml
 
 .PHONY: idle-power idle-power-fault power-full power-idle
 
@@ -22,8 +22,8 @@ idle-power: power-full power-idle
 	$(IDLE_POWER) --full "$(POWER_FULL_RUN)" $(POWER_CHECK)/full/report.json \
 	  --idle "$(POWER_IDLE_RUN)" $(POWER_CHECK)/idle/report.json
 
-# Reports whose idle share is above the limit, and idle runs whose window figures are
-# missing or unreadable
+# Reports whose idle share is above the limit, reports at another corner than the
+# limits file's, and idle runs whose window figures are missing or unreadable
 IDLE_POWER_CASES := tests/cases/idle_power
 
 idle-power-fault:
@@ -31,10 +31,14 @@ idle-power-fault:
 	$(IDLE_POWER) --full test=workload $(IDLE_POWER_CASES)_over/workload/report.json \
 	  --idle test=idle $(IDLE_POWER_CASES)_over/idle/report.json || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "idle-power-fault: the comparison gave status $$status, not a FAIL"; exit 1; fi
+	status=0; \
+	$(IDLE_POWER) --full test=workload $(IDLE_POWER_CASES)_typical/workload/report.json \
+	  --idle test=idle $(IDLE_POWER_CASES)_typical/idle/report.json || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "idle-power-fault: reports at the typical corner gave status $$status, not an ERROR"; exit 1; fi
 	for window in missing unparsable; do \
 	  status=0; \
 	  $(IDLE_POWER) --full test=workload $(IDLE_POWER_CASES)_over/workload/report.json \
 	    --idle test=idle $(IDLE_POWER_CASES)_window_$$window/idle/report.json || status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "idle-power-fault: $$window window figures gave status $$status, not an ERROR"; exit 1; fi; \
 	done
-	@echo "idle-power-fault: the comparison fails on $(IDLE_POWER_CASES)_over and stops on $(IDLE_POWER_CASES)_window_*"
+	@echo "idle-power-fault: the comparison fails on $(IDLE_POWER_CASES)_over and stops on $(IDLE_POWER_CASES)_typical and _window_*"
