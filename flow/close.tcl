@@ -19,6 +19,7 @@ set ::stage_corners {slow SS typ TT fast FF}
 # go untimed.
 set ::stage_seq_dir $::env(REM_BUILD)/close_lib
 source $::env(REM_ROOT)/flow/setup.tcl
+source $::env(REM_ROOT)/flow/rvt_libs.tcl
 source $::env(REM_ROOT)/flow/hold_cells.tcl
 source $::env(REM_ROOT)/flow/eco_common.tcl
 source $::env(REM_ROOT)/flow/vt_cells.tcl

@@ -1,7 +1,8 @@
 # Fill and the final database
 
 source $::env(REM_ROOT)/flow/setup.tcl
-open_stage 5_5_close.odb 1
+source $::env(REM_ROOT)/flow/rvt_libs.tcl
+open_stage $::env(FINAL_IN).odb 1
 
 # Fill cells only; decap cells added after routing can break spacing
 # to the wires.

@@ -11,7 +11,7 @@ set views $::env(VIEWS_DIR)
 define_corners $corner
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*]] {
     read_liberty $lib
   }

@@ -33,7 +33,7 @@ set started [clock seconds]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set tag [dict get $corner_tags $corner]
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*]]
   if {[llength $libs] != 5} {
     stop "expected 5 $vt $tag libraries in $lib_dir, found [llength $libs]"

@@ -1,4 +1,4 @@
-# Cell models for the LVT and SLVT flavours, made from the kit's RVT models
+# Cell models for the LVT, SLVT and RVT flavours, made from the kit's RVT models
 # Usage: tclsh cell_models.tcl KIT_VERILOG_DIR OUTPUT_FILE
 
 lassign $argv kit_dir output_file
@@ -13,7 +13,7 @@ set sources {
 # The kit ships one Verilog model per cell for the RVT flavour only; the
 # function is the same in every flavour, so the modules are renamed.
 set out [open $output_file w]
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
   foreach source $sources {
     set file [open $kit_dir/stdcell/$source]
     set text [read $file]

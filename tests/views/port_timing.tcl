@@ -52,7 +52,7 @@ if {$side eq "block"} {
   # Block: the routed database, its SPEF and the functional constraints,
   # as sign-off reads them at this corner
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     corner_libraries "asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*" 5
   }
   corner_libraries fakeram_256x128.lib 1
