@@ -69,7 +69,7 @@ openroad_stage = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -l
 # $(call openroad_stage_as,LOG,SCRIPT)
 openroad_stage_as = $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(BUILD)/logs/$(1).log flow/$(2).tcl
 
-.PHONY: stack synth floorplan pdn place cts route final ir ci-flow check-floorplan
+.PHONY: stack synth floorplan pdn place cts route leakage final ir ci-flow check-floorplan
 
 stack:
 	tclsh flow/stack.tcl $(PLATFORM_COPY)
@@ -145,7 +145,7 @@ $(BUILD)/5_4_vt_swap.odb: $(BUILD)/5_3_eco.spef
 # CLOSE_ROUNDS rounds; a miss left after them fails the build.
 CLOSE_ROUNDS ?= 3
 CLOSE_INPUTS := flow/close.sh flow/close.tcl flow/route_changed.sh flow/eco_route.tcl flow/eco_common.tcl \
-  flow/vt_cells.tcl flow/extract.tcl flow/hold_cells.tcl constraints/rem_func.sdc constraints/rem_shift.sdc
+  flow/vt_cells.tcl flow/rvt_libs.tcl flow/extract.tcl flow/hold_cells.tcl constraints/rem_func.sdc constraints/rem_shift.sdc
 
 $(BUILD)/5_5_close.odb: $(BUILD)/5_4_vt_swap.odb
 	$(call stage,$@,$< $(CLOSE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS) $(CLOSE_ROUNDS),\
@@ -153,16 +153,47 @@ $(BUILD)/5_5_close.odb: $(BUILD)/5_4_vt_swap.odb
 
 route: $(BUILD)/5_5_close.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_5_close.odb
-	$(call stage,$@,$< flow/final.tcl $(COMMON_TCL),$(FLOW_SETTINGS),$(call openroad_stage,final))
+# Leakage recovery on the closed database by threshold-voltage swaps in
+# place, and the closing check again on the result. The ECOs start from
+# 5_5_close, before the recovery, and recover their own databases.
+LEAKAGE_INPUTS := flow/leakage.tcl flow/rvt_libs.tcl flow/vt_cells.tcl constraints/rem_func.sdc
+
+$(BUILD)/5_6_leakage.odb: $(BUILD)/5_5_close.odb
+	$(call stage,$@,$< $(BUILD)/5_5_close.spef $(LEAKAGE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS),\
+	  LEAKAGE_IN=5_5_close $(call openroad_stage,leakage))
+
+$(BUILD)/5_7_close.odb: $(BUILD)/5_6_leakage.odb
+	$(call stage,$@,$< $(CLOSE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS) $(CLOSE_ROUNDS),\
+	  CLOSE_IN=5_6_leakage CLOSE_OUT_STEM=5_7_close CLOSE_ROUNDS=$(CLOSE_ROUNDS) OPENROAD=$(OPENROAD) $(FLOW_ENV) flow/close.sh)
+
+leakage: $(BUILD)/5_7_close.odb
+
+# The stage's closing test must stop swaps that cost setup: with the guard
+# of the swaps at -1000 ps nothing is given back.
+LEAKAGE_FAULT := build/leakage_fault
+
+.PHONY: leakage-fault
+leakage-fault: $(BUILD)/5_5_close.odb
+	rm -rf $(LEAKAGE_FAULT) && mkdir -p $(LEAKAGE_FAULT)/reports $(LEAKAGE_FAULT)/logs
+	cp $(BUILD)/5_5_close.odb $(BUILD)/5_5_close.spef $(LEAKAGE_FAULT)/
+	status=0; LEAKAGE_GUARD=-1000 LEAKAGE_IN=5_5_close \
+	  $(subst REM_BUILD=$(ROOT)/$(BUILD),REM_BUILD=$(ROOT)/$(LEAKAGE_FAULT),$(FLOW_ENV)) $(OPENROAD) -exit -no_init \
+	  -threads $(NUM_CORES) -log $(LEAKAGE_FAULT)/logs/leakage.log flow/leakage.tcl > /dev/null 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q 'leakage: the swaps cost setup' $(LEAKAGE_FAULT)/logs/leakage.log && \
+	  test ! -f $(LEAKAGE_FAULT)/5_6_leakage.odb
+	@echo "leakage-fault: the stage stops when its swaps cost setup"
+
+$(BUILD)/6_final.odb: $(BUILD)/5_7_close.odb
+	$(call stage,$@,$< flow/final.tcl flow/rvt_libs.tcl $(COMMON_TCL),$(FLOW_SETTINGS),FINAL_IN=5_7_close $(call openroad_stage,final))
 
 # GDS: the routed DEF merged with the cells' layouts. The fakeram
 # macros have no layout and stay empty cells, as sign-off expects.
 # Placement blockages are left out of the stream, because the platform's
 # technology file would write them to a layer that the kit lacks.
 GDS_LEFS := $(addprefix $(PLATFORM_COPY)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_128x64.lef)
-GDS_CELLS := $(addprefix $(ROOT)/$(PLATFORM_COPY)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram7_128x64.lef)
+GDS_CELLS := $(addprefix $(ROOT)/$(PLATFORM_COPY)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+  asap7sc7p5t_28_R_220121a.gds)
 
 # $(call gds_stream,FOLDER) streams FOLDER/6_final.def to FOLDER/6_final.gds
 gds_stream = \
@@ -204,6 +235,7 @@ ir: $(BUILD)/reports/ir.rpt
         $(BUILD)/5_1_global_route.odb \
         $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(BUILD)/5_3_eco.odb \
         $(BUILD)/5_3_eco.spef $(BUILD)/5_4_vt_swap.odb $(BUILD)/5_5_close.odb \
+        $(BUILD)/5_6_leakage.odb $(BUILD)/5_7_close.odb \
         $(BUILD)/6_final.odb $(BUILD)/6_final.gds \
         $(BUILD)/reports/ir.rpt
 
@@ -258,22 +290,25 @@ ci-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_2_scan_stitch.odb --out $(CI_OUT)/early | tee $(CI_OUT)/early.log
 	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/early.log
 
-# The ECO's bench, coverage and mutants on the patched copy
+# An ECO's bench, coverage and mutants on its patched copy (ECO_NAME)
 ci-eco-function: eco-src
 	mkdir -p $(CI_OUT)
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/eco_function | tee $(CI_OUT)/eco_function.log
-	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/eco_function.log
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/$(ECO_NAME)_function \
+	  | tee $(CI_OUT)/$(ECO_NAME)_function.log
+	grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' $(CI_OUT)/$(ECO_NAME)_function.log
 
 ci:
 	mkdir -p $(CI_OUT)
 	$(PYTHON_EXE) flow/ci_steps.py --parallel "$(MAKE) --no-print-directory ci-function" "$(MAKE) --no-print-directory ci-early" \
-	  "$(MAKE) --no-print-directory ci-eco-function"
+	  "$(MAKE) --no-print-directory ci-eco-function" "$(MAKE) --no-print-directory ci-eco-function ECO_NAME=eco2"
 
-# Full sign-off: the base flow to GDS and the ECO on its routed database
-# (flow/eco.mk), then side by side the sign-off command on both
-# configurations, the hand-off views and the project's own checks on both
-# databases. Each runs to its end and the last line counts them all;
-# signoff/pending lists what is open.
+# Full sign-off: the base flow to its closed database, then side by side
+# the base's leakage recovery and GDS, followed by its sign-off, hand-off
+# views and own checks, and the two ECOs (flow/eco.mk), eco1 on the
+# base's closed database and eco2 on eco1's. Both ECOs are signed off and
+# checked once both are built, so that no ECO route runs beside two
+# sign-offs (memory). Each step runs to its end and the last line counts
+# them all; signoff/pending lists what is open.
 # A sign-off step passes on SIGNOFF PASS alone: the command also exits 0
 # on SIGNOFF OPEN, which the count took as a pass (runs record
 # 24_release_1_2).
@@ -281,18 +316,33 @@ OWN_CHECKS := views-checks four-state scan-shift gds-layers strap-share slvt-sha
 # $(call signoff_step,CONFIG,NAME)
 signoff_step = "$(SIGNOFF) run $(1) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 \
   && grep -q '^SIGNOFF PASS' build/signoff/$(2).log"
-BASE_STEPS = $(call signoff_step,$(CONFIG),rem) \
-  $(foreach check,$(OWN_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1")
-ECO_STEPS = $(call signoff_step,$(ECO_CONFIG),rem_$(ECO_NAME)) \
-  $(foreach check,$(ECO_CHECKS),"$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1")
+# $(call base_steps[,STEP]) and $(call eco_steps,NAME[,STEP]): sign-off
+# and own checks of the base or an ECO, each started once step STEP of
+# the list has passed
+base_steps = $(if $(1),--after $(1)) $(call signoff_step,$(CONFIG),rem) \
+  $(foreach check,$(OWN_CHECKS),$(if $(1),--after $(1)) "$(MAKE) --no-print-directory $(check) > build/signoff/$(check).log 2>&1")
+BASE_STEPS = $(call base_steps)
+eco_steps = $(if $(2),--after $(2)) $(call signoff_step,signoff/rem_$(1).toml,rem_$(1)) \
+  $(foreach check,$(ECO_CHECKS),$(if $(2),--after $(2)) \
+    "$(MAKE) --no-print-directory $(check) ECO_NAME=$(1) > build/signoff/$(1)-$(check:eco-%=%).log 2>&1")
+ECO_STEPS = $(call eco_steps,$(ECO_NAME))
+# Steps of make signoff by number: 1 the base's GDS, 2 to 10 its checks,
+# 11 and 12 the ECO builds, then the ECOs' checks
+BUILD_STEPS := "$(MAKE) --no-print-directory final > build/signoff/base-build.log 2>&1" \
+  $(call base_steps,1) \
+  "$(MAKE) --no-print-directory eco-final > build/signoff/eco1-build.log 2>&1" \
+  --after $(words 1 1 $(OWN_CHECKS) 1) \
+  "$(MAKE) --no-print-directory eco-final ECO_NAME=eco2 > build/signoff/eco2-build.log 2>&1"
 
 signoff:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory route
 	mkdir -p build/signoff
-	$(PYTHON_EXE) flow/ci_steps.py --parallel $(BASE_STEPS) $(ECO_STEPS) | tee build/signoff/summary.log
+	$(PYTHON_EXE) flow/ci_steps.py --parallel $(BUILD_STEPS) \
+	  $(call eco_steps,eco1,$(words 1 1 $(OWN_CHECKS) 1 1)) $(call eco_steps,eco2,$(words 1 1 $(OWN_CHECKS) 1 1)) \
+	  | tee build/signoff/summary.log
 
-# The base alone, and the ECO alone on the base's routed database
+# The base alone, and one ECO alone (ECO_NAME) on the database that it
+# starts from
 base-signoff:
 	$(MAKE) --no-print-directory final
 	mkdir -p build/signoff

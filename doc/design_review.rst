@@ -52,7 +52,7 @@ Bench runs are named by their plusargs (``test=NAME``). The runs are listed in `
    * - R8
      - medium
      - No VSS feed lay within 50 um of the west or south edge, and a mesh estimate gave 5.6% drop with the west region at 2 W/mm2.
-     - Both rails are fed along every core edge at the 50 um pitch, and the M7 straps widen to about 25% of the tracks over the west region. M6 stays at 14.3% over the whole core, because the routed west region holds the limit without it and stays under the 2.5% at which its feed pitch would halve.
+     - Both rails are fed along every core edge at the 50 um pitch, and the M7 straps widen to about 28% of the tracks over the west region, counted by the kit's spacing table. M6 stays at 15.5% over the whole core, because the routed west region holds the limit without it and stays under the 2.5% at which its feed pitch would halve.
      - the static IR-drop run on the placed design (runs record of the first placement at 4 positions); the sign-off ir check at the feed points of ``make power-sources`` on the databases of the first full pass, 2.82% worst and 2.42% in the west region, both on VSS (plan, power grid section); ``make strap-share`` on the routed block (runs record of the first full pass); ``make power-sources-fault``
    * - R9
      - low

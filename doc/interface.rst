@@ -368,11 +368,11 @@ Both resets are asserted asynchronously and released synchronously to their own 
      - ``csr_ack``, ``csr_rdata``, ``csr_err``, the register port side of the handshake
      - all core state, configuration, the bitmap table
 
-While ``rst_n`` is low and up to the third ``clk`` edge after it rises, every ready and ``tx_pending`` is low and every ``txL_tvalid`` is low. A cell-symbol that was being written or streamed is abandoned, so an output can end without ``txL_tlast``. After ``rst_n`` every source restarts at a cell-symbol boundary: the next descriptor is a header and the next beat of each stream is the first of a cell-symbol.
+From the assertion of ``rst_n``, without waiting for a ``clk`` edge, up to the third ``clk`` edge after it rises, every ready and ``tx_pending`` is low and every ``txL_tvalid`` is low, so that no transfer completes at an edge while the core is in reset. The same holds at power-up while ``rst_n`` is low. A cell-symbol that was being written or streamed is abandoned, so an output can end without ``txL_tlast``. After ``rst_n`` every source restarts at a cell-symbol boundary: the next descriptor is a header and the next beat of each stream is the first of a cell-symbol.
 
 A register request that the core has not yet executed when ``rst_n`` is asserted waits and is executed once after ``rst_n`` ends. A request that the core executed shortly before ``rst_n`` is not run again, and its acknowledge can arrive while ``rst_n`` is still low, up to two ``csr_clk`` cycles and one ``clk`` cycle after it falls. A configuration write acknowledged then has been cleared by the reset, like every other configuration register, so software writes the configuration again after every core reset. A request that has been acknowledged keeps ``csr_ack`` high until ``csr_req`` falls.
 
-While ``csr_rst_n`` is low, ``csr_ack`` is low and no request is taken. A request that was in progress is abandoned and never acknowledged. If it was a write, it may or may not have taken effect. After ``csr_rst_n``, a request that is high in the first cycle is taken as a new request.
+From the assertion of ``csr_rst_n``, without waiting for a ``csr_clk`` edge, and while it is low, ``csr_ack`` is low and no request is taken. A request that was in progress is abandoned and never acknowledged. If it was a write, it may or may not have taken effect. After ``csr_rst_n``, a request that is high in the first cycle is taken as a new request.
 
 When both resets are asserted together the block behaves as after each alone.
 

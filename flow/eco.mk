@@ -1,36 +1,52 @@
-# Functional ECO on the routed base database
-# The base's RTL, bench, model and flow stay as they are; the change is
-# the patch in eco/, applied to a copy under ECO_BUILD. From the base's
-# closed database (5_5_close) the ECO synthesizes the patched RTL as the
-# base is synthesized, imports the logic that changed, repairs and routes
-# only the changed nets, and ends with the closing stage, fill and GDS.
+# Functional ECOs on a routed database
+# The base's RTL, bench, model and flow stay as they are; each change is
+# a patch in eco/, applied to a copy under ECO_BUILD. From the closed
+# database (5_5_close) that it starts from, an ECO synthesizes its patched
+# RTL as the base is synthesized, imports the logic that changed, repairs
+# and routes only the changed nets, and ends with the closing stage, the
+# leakage recovery, fill and GDS. ECO_NAME selects the ECO (make eco-final
+# ECO_NAME=eco2).
+#   eco1: descriptor drop, on the base
+#   eco2: handshake outputs on the asynchronous reset, on eco1
 
 ECO_NAME := eco1
 ECO_BUILD := build/$(ECO_NAME)
-ECO_PATCH ?= eco/desc_drop.patch
+ifeq ($(ECO_NAME),eco1)
+ECO_PATCHES := eco/desc_drop.patch
+ECO_BASE := $(BUILD)/5_5_close
+ECO_BASE_TARGET := route
+else ifeq ($(ECO_NAME),eco2)
+ECO_PATCHES := eco/desc_drop.patch eco/reset_assert_test.patch eco/reset_assert_rtl.patch
+ECO_BASE := build/eco1/5_5_close
+ECO_BASE_TARGET := eco1-close
+else
+$(error ECO_NAME $(ECO_NAME) is neither eco1 nor eco2)
+endif
 ECO_SRC := $(ECO_BUILD)/src
 ECO_CONFIG := signoff/rem_$(ECO_NAME).toml
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BASE := $(BUILD)/5_5_close
 
 ECO_ENV = $(subst REM_BUILD=$(ROOT)/$(BUILD),REM_BUILD=$(ROOT)/$(ECO_BUILD),$(FLOW_ENV))
 eco_stage = $(ECO_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(ECO_BUILD)/logs/$(1).log flow/$(2).tcl
 
-.PHONY: eco-src eco-synth eco-import eco-final eco-signoff \
+.PHONY: eco-src eco-synth eco-import eco-final eco-signoff eco1-close \
         $(ECO_BUILD)/design.json $(ECO_BUILD)/fix.v $(ECO_BUILD)/7_0_edits.tcl $(ECO_BUILD)/7_1_apply_place.odb \
-        $(ECO_BUILD)/7_1_apply.odb $(ECO_BUILD)/5_5_close.odb $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
+        $(ECO_BUILD)/7_1_apply.odb $(ECO_BUILD)/5_5_close.odb $(ECO_BUILD)/5_6_leakage.odb $(ECO_BUILD)/5_7_close.odb \
+        $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
 
-# Patched copy of the sources; a patch that no longer applies exactly
-# stops the build.
+# Patched copy of the sources, the patches in order; a patch that no
+# longer applies exactly stops the build.
 ECO_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard model/*.sv) $(wildcard tb/*.sv) $(wildcard sim/*.sv) \
   $(wildcard tests/four_state/*)
 
 $(ECO_BUILD)/design.json:
-	$(call stage,$@,$(ECO_PATCH) $(ECO_SOURCES) flow/eco_design.py,$(ECO_NAME),\
+	$(call stage,$@,$(ECO_PATCHES) $(ECO_SOURCES) flow/eco_design.py,$(ECO_NAME),\
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_BUILD)/logs && cp -r design.json rtl model tb sim tests $(ECO_SRC)/ && \
-	  { patch --dry-run --batch --fuzz=0 -p1 -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_BUILD)/patch.log 2>&1 || \
-	    { cat $(ECO_BUILD)/patch.log; echo "eco: $(ECO_PATCH) no longer applies"; exit 1; }; } && \
-	  patch --batch --fuzz=0 -p1 -d $(ECO_SRC) < $(ECO_PATCH) >> $(ECO_BUILD)/patch.log && \
+	  : > $(ECO_BUILD)/patch.log && \
+	  for patch in $(ECO_PATCHES); do \
+	    patch --batch --fuzz=0 -p1 -d $(ECO_SRC) < $$patch >> $(ECO_BUILD)/patch.log 2>&1 || \
+	      { cat $(ECO_BUILD)/patch.log; echo "eco: $$patch no longer applies"; exit 1; }; \
+	  done && \
 	  $(PYTHON_EXE) flow/eco_design.py $(ECO_SRC) $@)
 
 eco-src: $(ECO_BUILD)/design.json
@@ -38,6 +54,7 @@ eco-src: $(ECO_BUILD)/design.json
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
+ifeq ($(ECO_NAME),eco1)
 # Hand-written correction of the read path, synthesized alone; the
 # import checks it against the patched netlist
 ECO_FIX_RTL ?= eco/desc_drop_fix.sv
@@ -52,7 +69,7 @@ $(ECO_BUILD)/fix.v: eco-src stack
 # Import of the changed logic, as an edit script for the next session,
 # and the patched netlist with the base's register names, which sign-off
 # takes as the ECO's synthesized netlist
-$(ECO_BUILD)/7_0_edits.tcl: eco-synth route $(ECO_BUILD)/fix.v
+$(ECO_BUILD)/7_0_edits.tcl: eco-synth $(ECO_BASE_TARGET) $(ECO_BUILD)/fix.v
 	$(call stage,$@,$(ECO_BASE).odb $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/fix.v $(ECO_FIX_MAP) flow/eco_import.py flow/eco_netlist.py $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
 	  mkdir -p $(ECO_BUILD)/reports && \
 	  ECO_BASE_DB=$(ECO_BASE).odb ECO_BASE_NETLIST=$(BUILD)/1_synth.v ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
@@ -61,6 +78,22 @@ $(ECO_BUILD)/7_0_edits.tcl: eco-synth route $(ECO_BUILD)/fix.v
 	  ECO_EDITS=$@ ECO_REPORT=$(ECO_BUILD)/reports/eco_import.rpt PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) \
 	  $(OPENROAD) -no_init -python -exit flow/eco_import.py > $(ECO_BUILD)/logs/eco_import.log 2>&1 || \
 	  { tail -5 $(ECO_BUILD)/logs/eco_import.log; exit 1; })
+else
+# The closed database of eco1, which eco2 starts from
+eco1-close:
+	$(MAKE) --no-print-directory build/eco1/5_5_close.odb ECO_NAME=eco1
+
+# The handshake registers rebuilt on the asynchronous reset, as an edit
+# script, and the patched netlist with the database's numbered registers
+$(ECO_BUILD)/7_0_edits.tcl: eco-synth $(ECO_BASE_TARGET)
+	$(call stage,$@,$(ECO_BASE).odb $(ECO_BUILD)/1_synth.v build/eco1/1_synth_renamed.v flow/eco_async_reset.py flow/eco_netlist.py $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
+	  mkdir -p $(ECO_BUILD)/reports && \
+	  ECO_BASE_DB=$(ECO_BASE).odb ECO_NETLIST=$(ECO_BUILD)/1_synth.v ECO_PREVIOUS_NETLIST=build/eco1/1_synth_renamed.v \
+	  ECO_RENAMED_NETLIST=$(ECO_BUILD)/1_synth_renamed.v \
+	  ECO_EDITS=$@ ECO_REPORT=$(ECO_BUILD)/reports/eco_import.rpt \
+	  $(OPENROAD) -no_init -python -exit flow/eco_async_reset.py > $(ECO_BUILD)/logs/eco_import.log 2>&1 || \
+	  { tail -5 $(ECO_BUILD)/logs/eco_import.log; exit 1; })
+endif
 
 eco-import: $(ECO_BUILD)/7_0_edits.tcl
 
@@ -77,13 +110,22 @@ $(ECO_BUILD)/5_5_close.odb: $(ECO_BUILD)/7_1_apply.odb
 	$(call stage,$@,$< $(CLOSE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS) $(CLOSE_ROUNDS),\
 	  CLOSE_IN=7_1_apply CLOSE_ROUNDS=$(CLOSE_ROUNDS) OPENROAD=$(OPENROAD) $(ECO_ENV) flow/close.sh)
 
+# Leakage recovery and the closing check again, as on the base
+$(ECO_BUILD)/5_6_leakage.odb: $(ECO_BUILD)/5_5_close.odb
+	$(call stage,$@,$< $(ECO_BUILD)/5_5_close.spef $(LEAKAGE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS),\
+	  LEAKAGE_IN=5_5_close $(call eco_stage,leakage,leakage))
+
+$(ECO_BUILD)/5_7_close.odb: $(ECO_BUILD)/5_6_leakage.odb
+	$(call stage,$@,$< $(CLOSE_INPUTS) $(COMMON_TCL),$(FLOW_SETTINGS) $(CLOSE_ROUNDS),\
+	  CLOSE_IN=5_6_leakage CLOSE_OUT_STEM=5_7_close CLOSE_ROUNDS=$(CLOSE_ROUNDS) OPENROAD=$(OPENROAD) $(ECO_ENV) flow/close.sh)
+
 # The ECO routes only changed nets: where the route of changed nets fell
 # back to a route of the whole block (flow/route_changed.sh, after six
 # tries with DRT-1231), the ECO stops here.
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_5_close.odb
-	$(call stage,$@,$< flow/final.tcl $(COMMON_TCL),$(FLOW_SETTINGS),\
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_7_close.odb
+	$(call stage,$@,$< flow/final.tcl flow/rvt_libs.tcl $(COMMON_TCL),$(FLOW_SETTINGS),\
 	  { ! ls $(ECO_BUILD)/logs/*_all.log 2>/dev/null || { echo "eco: the whole block was routed"; exit 1; }; } && \
-	  $(call eco_stage,final,final))
+	  FINAL_IN=5_7_close $(call eco_stage,final,final))
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	$(call stage,$@,$< $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),$(call gds_stream,$(ECO_BUILD)))
@@ -132,3 +174,26 @@ eco-frozen: $(ECO_BUILD)/7_0_edits.tcl
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/6_final.odb
 	$(OPENROAD) -no_init -python -exit flow/picture.py $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/routed.png $(ECO_BASE).odb $(ECO_BUILD)/reports/eco_import.rpt.names
+
+# eco2's tests on release 1.2: the sources of eco1 with eco2's test patch
+# and without its RTL patch. The bench must fail reset_assert and pass
+# every other run, and the four-state check must find a handshake output
+# not low at the assertion of its reset.
+ECO2_ON_RELEASE := build/eco2_on_release
+
+.PHONY: eco2-test-on-release
+eco2-test-on-release:
+	rm -rf $(ECO2_ON_RELEASE) && mkdir -p $(ECO2_ON_RELEASE)/src
+	cp -r design.json rtl model tb sim tests signoff $(ECO2_ON_RELEASE)/src/
+	for patch in eco/desc_drop.patch eco/reset_assert_test.patch; do \
+	  patch -s --batch --fuzz=0 -p1 -d $(ECO2_ON_RELEASE)/src < $$patch; \
+	done
+	cd $(ECO2_ON_RELEASE)/src && { $(SIGNOFF) run signoff/rem.toml --only design,bench -j $(NUM_CORES) --out ../bench > ../bench.log 2>&1 || true; }
+	$(PYTHON_EXE) -c 'import json, sys; \
+	  items = {i["name"]: i.get("status") for i in json.load(open(sys.argv[1]))["checks"]["bench"]["items"] if i["name"].startswith("run/")}; \
+	  failed = sorted(name for name, status in items.items() if status != "pass"); \
+	  print("eco2-test-on-release: bench runs failed:", " ".join(failed) or "none"); \
+	  sys.exit(0 if failed == ["run/test=reset_assert"] else 1)' $(ECO2_ON_RELEASE)/bench/report.json
+	status=0; ( $(call four_state_run,$(ECO2_ON_RELEASE)/src,$(ECO2_ON_RELEASE)/four_state) ) || status=$$?; \
+	  test $$status -ne 0 && grep -q 'handshake samples not low in reset' $(ECO2_ON_RELEASE)/four_state/run.log
+	@echo "eco2-test-on-release: reset_assert and the four-state check fail on release 1.2"
