@@ -126,12 +126,22 @@ foreach floor $floors {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set cells [get_cells -quiet -of_objects $pin]
-        set nets [get_nets -quiet -of_objects $pin]
-        foreach cell $cells {
-          lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == input"]]
-        }
-        foreach net $nets {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
           lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+        }
+        foreach cell [get_cells -quiet -of_objects $pin] {
+          foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            set side [get_nets -quiet -of_objects $input]
+            if {$side eq ""} {
+              continue
+            }
+            if {[get_property $input lib_pin_name] eq "CLK"} {
+              lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $side]]
+            } else {
+              lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $side -filter "direction == output"]]
+            }
+          }
         }
         foreach cell $cells {
           set name [get_full_name $cell]

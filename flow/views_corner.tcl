@@ -11,8 +11,10 @@ set views $::env(VIEWS_DIR)
 define_corners $corner
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
+# The releases that the platform names (the kit also ships a later SIMPLE
+# RVT view at FF)
 foreach vt {LVT SLVT RVT} {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*]] {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_{211120,220122,220123}.lib*]] {
     read_liberty $lib
   }
 }

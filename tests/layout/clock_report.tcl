@@ -33,8 +33,10 @@ set started [clock seconds]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set tag [dict get $corner_tags $corner]
+# The releases that the platform names (the kit also ships a later SIMPLE
+# RVT view at FF)
 foreach vt {LVT SLVT RVT} {
-  set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*]]
+  set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_{211120,220122,220123}.lib*]]
   if {[llength $libs] != 5} {
     stop "expected 5 $vt $tag libraries in $lib_dir, found [llength $libs]"
   }

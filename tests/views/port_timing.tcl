@@ -52,8 +52,10 @@ if {$side eq "block"} {
   # Block: the routed database, its SPEF and the functional constraints,
   # as sign-off reads them at this corner
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  # The releases that the platform names (the kit also ships a later
+  # SIMPLE RVT view at FF)
   foreach vt {LVT SLVT RVT} {
-    corner_libraries "asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_*.lib*" 5
+    corner_libraries "asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${tag}_nldm_{211120,220122,220123}.lib*" 5
   }
   corner_libraries fakeram_256x128.lib 1
   corner_libraries fakeram7_128x64.lib 1
