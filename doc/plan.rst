@@ -253,7 +253,7 @@ Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_m
 Resets
 ------
 
-``rst_n`` and ``csr_rst_n`` each pass their own ``rem_reset_sync`` (asserted asynchronously, released after two flops) and then reset every register of their domain synchronously, since ASAP7 has no scan flop with an asynchronous reset. The exceptions are the twelve registers that drive a handshake output: every ready, ``tx_pending``, every ``txL_tvalid`` and ``csr_ack``. They take the synchronizer's output as an asynchronous reset, so that each of these outputs is low from the assertion of its reset, before any clock edge and at power-up, and no transfer completes at an edge while the logic behind it is in reset. They are DFFASRHQNx1 flops outside the scan chains, which close over them, and their reset release is timed as recovery and removal against their own clock. Only the reset synchronizers see a raw reset. In release 1.3 these registers come in through the second ECO (``eco/reset_assert_rtl.patch``) on the routed database of release 1.2. The minimum lengths, 16 ``clk`` cycles and 4 ``csr_clk`` cycles, cover the two synchronizer flops, the gate latch and one reset edge with margin, and for ``csr_rst_n`` the core side of the handshake seeing the request fall.
+``rst_n`` and ``csr_rst_n`` each pass their own ``rem_reset_sync`` (asserted asynchronously, released after two flops) and then reset every register of their domain synchronously, since ASAP7 has no scan flop with an asynchronous reset. The exceptions are the twelve registers that drive a handshake output: every ready, ``tx_pending``, every ``txL_tvalid`` and ``csr_ack``. They take the synchronizer's output as an asynchronous reset, so that each of these outputs is low from the assertion of its reset, before any clock edge and at power-up, and no transfer completes at an edge while the logic behind it is in reset. They are DFFASRHQNx1 flops outside the scan chains, which close over them, and their reset release is timed as recovery and removal against their own clock. Only the reset synchronizers see a raw reset. They come in through the second ECO (``eco/reset_assert_rtl.patch``), on the routed database of release 1.2. The minimum lengths, 16 ``clk`` cycles and 4 ``csr_clk`` cycles, cover the two synchronizer flops, the gate latch and one reset edge with margin, and for ``csr_rst_n`` the core side of the handshake seeing the request fall.
 
 Modes and scan
 --------------
@@ -321,7 +321,7 @@ Power grid
 
 The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over every macro (at least two on each macro's M4 supply pins), M6 horizontal and M7 vertical straps. The statement of work caps the straps at 30% of the tracks on M6 and on M7, because the buses need the rest. We keep them near 16% over the macro field and widen M7 to about 28% over the west region, where most cells sit. A track counts as taken where a minimum-width wire on it would break the layer's spacing to a strap. Beside a 0.544 um strap the kit's spacing table asks 0.072 um, so a track centre must lie 0.088 um or more from the strap's edge, and each M7 strap takes 11 tracks. M6 keeps one pitch over the whole core, because pdngen cannot narrow a horizontal strap set to part of one grid, and the drop below shows that the west region holds its limit without a wider M6. The M6 and M7 vias use a cut pitch that keeps the deck's via spacing.
 
-.. list-table:: Strap share of the routed design by the spacing table (``make strap-share``, runs record ``26_release_1_3``)
+.. list-table:: Strap share of the routed design by the spacing table (``make strap-share``, runs record ``26_eco2_power_at_ss``)
    :header-rows: 1
 
    * - layer
