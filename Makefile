@@ -169,17 +169,22 @@ $(BUILD)/5_7_close.odb: $(BUILD)/5_6_leakage.odb
 leakage: $(BUILD)/5_7_close.odb
 
 # The stage's closing test must stop swaps that cost setup: with the guard
-# of the swaps at -1000 ps nothing is given back.
+# of the swaps at -1000 ps nothing is given back. The closed database is
+# taken as it stands and never rebuilt from here.
 LEAKAGE_FAULT := build/leakage_fault
+LEAKAGE_FAULT_DB ?= $(BUILD)/5_5_close
 
 .PHONY: leakage-fault
-leakage-fault: $(BUILD)/5_5_close.odb
+leakage-fault:
+	test -f $(LEAKAGE_FAULT_DB).odb && test -f $(LEAKAGE_FAULT_DB).spef
 	rm -rf $(LEAKAGE_FAULT) && mkdir -p $(LEAKAGE_FAULT)/reports $(LEAKAGE_FAULT)/logs
-	cp $(BUILD)/5_5_close.odb $(BUILD)/5_5_close.spef $(LEAKAGE_FAULT)/
+	cp $(LEAKAGE_FAULT_DB).odb $(LEAKAGE_FAULT)/5_5_close.odb
+	cp $(LEAKAGE_FAULT_DB).spef $(LEAKAGE_FAULT)/5_5_close.spef
 	status=0; LEAKAGE_GUARD=-1000 LEAKAGE_IN=5_5_close \
 	  $(subst REM_BUILD=$(ROOT)/$(BUILD),REM_BUILD=$(ROOT)/$(LEAKAGE_FAULT),$(FLOW_ENV)) $(OPENROAD) -exit -no_init \
-	  -threads $(NUM_CORES) -log $(LEAKAGE_FAULT)/logs/leakage.log flow/leakage.tcl > /dev/null 2>&1 || status=$$?; \
-	  test $$status -ne 0 && grep -q 'leakage: the swaps cost setup' $(LEAKAGE_FAULT)/logs/leakage.log && \
+	  -threads $(NUM_CORES) -log $(LEAKAGE_FAULT)/logs/leakage.log flow/leakage.tcl > $(LEAKAGE_FAULT)/logs/leakage.out 2>&1 \
+	  || status=$$?; \
+	  test $$status -ne 0 && grep -q 'leakage: the swaps cost setup' $(LEAKAGE_FAULT)/logs/leakage.out && \
 	  test ! -f $(LEAKAGE_FAULT)/5_6_leakage.odb
 	@echo "leakage-fault: the stage stops when its swaps cost setup"
 
