@@ -278,11 +278,14 @@ for index, port in enumerate(sorted(targets)):
     edits.append(f"eco_connect {quoted(new_name)} {assert_pin} {quoted(reset_net)}")
 
     # Other asynchronous pin held high
+    # The net must not share the cell's name: a SPEF reader takes the
+    # net's internal node eco2_tie_0:3 for pin 3 of the cell.
     tie = f"{PREFIX}tie_{index}"
+    tie_net = f"{tie}_net"
     edits.append(f"eco_instance {TIE} {quoted(tie)}")
-    edits.append(f"eco_net {quoted(tie)}")
-    edits.append(f"eco_connect {quoted(tie)} H {quoted(tie)}")
-    edits.append(f"eco_connect {quoted(new_name)} {hold_pin} {quoted(tie)}")
+    edits.append(f"eco_net {quoted(tie_net)}")
+    edits.append(f"eco_connect {quoted(tie)} H {quoted(tie_net)}")
+    edits.append(f"eco_connect {quoted(new_name)} {hold_pin} {quoted(tie_net)}")
     edits.append(f"eco_place {quoted(tie)} {x} {y}")
     created.append(tie)
 
