@@ -253,10 +253,10 @@ for index, port in enumerate(sorted(targets)):
             load.disconnect()
             load.connect(scan_in)
 
-    # The flop rebuilt
+    # The flop rebuilt, its name escaped as the database holds netlist names
     edits.append(f"eco_remove {quoted(old_name)}")
-    new_name = target["register"]
-    if new_name != old_name and find_instance(new_name) is not None:
+    new_name = database_name(target["register"])
+    if new_name != old_name and find_instance(target["register"]) is not None:
         fail(f"{new_name} is already taken")
     edits.append(f"eco_instance {FLOP} {quoted(new_name)}")
     for pin, net in nets.items():
