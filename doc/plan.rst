@@ -336,9 +336,9 @@ The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over
 
 Each rail is fed on its M7 straps on a 50 um grid, VDD offset by 25 um from VSS, and along every core edge at the same pitch. That gives 48 feed points on VDD and 40 on VSS, and no point of the core is more than 35.8 um from a feed of either rail. ``make power-sources`` reads the straps from the routed database and writes the points to ``signoff/rem.sources.toml``, which the sign-off configuration includes as ``[power] sources``. The generator stops without writing when a rail has no M7 strap or a feed target has no strap of its rail within 25 um, and ``make power-sources-fault`` shows both cases. The file must be made again and committed after any change of the grid or the outline. ``flow/pdn.tcl`` writes the same points into the build folder for the estimate on the placed design (``make ir``).
 
-The sign-off ir check runs at these feed points; the figures below are those of the release 1.1 build, runs record ``19_release_1_1``, and the west region's worst point is read from the check's per-node voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of that run). It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics, 95.00 mW at TT, and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work, which comes to 4.2 mW per grid macro and 3.3 mW per table macro. The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
+The sign-off ir check runs at these feed points at SS (0.63 V, 100 C), the corner of the targets. It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work. The figures below are those of the base in runs record ``26_eco2_power_at_ss``, after the leakage recovery (90.60 mW), and the west region's worst point is read from the check's per-node voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
 
-.. list-table:: Static drop at TT, 0.70 V, limit 3%
+.. list-table:: Static drop at SS, 0.63 V, limit 3%
    :header-rows: 1
 
    * - rail
@@ -346,15 +346,15 @@ The sign-off ir check runs at these feed points; the figures below are those of 
      - where
      - west region
    * - VDD
-     - 16.2 mV (2.31%)
+     - 16.5 mV (2.62%)
      - clock buffer ``clkbuf_0__42571_`` in the macro field (199.5, 92.6)
-     - 11.5 mV (1.64%) at the bitmap table macro
+     - 12.6 mV (1.99%) at the bitmap table macro
    * - VSS
-     - 18.9 mV (2.70%)
-     - cell rail in the lane 1 channel (148.9, 126.4), at the trunk buffer ``clkbuf_1_0_0_clkbuf_trunk_free_net``
-     - 17.0 mV (2.43%) at the descriptor table macro
+     - 19.6 mV (3.12%)
+     - grid macro ``u_grid1.u_sram1`` in the macro field (174.7, 158.8)
+     - 18.6 mV (2.95%) at the descriptor table macro
 
-The west region holds the limit with 0.57 points (4.0 mV) to spare on VSS, and it stays under the 2.5% at which its feed pitch would halve, so the pitch stays 50 um. The smallest margin is in the lane 1 channel of the macro field, 0.30 points (2.1 mV) on VSS. Release 1.0 (runs record ``14_release_1_0_one_run``, 95.44 mW) gave 2.30% on VDD and 2.86% on VSS, the latter in the same channel at y 84.2 um, and 1.64% and 2.42% in the west region. On the databases of the first full pass the same check gave 2.38% on VDD and 2.82% on VSS, 2.42% in the west region. The sign-off check analyses TT only. The earlier estimate on the placed design (``make ir``, placement record for commit ec7f093) gave 15.1 mV on VSS at SS, 2.39% of 0.63 V, with the timer's default activity and no clock tree.
+So VSS misses the limit at SS by 0.12 points, in the macro field, and the west region holds it with 0.05 points to spare. Release 1.2 gave 3.14% and 2.98% at SS (2.70% and 2.43% at TT, where the sign-off check analysed it until record 26). The leakage recovery lowers the current of the standard cells only, and the macros draw most of it. On the placed design the flow's own estimate (``make ir``) gave 2.49% on VSS at SS as built, 2.78% with the M7 straps over the field widened to 0.864 um, and 1.06% with feed points at a 25 um pitch. The drop stays open in ``signoff/pending``: the grid needs denser feed points over the macro field, which is the chip's bump plan.
 
 Timing budget
 -------------

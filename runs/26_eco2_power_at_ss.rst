@@ -10,7 +10,61 @@ The clone started at 0ff268f with the new locked limits beside it, and ``make fi
 
 The clone then moved to the commits of this record and ran ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``. The first start stopped at the base's fill (``DPL-0050``: no filler for the RVT implant) and was stopped at 18:05, also because it read two SIMPLE RVT views at FF. The second start, at 18:08 on 7920497, ran to the end; the pending rows of b3230df were pulled in while its steps ran. make kept every stage whose inputs were unchanged (synthesis to ``5_4_vt_swap``, and eco1's synthesis and import) and ran the rest: the closing stage again, the new leakage recovery, a second closing check, fill and GDS, for the base and both ECOs, and every sign-off step. So this is not a build from an empty folder. The stages that it kept come from the same inputs that a clean build would use.
 
-RESULTS_BUILD
+The second start took 7.7 min for the base's leakage recovery, second check, fill and GDS, after its closing stage had run again (one repair round, as in the first build). eco1 took 11.6 min from the base's closed database to its GDS, its import kept. eco2's last build took 27.6 min from eco1's closed database to its GDS: import, edits and legalization, route of the changed nets, closing stage, leakage recovery, second check, fill and GDS. That is within the ECO's 60 minutes at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - sign-off
+     - own checks
+   * - base
+     - ``SIGNOFF OPEN rem (not signed off): 26 passed; open: ir`` (the second run; the first was stopped by the out-of-memory killer at its last checks)
+     - 7 of 8; ``make idle-power`` 15.12%
+   * - eco1 (release 1.2's ECO)
+     - ``SIGNOFF OPEN rem_eco1 (not signed off): 27 passed; open: ir``
+     - 7 of 8; ``make idle-power`` 15.16%
+   * - eco2
+     - ``SIGNOFF FAIL rem_eco2 (not signed off): 26 passed; failed: equiv; open: ir``
+     - 7 of 8; ``make idle-power`` 15.16%
+
+.. list-table:: Sign-off figures (setup and hold in both modes agree at each corner)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - eco1
+     - eco2
+   * - setup at SS / TT / FF, ``func``
+     - +5.45 / +107.33 / +157.58 ps
+     - +1.18 / +106.54 / +157.07 ps
+     - +1.33 / +106.72 / +156.85 ps
+   * - hold at SS / TT / FF
+     - +9.81 / +12.28 / +9.21 ps
+     - +17.04 / +18.16 / +12.96 ps
+     - +17.00 / +18.15 / +12.99 ps
+   * - port registers, worst at SS (window 47.2 ps)
+     - 43.6 ps
+     - 43.7 ps
+     - 43.7 ps
+   * - power at SS, workload
+     - 90.60 mW
+     - 90.62 mW
+     - 90.62 mW
+   * - static drop VDD / VSS at SS
+     - 2.62% / 3.12%
+     - 2.62% / 3.12%
+     - 2.62% / 3.12%
+   * - placed cells, SLVT share
+     - 59,161, 2.2%
+     - 59,361, 2.3%
+     - 59,381, 2.3%
+   * - ``cells_added`` / ``cells_removed`` / ``cells_resized`` / ``nets_rerouted``
+     - 
+     - 203 / 3 / 48,702 / 497
+     - 32 / 12 / 48,900 / 94
+
+``cells_resized`` counts the threshold-voltage swaps of the ECO's leakage recovery, which moves no cell and reroutes no net.
 
 Part A: ECO 2
 -------------
@@ -39,7 +93,17 @@ No tool computes the patch in the database. ``flow/eco_async_reset.py`` finds ea
    12 flops rebuilt, 28 cells created
    eco_apply: 65 changed nets, 81 nets touched by the edits
 
-RESULTS_ECO2
+On the eco2 database all eight own checks ran: the four-state check passed with the handshake outputs low from the assertion (``every handshake output low from the assertion of its reset``), the 17 chains shifted with 14,540 scan flops and 16 storage cells outside scan (12 more than eco1), and every other check passed but ``make idle-power`` (15.16%). Sign-off passed ``frozen`` (7 of 7), ``lvs``, ``parasitics``, ``electrical`` and ``slack`` (48 of 48), and failed ``equiv``:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 650 s
+           fail registers: 207 of 14558 registers' next states differ from the synthesised netlist: _75711_, _75712_,
+                u_expander.claim_cell[0], u_expander.claim_cell[1], u_expander.claim_cell[2] and 202 more
+           note: 2 registers of the synthesised netlist have no partner: u_csr.port_state[0], u_csr.port_state[1]
+           note: 3 registers of the final netlist have no partner: u_csr.port_state[0], u_csr.port_state[1], u_csr.port_state[2]
+
+Sign-off pairs registers by name, and the edit script keeps the database's names for every register but the twelve it rebuilds. The patched RTL changes two names that synthesis gives: the layer state of the read sequencer loses its ``port_valid`` field, so the fields below it move down one bit (``state[34]`` becomes ``state[33]``), and with ``csr_ack`` out of the register port's state block Yosys keeps ``port_state`` in two binary bits where the base has three. The pairs found by name then compare different functions. ``points.txt`` lists 33 reader registers, 85 of the register port, 92 of the expander and two numbered registers; why the expander's registers differ was not traced. The fix is to rename the database's registers to the patched netlist's names by function, as eco1's import does, or to keep the struct's layout in the patch. ``rtl``, which compares the final netlist with the patched RTL as sign-off elaborates it, passed (6 of 6 items, 1,900 s), and ``gatesim`` ran every bench run, ``reset_assert`` included, on the synthesised and on the final netlist (24 of 24). So the database does what the patched RTL says, and the failure is in the ECO's synthesised netlist. It stands in ``signoff/pending`` for the next round.
 
 Part B: the power targets at SS
 -------------------------------
@@ -103,7 +167,7 @@ In idle after attempt 1 the LVT clock tree holds the largest part of the leakage
 Static drop
 ~~~~~~~~~~~
 
-RESULTS_IR
+After the leakage recovery sign-off gave 2.62% (16.5 mV) on VDD and 3.12% (19.6 mV) on VSS on the base, at the same grid macro, and 1.99% and 2.95% in the west region (read from the check's per-node voltages). The recovery lowers only the standard cells' current, and the macros, at 73.92 of 90.60 mW, draw most of it. eco1 gave the same to 0.01 points, and so did eco2 (below).
 
 On the placed design the flow's own estimate (``make ir``, 3_3 database, timer's default activity, no clock tree) compared two changes of the grid with this build's placement, each from the same ``2_3_scan`` database:
 
@@ -123,7 +187,7 @@ On the placed design the flow's own estimate (``make ir``, 3_3 database, timer's
      - 6.66 mV (1.06%)
      - 25.6% and 14.8%
 
-The wider field straps gave no gain in that estimate, since the worst node moved; the denser feed grid more than halved the drop. The drop stays in ``signoff/pending`` at RESULTS_IR_FIGURE, and only a change of the power grid meets it: feed points at a 25 um pitch over the macro field.
+The wider field straps gave no gain in that estimate, since the worst node moved; the denser feed grid more than halved the drop. The drop stays in ``signoff/pending`` at 3.12%, and only a change of the power grid meets it: feed points at a 25 um pitch over the macro field.
 
 Part C: the strap share by the spacing table
 --------------------------------------------
@@ -154,4 +218,9 @@ Every layer and region stays within 30%. ``flow/pdn.tcl`` still says that a stra
 Not done or not checked
 -----------------------
 
-OPEN_LIST
+- The VSS drop and the idle share at SS stay open (``signoff/pending``), each after three attempts. Only the first attempt of each is laid out and signed off; the grid changes and the RVT clock tree were judged on scratch copies.
+- The four-thread build that Part A of the release 1.2 work asked for was not run again, so ``make model-check`` on a build at another thread count is still open (the ``csr_clk`` root buffer).
+- The base's own checks ran once, in the second start of ``make signoff``; its sign-off ran again alone after the out-of-memory killer stopped the first run at its last checks, when the ECOs' steps started beside it. eco2's first build used tie nets named as their cells and flop names without the database's escapes; the clock report and the scan shift check failed on it, and it was built again twice.
+- The leakage-fault target's first form depended on the closed database's stage and rebuilt the base's first stages in the build folder at 3 threads, after every database here was written (above). A later ``make`` in that folder rebuilds the base.
+- The leakage stage prints several hundred ``STA-0101`` warnings (``object 'NULL' not found``) on every database; their source was not traced.
+- ``--release`` was not run, since sign-off is open.

@@ -243,4 +243,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0 router markers; deck passes
      - 33,047 base, 33,072 ECO
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed ECO database of ``25_release_1_2`` drawn without fill by ``flow/picture.py`` (``make picture PICTURE_ODB=build/eco1/6_final.odb``), and ``eco1_routed.png`` the same database with its new cells in red (``make eco-picture``). ``clock_tree.png`` is the clock tree of ``19_release_1_1`` drawn by ``flow/clock_picture.py`` (``make clock-picture``) from ``build/rem/6_final.odb`` of that record.
+   * - ``26_eco2_power_at_ss``
+     - 7920497 to 02a8f2b in one clone: the base built at 0ff268f from an empty folder, then ``make signoff`` at 8 threads on the commits of the record, which kept the base's stages up to ``5_4_vt_swap``; eco2 built again twice after naming faults, and the base's sign-off run again after the out-of-memory killer stopped it
+     - GDS of the base, eco1 and eco2 with the leakage recovery, full sign-off: ``SIGNOFF OPEN rem`` and ``SIGNOFF OPEN rem_eco1`` (ir open), ``SIGNOFF FAIL rem_eco2`` (equiv); own checks 7 of 8 on each (idle power at SS)
+     - +5.4 ps base, +1.2 ps eco1, +1.3 ps eco2 (sign-off)
+     - 0
+     - +9.2 ps base, +13.0 ps eco1 and eco2 (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,068 base, 33,093 eco1, 33,094 eco2
+
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed eco2 database of ``26_eco2_power_at_ss`` drawn without fill by ``flow/picture.py`` (``make picture PICTURE_ODB=build/eco2/6_final.odb``), and ``eco2_routed.png`` the same database with eco2's cells in red (``make eco-picture ECO_NAME=eco2``). ``eco1_routed.png`` is the ECO database of ``25_release_1_2`` with eco1's cells in red. ``clock_tree.png`` is the clock tree of ``19_release_1_1`` drawn by ``flow/clock_picture.py`` (``make clock-picture``) from ``build/rem/6_final.odb`` of that record.
