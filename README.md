@@ -34,7 +34,7 @@ Release 1.0 (runs record `14_release_1_0_one_run`, 257.5 min) has its clock pin 
 
 Two clean builds of 885cdaa ran side by side (runs record `25_release_1_2`). The 8-thread build, `make signoff`, gave `SIGNOFF PASS` for the base and the ECO with every own check (`18 passed, 0 failed`). Its closing stage found nothing to repair on either database: hold +7.94 / +12.64 / +6.99 ps at SS, TT and FF on the base, setup +1.76 ps. The 4-thread build of the base routed differently and also needed no repair: hold +8.92 / +11.29 / +8.24 ps, setup +3.61 ps, as the closing stage read them. Its sign-off gave `SIGNOFF PASS rem: 27 passed` (setup +5.5 ps at SS, hold +8.92 / +11.29 / +8.24 ps at SS, TT and FF), and 7 of its 8 own checks passed (`8 passed, 1 failed`). It failed one own check, `make model-check`, by 0.1 ps, as record 22's 4-thread build did. The model's `csr_clk` latency at FF is 5.1 ps later than the block's, against 5.0 (below). Part A's two builds therefore do not both pass every own check, and the fix, a root buffer at the `csr_clk` pin, needs a new base. The 4-thread build's hold-phase route was also stopped once by the out-of-memory killer while the release build signed off, and was resumed from its stamped stages.
 
-Release 1.2 adds the register `DESC_DROP` as a functional ECO on the routed base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`). `make signoff` builds the base and then the ECO from a clean checkout and signs off both. In the release build the ECO took 22.6 min from the base's GDS to its own and routed only changed nets. It created 183 cells, renamed 3 registers in place and added 19 hold cells, so `cells_added` is 205 against 600. It rerouted 498 nets against 2,000 and moved no base cell. The read path takes a correction written by hand (`eco/desc_drop_fix.sv`), where copying its cones took 1,069 cells. The configuration registers keep their base names: the patch stores the banks in vectors named as the base's synthesis names their words. In record 24, with the banks named by bit, sign-off counted 2,083 renamed registers as added (2,288 in all; runs records `21_eco_import_trials`, `23_eco_desc_drop` and `25_release_1_2`). The interface specification describes release 1.2.
+Release 1.2 adds the register `DESC_DROP` as a functional ECO on the routed base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`). `make signoff` builds the base and then the ECO from a clean checkout and signs off both. In the release build the ECO took 22.6 min from the base's GDS to its own and routed only changed nets. It created 183 cells, renamed 3 registers in place and added 19 hold cells, so `cells_added` is 205 against 600. It rerouted 498 nets against 2,000 and moved no base cell. The read path takes a correction written by hand (`eco/desc_drop_fix.sv`), where copying its cones took 1,069 cells. The configuration registers keep their base names: the patch stores the banks in vectors named as the base's synthesis names their words. In record 24, with the banks named by bit, sign-off counted 2,083 renamed registers as added (2,288 in all; runs records `21_eco_import_trials`, `23_eco_desc_drop` and `25_release_1_2`). The interface specification describes the current build, eco2 on release 1.2.
 
 The figures below are those of the eco2 database of runs record `26_eco2_power_at_ss`, the current build; release 1.2's stand in record `25_release_1_2`, and release 1.1's in record `19_release_1_1` and in the second table.
 
