@@ -27,10 +27,11 @@ foreach instance [$block getInsts] {
 }
 
 # Core grid
-# Straps of both rails take about 15% of the M6 and M7 tracks, and 25%
-# of the M7 tracks over the west region, where most cells sit. A 0.544 um
-# M7 strap with its spacing covers 10 tracks of 0.064 um, so a pair every
-# 8.576 um is 15% and every 5.12 um is 25%.
+# Straps of both rails take about 16% of the M6 and 19% of the M7
+# tracks, and 28% of the M7 tracks over the west region, where most cells
+# sit. A 0.544 um M7 strap with the spacing table's 0.072 um covers 11
+# tracks of 0.064 um, so a pair every 8.576 um takes 16% and every
+# 5.12 um 28%.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
