@@ -1,5 +1,5 @@
 diff --git a/rtl/rem_csr.sv b/rtl/rem_csr.sv
-index 1312a27..da2fe0b 100644
+index 1312a27..937b9b6 100644
 --- a/rtl/rem_csr.sv
 +++ b/rtl/rem_csr.sv
 @@ -91,7 +91,6 @@ module rem_csr (
@@ -25,7 +25,7 @@ index 1312a27..da2fe0b 100644
              port_state <= PORT_IDLE;
            end
          end
-@@ -124,6 +121,19 @@ module rem_csr (
+@@ -124,6 +121,29 @@ module rem_csr (
      end
    end
  
@@ -33,12 +33,22 @@ index 1312a27..da2fe0b 100644
 +  always_ff @(posedge csr_clk or posedge csr_rst) begin
 +    if (csr_rst) begin
 +      csr_ack <= 1'b0;
-+    end else if (port_state == PORT_WAIT) begin
-+      if (ack_seen) begin
-+        csr_ack <= 1'b1;
-+      end
-+    end else if (port_state != PORT_IDLE && !req_seen) begin
-+      csr_ack <= 1'b0;
++    end else begin
++      // decoded as in the state machine's block, which keeps port_state one-hot in synthesis
++      case (port_state)
++        PORT_IDLE: begin
++        end
++        PORT_WAIT: begin
++          if (ack_seen) begin
++            csr_ack <= 1'b1;
++          end
++        end
++        default: begin
++          if (!req_seen) begin
++            csr_ack <= 1'b0;
++          end
++        end
++      endcase
 +    end
 +  end
 +
@@ -104,18 +114,19 @@ index 3d0135b..c1f58a7 100644
      end
    end
 diff --git a/rtl/rem_reader.sv b/rtl/rem_reader.sv
-index a7ebff1..171fd8b 100644
+index a7ebff1..3e33e09 100644
 --- a/rtl/rem_reader.sv
 +++ b/rtl/rem_reader.sv
-@@ -55,7 +55,6 @@ module rem_reader
+@@ -55,7 +55,7 @@ module rem_reader
      logic [8:0] next_addr;
      logic [8:0] expected;
      logic       out_valid;
 -    logic       port_valid;
++    logic       port_valid;  // unused; keeps the fields' bit positions
      logic       port_last;
      logic [7:0] port_user;
      logic [1:0] spare_valid;
-@@ -162,7 +161,16 @@ module rem_reader
+@@ -162,7 +162,16 @@ module rem_reader
    assign start_absent = rst ? 2'b00 : {prefetched, started_keep};
  
    always_ff @(posedge clk) begin
@@ -133,7 +144,7 @@ index a7ebff1..171fd8b 100644
    end
  
    // status
-@@ -247,6 +255,7 @@ module rem_reader
+@@ -247,6 +256,7 @@ module rem_reader
      // Branch 1 is taken with txL_tready high, branch 0 with it low. Reset is folded into both so that it
      // adds no gate behind the select.
      layer_state_t state_next [2];
@@ -141,16 +152,17 @@ index a7ebff1..171fd8b 100644
      logic [127:0] data_next [2];
      logic [127:0] spare_next [2][2];
      layer_state_t state;
-@@ -278,7 +287,7 @@ module rem_reader
+@@ -278,7 +288,8 @@ module rem_reader
          branch.next_addr = rewind ? expected : (issue ? next_addr + 9'd1 : (last_leaving ? 9'd0 : next_addr));
          branch.expected = accept ? expected + 9'd1 : (last_leaving ? 9'd0 : expected);
          branch.out_valid = count != 2'd0;
 -        branch.port_valid = started && count != 2'd0;
++        branch.port_valid = 1'b0;
 +        port_valid_next[b] = started && count != 2'd0;
          branch.spare_valid = {count == 2'd3, count[1]};
  
          // queue of output register and spares after the departure, the arrival behind it
-@@ -325,6 +334,15 @@ module rem_reader
+@@ -325,6 +336,15 @@ module rem_reader
        port_data <= tx_tready[l] ? data_next[1] : data_next[0];
      end
  
@@ -166,7 +178,7 @@ index a7ebff1..171fd8b 100644
      // The spares are used only while the layer reads, so they sit on the read clock.
      always_ff @(posedge gclk[l]) begin
        spare_data[0] <= tx_tready[l] ? spare_next[1][0] : spare_next[0][0];
-@@ -336,7 +354,6 @@ module rem_reader
+@@ -336,7 +356,6 @@ module rem_reader
      assign next_addr = state.next_addr;
      assign expected = state.expected;
      assign out_valid = state.out_valid;
