@@ -69,6 +69,13 @@ proc cell_slack {cell} {
   return $worst
 }
 
+# A port's pin has no net in the timer (NULL); the pin beside it on the
+# path reaches the same net
+proc net_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
 proc swap_to {cell master} {
   replace_cell $cell [lindex [get_lib_cells */$master] 0]
 }
@@ -126,13 +133,13 @@ foreach floor $floors {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set cells [get_cells -quiet -of_objects $pin]
-        set net [get_nets -quiet -of_objects $pin]
+        set net [net_of $pin]
         if {$net ne ""} {
           lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
         }
         foreach cell [get_cells -quiet -of_objects $pin] {
           foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-            set side [get_nets -quiet -of_objects $input]
+            set side [net_of $input]
             if {$side eq ""} {
               continue
             }
@@ -164,7 +171,7 @@ foreach floor $floors {
   dict for {name entry} $round {
     set cell [lindex $entry 0]
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-      set net [get_nets -quiet -of_objects $pin]
+      set net [net_of $pin]
       if {$net eq "" || ![dict exists $round $name]} {
         continue
       }
