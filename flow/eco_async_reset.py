@@ -11,7 +11,7 @@
 # DFFASRHQNx1 under the patched netlist's name, with the same clock, data
 # and output nets. The data cone keeps its synchronous reset term, which
 # the asynchronous reset makes redundant. The scan chain closes over the
-# flop, and a local inverter on the nearest net of the synchronizer's
+# flop through a buffer in its place, and a local inverter on the nearest net of the synchronizer's
 # buffer tree drives the reset pin. Where the flop stores the inverse of
 # the port, its set pin takes that role.
 import os
@@ -27,6 +27,7 @@ PREFIX = "eco2_"
 FLOP = "DFFASRHQNx1_ASAP7_75t_L"
 INVERTER = "INVx1_ASAP7_75t_L"
 TIE = "TIEHIx1_ASAP7_75t_L"
+BUFFER = "BUFx2_ASAP7_75t_L"
 report_lines = []
 
 
@@ -124,7 +125,7 @@ db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["ECO_BASE_DB"])
 block = db.getChip().getBlock()
 masters = {master.getName(): master for library in db.getLibs() for master in library.getMasters()}
-for kind in (FLOP, INVERTER, TIE):
+for kind in (FLOP, INVERTER, TIE, BUFFER):
     if kind not in masters:
         fail(f"no master {kind}")
 edits = []
@@ -237,7 +238,9 @@ for index, port in enumerate(sorted(targets)):
     # more, so reset clears it; otherwise set does.
     assert_pin, hold_pin = ("RESETN", "SETN") if inversions % 2 == 1 else ("SETN", "RESETN")
 
-    # Scan chain over the flop
+    # Scan chain over the flop, through a buffer in its place: the scan-in
+    # net keeps a load where the flop's pin was, and the wire on to the
+    # next scan input keeps a driver of its own, not a functional output.
     bypass = []
     if old.getMaster().getName().startswith("SDFH"):
         scan_in = old.findITerm("SI").getNet()
@@ -246,12 +249,23 @@ for index, port in enumerate(sorted(targets)):
         bypass = [load for load in nets["QN"].getITerms() if load.isInputSignal() and scan_only(load)]
         if len(bypass) != 1:
             fail(f"{old_name}: {len(bypass)} scan loads on its output, not one")
+        scan_buffer = f"{PREFIX}scan_buffer_{index}"
+        scan_net = f"{PREFIX}scan_{index}"
+        edits.append(f"eco_instance {BUFFER} {quoted(scan_buffer)}")
+        edits.append(f"eco_net {quoted(scan_net)}")
+        edits.append(f"eco_connect {quoted(scan_buffer)} A {quoted(scan_in.getName())}")
+        edits.append(f"eco_connect {quoted(scan_buffer)} Y {quoted(scan_net)}")
+        edits.append(f"eco_place {quoted(scan_buffer)} {x} {y}")
+        created.append(scan_buffer)
         # Made here too, so that a later flop of the same chain sees it
+        net = odb.dbNet_create(block, scan_net)
+        if net is None:
+            fail(f"cannot create net {scan_net}")
         for load in bypass:
             edits.append(f"eco_disconnect {quoted(load.getInst().getName())} {load.getMTerm().getName()} {quoted(nets['QN'].getName())}")
-            edits.append(f"eco_connect {quoted(load.getInst().getName())} {load.getMTerm().getName()} {quoted(scan_in.getName())}")
+            edits.append(f"eco_connect {quoted(load.getInst().getName())} {load.getMTerm().getName()} {quoted(scan_net)}")
             load.disconnect()
-            load.connect(scan_in)
+            load.connect(net)
 
     # The flop rebuilt, its name escaped as the database holds netlist names
     edits.append(f"eco_remove {quoted(old_name)}")
@@ -293,7 +307,7 @@ for index, port in enumerate(sorted(targets)):
     created.append(new_name)
     say(f"{port}: {old_name} ({old.getMaster().getName()}) to {new_name} ({FLOP}), {assert_pin} from "
         f"{net.getName()} at {distance(net, x, y) / 1000:.1f} um{' through an inverter' if polarity % 2 == 0 else ''}, "
-        f"scan chain closed over it at {' '.join(load.getInst().getName() + '/' + load.getMTerm().getName() for load in bypass) or 'no chain'}")
+        f"scan chain closed over it through a buffer at {' '.join(load.getInst().getName() + '/' + load.getMTerm().getName() for load in bypass) or 'no chain'}")
 
 say(f"{len(removed)} flops rebuilt, {len(created)} cells created")
 
