@@ -253,4 +253,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0 router markers; deck passes
      - 33,068 base, 33,093 eco1, 33,094 eco2
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed eco2 database of ``26_eco2_power_at_ss`` drawn without fill by ``flow/picture.py`` (``make picture PICTURE_ODB=build/eco2/6_final.odb``), and ``eco2_routed.png`` the same database with eco2's cells in red (``make eco-picture ECO_NAME=eco2``). ``eco1_routed.png`` is the ECO database of ``25_release_1_2`` with eco1's cells in red. ``clock_tree.png`` is the clock tree of ``19_release_1_1`` drawn by ``flow/clock_picture.py`` (``make clock-picture``) from ``build/rem/6_final.odb`` of that record.
+   * - ``27_eco2_names_clean_build``
+     - 5b9fba7 to 0bdac10 in one clone: the base built from an empty folder at 5b9fba7, then ``make signoff`` at 8 threads at 9e7a17a, which kept the base's stages; eco2 built again from its edit script at 0bdac10 and signed off again
+     - GDS of the base, eco1 and eco2, full sign-off: ``SIGNOFF OPEN`` on all three (ir open); own checks 7 of 8 on each (idle power at SS)
+     - +1.9 ps base, +1.3 ps eco1, +1.8 ps eco2 (sign-off)
+     - 0
+     - +12.8 ps on each (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,047 base, 33,072 eco1, 33,074 eco2
+
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed eco2 database of ``27_eco2_names_clean_build`` drawn without fill by ``flow/picture.py`` (``make picture PICTURE_ODB=build/eco2/6_final.odb``), and ``eco2_routed.png`` the same database with eco2's cells in red (``make eco-picture ECO_NAME=eco2``). ``eco1_routed.png`` is the ECO database of ``25_release_1_2`` with eco1's cells in red. ``clock_tree.png`` is the clock tree of ``19_release_1_1`` drawn by ``flow/clock_picture.py`` (``make clock-picture``) from ``build/rem/6_final.odb`` of that record.
