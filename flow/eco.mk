@@ -7,7 +7,7 @@
 # leakage recovery, fill and GDS. ECO_NAME selects the ECO (make eco-final
 # ECO_NAME=eco2).
 #   eco1: descriptor drop, on the base
-#   eco2: handshake outputs on the asynchronous reset, on eco1
+#   eco2: handshake outputs gated by their reset, on eco1
 
 ECO_NAME := eco1
 ECO_BUILD := build/$(ECO_NAME)
@@ -16,7 +16,7 @@ ECO_PATCHES := eco/desc_drop.patch
 ECO_BASE := $(BUILD)/5_5_close
 ECO_BASE_TARGET := route
 else ifeq ($(ECO_NAME),eco2)
-ECO_PATCHES := eco/desc_drop.patch eco/reset_assert_test.patch eco/reset_assert_rtl.patch
+ECO_PATCHES := eco/desc_drop.patch eco/reset_assert_test.patch eco/reset_gate_rtl.patch
 ECO_BASE := build/eco1/5_5_close
 ECO_BASE_TARGET := eco1-close
 else
@@ -83,15 +83,15 @@ else
 eco1-close:
 	$(MAKE) --no-print-directory build/eco1/5_5_close.odb ECO_NAME=eco1
 
-# The handshake registers rebuilt on the asynchronous reset, as an edit
+# The handshake outputs gated by their reset synchronizer, as an edit
 # script, and the patched netlist with the database's numbered registers
 $(ECO_BUILD)/7_0_edits.tcl: eco-synth $(ECO_BASE_TARGET)
-	$(call stage,$@,$(ECO_BASE).odb $(ECO_BUILD)/1_synth.v build/eco1/1_synth_renamed.v flow/eco_async_reset.py flow/eco_netlist.py $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
+	$(call stage,$@,$(ECO_BASE).odb $(ECO_BUILD)/1_synth.v build/eco1/1_synth_renamed.v flow/eco_reset_gate.py flow/eco_netlist.py $(PLATFORM_COPY)/.inputs.sha256,$(FLOW_SETTINGS),\
 	  mkdir -p $(ECO_BUILD)/reports && \
 	  ECO_BASE_DB=$(ECO_BASE).odb ECO_NETLIST=$(ECO_BUILD)/1_synth.v ECO_PREVIOUS_NETLIST=build/eco1/1_synth_renamed.v \
 	  ECO_RENAMED_NETLIST=$(ECO_BUILD)/1_synth_renamed.v \
 	  ECO_EDITS=$@ ECO_REPORT=$(ECO_BUILD)/reports/eco_import.rpt \
-	  $(OPENROAD) -no_init -python -exit flow/eco_async_reset.py > $(ECO_BUILD)/logs/eco_import.log 2>&1 || \
+	  $(OPENROAD) -no_init -python -exit flow/eco_reset_gate.py > $(ECO_BUILD)/logs/eco_import.log 2>&1 || \
 	  { tail -5 $(ECO_BUILD)/logs/eco_import.log; exit 1; })
 endif
 

@@ -21,7 +21,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_netlist import Netlist  # noqa: E402
+from eco_netlist import Netlist, pair_numbered, write_renamed  # noqa: E402
 
 PREFIX = "eco2_"
 FLOP = "DFFASRHQNx1_ASAP7_75t_L"
@@ -311,120 +311,13 @@ for index, port in enumerate(sorted(targets)):
 
 say(f"{len(removed)} flops rebuilt, {len(created)} cells created")
 
-# Numbered registers
-# Synthesis numbers a few registers (_75709_), and the numbers move with
-# any change elsewhere. Each numbered register of the patched netlist
-# takes the number of the register of the netlist that the database was
-# built from with the same cell, clock and leaves in its data cone
-# (ports, named registers, clock gates, macros); a register paired so
-# names its cone's leaf in the next round. A register left without a
-# unique counterpart stops the script. The patched netlist is written
-# with those numbers as the ECO's synthesized netlist.
-previous = Netlist(os.environ["ECO_PREVIOUS_NETLIST"])
-
-
-def is_numbered(name):
-    return re.fullmatch(r"_\d+_", name) is not None
-
-
-def numbered(source):
-    return sorted((name for name, (kind, _, _) in source.cells.items()
-                   if is_numbered(name) and kind.startswith(("DFF", "SDF"))), key=lambda name: int(name.strip("_")))
-
-
-def output_pin(pin):
-    return pin in ("Y", "QN", "H", "L", "GCLK") or pin.startswith("rd_out")
-
-
-def driver_map(source):
-    found = {}
-    for name, (kind, pins, _) in source.cells.items():
-        for pin, bits in pins.items():
-            if output_pin(pin):
-                for bit in bits:
-                    found[bit] = (name, pin)
-    return found
-
-
-def cone_leaves(source, source_drivers, bit, label):
-    """Leaves of a bit's combinational cone, each cell leaf under the name that label gives"""
-    leaves = set()
-    seen = set()
-    pending = [bit]
-    while pending:
-        bit = pending.pop()
-        if bit in seen:
-            continue
-        seen.add(bit)
-        if bit not in source_drivers:
-            leaves.add(bit)
-            continue
-        name, pin = source_drivers[bit]
-        kind, pins, _ = source.cells[name]
-        if kind.startswith(("DFF", "SDF", "ICG", "TIE")) or not kind.endswith(("_L", "_R", "_SL")):
-            leaves.add(f"{label(name)}:{pin}")
-            continue
-        for other, bits in pins.items():
-            if not output_pin(other):
-                pending.extend(bits)
-    return frozenset(leaves)
-
-
-def pair_numbered():
-    sources = {"patched": netlist, "previous": previous}
-    maps = {side: driver_map(source) for side, source in sources.items()}
-    loose = {side: numbered(source) for side, source in sources.items()}
-    if len(loose["patched"]) != len(loose["previous"]):
-        fail(f"{len(loose['patched'])} numbered registers against {len(loose['previous'])} in "
-             f"{os.environ['ECO_PREVIOUS_NETLIST']}")
-    paired = {}
-    while True:
-        keys = {}
-        for side, source in sources.items():
-            names = set(paired) if side == "patched" else set(paired.values())
-
-            def label(name, side=side, names=names):
-                if not is_numbered(name):
-                    return name
-                if name in names:
-                    return paired[name] if side == "patched" else name
-                return "numbered"
-
-            keys[side] = {}
-            for name in loose[side]:
-                if name in names:
-                    continue
-                kind, pins, _ = source.cells[name]
-                key = (kind, pins["CLK"][0], cone_leaves(source, maps[side], pins["D"][0], label))
-                keys[side].setdefault(key, []).append(name)
-        found = 0
-        for key, names in keys["patched"].items():
-            if len(names) == 1 and len(keys["previous"].get(key, [])) == 1:
-                paired[names[0]] = keys["previous"][key][0]
-                found += 1
-        if not found:
-            break
-    left = [name for name in loose["patched"] if name not in paired]
-    if left:
-        fail(f"numbered registers without a unique counterpart in {os.environ['ECO_PREVIOUS_NETLIST']}: {left}")
-    return paired
-
-
-renames = pair_numbered()
+# Numbered registers, paired by flow/eco_netlist.py; the patched netlist
+# is written with the database's numbers as the ECO's synthesized netlist.
+renames, left = pair_numbered(netlist, Netlist(os.environ["ECO_PREVIOUS_NETLIST"]))
+if left:
+    fail(f"numbered registers without a unique counterpart in {os.environ['ECO_PREVIOUS_NETLIST']}: {left}")
 paired_count = len(renames)
-for name in netlist.cells:
-    if name in renames.values() and name not in renames:
-        renames[name] = f"{name}patched"
-instance = re.compile(r"^(\s+\S+\s+)(\\\S+ |\S+)(\s*\()", re.M)
-
-
-def renamed(match):
-    name = match.group(2).strip().lstrip("\\")
-    return f"{match.group(1)}\\{renames[name]} {match.group(3)}" if name in renames else match.group(0)
-
-
-with open(os.environ["ECO_RENAMED_NETLIST"], "w") as handle:
-    handle.write(instance.sub(renamed, open(os.environ["ECO_NETLIST"]).read()))
+write_renamed(os.environ["ECO_NETLIST"], os.environ["ECO_RENAMED_NETLIST"], netlist.cells, renames)
 say(f"{paired_count} numbered registers take the database's numbers in {os.environ['ECO_RENAMED_NETLIST']}")
 with open(os.environ["ECO_EDITS"], "w") as handle:
     handle.write("# Generated by flow/eco_async_reset.py from the ECO's base database and patched netlist. Do not edit.\n")

@@ -492,3 +492,114 @@ class Bdd:
         expression = expression.replace("1'b1", "ONE").replace("1'b0", "ZERO")
         terms["ONE"], terms["ZERO"] = Term(1), Term(0)
         return eval(expression, terms).index
+
+
+# Numbered registers
+# Synthesis numbers a few registers (_75709_), and the numbers move with
+# any change elsewhere. Each numbered register of the patched netlist
+# takes the number of the register of the netlist that the database was
+# built from with the same cell, clock and leaves in its data cone
+# (ports, named registers, clock gates, macros); a register paired so
+# names its cone's leaf in the next round.
+def _output_pin(pin):
+    return pin in ("Y", "QN", "H", "L", "GCLK") or pin.startswith("rd_out")
+
+
+def _is_numbered(name):
+    return re.fullmatch(r"_\d+_", name) is not None
+
+
+def _numbered(source):
+    return sorted((name for name, (kind, _, _) in source.cells.items()
+                   if _is_numbered(name) and kind.startswith(("DFF", "SDF"))), key=lambda name: int(name.strip("_")))
+
+
+def _driver_map(source):
+    found = {}
+    for name, (kind, pins, _) in source.cells.items():
+        for pin, bits in pins.items():
+            if _output_pin(pin):
+                for bit in bits:
+                    found[bit] = (name, pin)
+    return found
+
+
+def _cone_leaves(source, source_drivers, bit, label):
+    """Leaves of a bit's combinational cone, each cell leaf under the name that label gives"""
+    leaves = set()
+    seen = set()
+    pending = [bit]
+    while pending:
+        bit = pending.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        if bit not in source_drivers:
+            leaves.add(bit)
+            continue
+        name, pin = source_drivers[bit]
+        kind, pins, _ = source.cells[name]
+        if kind.startswith(("DFF", "SDF", "ICG", "TIE")) or not kind.endswith(("_L", "_R", "_SL")):
+            leaves.add(f"{label(name)}:{pin}")
+            continue
+        for other, bits in pins.items():
+            if not _output_pin(other):
+                pending.extend(bits)
+    return frozenset(leaves)
+
+
+def pair_numbered(patched, previous):
+    """Numbered registers of patched paired with those of previous; the second
+    value lists those of patched without a unique counterpart, or a count
+    mismatch as a string."""
+    sources = {"patched": patched, "previous": previous}
+    maps = {side: _driver_map(source) for side, source in sources.items()}
+    loose = {side: _numbered(source) for side, source in sources.items()}
+    if len(loose["patched"]) != len(loose["previous"]):
+        return {}, f"{len(loose['patched'])} numbered registers against {len(loose['previous'])}"
+    paired = {}
+    while True:
+        keys = {}
+        for side, source in sources.items():
+            names = set(paired) if side == "patched" else set(paired.values())
+
+            def label(name, side=side, names=names):
+                if not _is_numbered(name):
+                    return name
+                if name in names:
+                    return paired[name] if side == "patched" else name
+                return "numbered"
+
+            keys[side] = {}
+            for name in loose[side]:
+                if name in names:
+                    continue
+                kind, pins, _ = source.cells[name]
+                key = (kind, pins["CLK"][0], _cone_leaves(source, maps[side], pins["D"][0], label))
+                keys[side].setdefault(key, []).append(name)
+        found = 0
+        for key, names in keys["patched"].items():
+            if len(names) == 1 and len(keys["previous"].get(key, [])) == 1:
+                paired[names[0]] = keys["previous"][key][0]
+                found += 1
+        if not found:
+            break
+    return paired, [name for name in loose["patched"] if name not in paired]
+
+
+def write_renamed(source_path, output_path, cells, paired):
+    """The netlist at source_path with its paired registers under their
+    counterparts' numbers; a cell that already holds such a number moves
+    aside under NUMBERpatched."""
+    renames = dict(paired)
+    for name in cells:
+        if name in paired.values() and name not in paired:
+            renames[name] = f"{name}patched"
+    instance = re.compile(r"^(\s+\S+\s+)(\\\S+ |\S+)(\s*\()", re.M)
+
+    def renamed(match):
+        name = match.group(2).strip().lstrip("\\")
+        return f"{match.group(1)}\\{renames[name]} {match.group(3)}" if name in renames else match.group(0)
+
+    with open(output_path, "w") as handle:
+        handle.write(instance.sub(renamed, open(source_path).read()))

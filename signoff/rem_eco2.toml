@@ -16,7 +16,7 @@ power_from = "workload_from_ns"
 [frozen]
 start = "build/eco1/5_5_close.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the routed descriptor drop ECO: the handshake registers are rebuilt as flops with an asynchronous reset, and their inverters and tie cells are placed around the locked cells"
+reason = "a functional ECO on the routed descriptor drop ECO: each handshake output passes a NOR2 of its register and the reset, placed with its buffers and reset inverters around the locked cells"
 
 # at most 600 new cells and 2,000 rerouted nets
 [[goal]]

@@ -144,13 +144,56 @@ foreach instance [$block getInsts] {
     lappend scan_flops $instance
   }
 }
+# Storage outside the chains
+# Only a reset synchronizer's flops may stay out of scan. Such a flop has
+# an asynchronous pin that a raw reset port drives through buffers and
+# inverters; every other storage cell is a functional register that the
+# chains cannot load or capture.
+set reset_ports {rst_n csr_rst_n}
+
+proc input_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [polarity [[$driver getMaster] getName]] < 0} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
 set other_flops 0
+set functional_outside 0
 foreach instance [$block getInsts] {
-  if {[regexp {^(DFF|DHL|DLL)} [[$instance getMaster] getName]]} {
-    incr other_flops
+  set master_name [[$instance getMaster] getName]
+  if {![regexp {^(DFF|DHL|DLL)} $master_name]} {
+    continue
+  }
+  incr other_flops
+  set from_reset_port 0
+  foreach pin {RESETN SETN} {
+    set iterm [$instance findITerm $pin]
+    if {$iterm ne "NULL" && [input_port [$iterm getNet]] in $reset_ports} {
+      set from_reset_port 1
+    }
+  }
+  if {!$from_reset_port} {
+    incr functional_outside
+    fail "[$instance getName] ($master_name) is a storage cell outside the chains and no reset synchronizer's flop"
   }
 }
-puts "scan_chains: [llength $scan_flops] scan flops, $other_flops storage cells outside scan"
+puts "scan_chains: [llength $scan_flops] scan flops, $other_flops storage cells outside scan,\
+  $functional_outside of them functional"
 
 # Chains
 # A chain is followed hop by hop from its input port. Every hop must end

@@ -32,12 +32,14 @@ scan-shift:
 	$(call scan_shift,$(SCAN_DATABASE),$(SCAN_SHIFT_OUT))
 
 # Planted faults
-# A cut chain must fail the trace, and a flop that leaves shift mode must
-# fail the simulation while its chain still traces as complete.
+# A cut chain must fail the trace, a flop that leaves shift mode must
+# fail the simulation while its chain still traces as complete, and a
+# plain flop beside the chains must fail the trace as a functional
+# register outside scan.
 scan-shift-fault:
 	test -f $(SCAN_DATABASE) || { echo "scan_shift: FAIL no database $(SCAN_DATABASE)"; exit 1; }
 	rm -rf $(SCAN_SHIFT_FAULT) && mkdir -p $(SCAN_SHIFT_FAULT)
-	for fault in scan_chain_cut scan_enable_cut; do \
+	for fault in scan_chain_cut scan_enable_cut scan_register_outside; do \
 	  FAULT_DATABASE=$(abspath $(SCAN_DATABASE)) FAULT_OUTPUT=$(abspath $(SCAN_SHIFT_FAULT))/$$fault.odb \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(SCAN_SHIFT_FAULT)/$$fault.log \
 	    tests/cases/$$fault.tcl > /dev/null; \
@@ -52,4 +54,8 @@ scan-shift-fault:
 	  SCAN_SHIFT_OUT=$(SCAN_SHIFT_FAULT)/scan_enable_cut > $(SCAN_SHIFT_FAULT)/scan_enable_cut.run.log 2>&1
 	grep -q '^scan_chains: PASS' $(SCAN_SHIFT_FAULT)/scan_enable_cut/chains.log
 	grep '^scan_shift: .*FAIL' $(SCAN_SHIFT_FAULT)/scan_enable_cut/simulation.log
-	@echo "scan_shift: PASS both planted faults fail the check"
+	! $(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(SCAN_SHIFT_FAULT)/scan_register_outside.odb \
+	  SCAN_SHIFT_OUT=$(SCAN_SHIFT_FAULT)/scan_register_outside > $(SCAN_SHIFT_FAULT)/scan_register_outside.run.log 2>&1
+	grep '^scan_chains: FAIL scan_register_outside_flop .* storage cell outside the chains' \
+	  $(SCAN_SHIFT_FAULT)/scan_register_outside/chains.log
+	@echo "scan_shift: PASS the three planted faults fail the check"
