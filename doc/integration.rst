@@ -8,7 +8,7 @@ Every figure below comes from the release build of release 1.1, commit 197decd (
 ECO 2
 -----
 
-ECO 2 (runs record ``27_eco2_names_clean_build``, on release 1.2's routed database) changes no pin. Every ready, ``tx_pending``, every ``txL_tvalid`` and ``csr_ack`` is now low from the assertion of its reset, before any clock edge, so the chip may rely on no transfer completing at an edge while ``rst_n`` or ``csr_rst_n`` is low. The twelve registers behind those outputs are flops with an asynchronous reset and have left the scan chains, which close over each of them through a buffer in its place: the 17 chains hold 14,540 scan flops, 12 fewer than in release 1.2 (14,552), and 16 storage cells are outside scan (``make scan-shift`` on the eco2 database of record 27). Their reset release is timed as recovery and removal against their own clock. The power targets are now judged at SS (below), and most data cells are RVT after the leakage recovery of every database, so the Liberty models and the GDS hold the RVT cells.
+ECO 2 (runs record ``28_eco2_reset_gate``, on release 1.2's routed database) changes no pin. Every ready, ``tx_pending``, every ``txL_tvalid`` and ``csr_ack`` is now low from the assertion of its reset, before any clock edge, so the chip may rely on no transfer completing at an edge while ``rst_n`` or ``csr_rst_n`` is low. Each of these twelve outputs is its register gated by the reset synchronizer's output, a NOR2 of the register's inverted output and the reset, which is the one gate between the register and the pin; a falling ``rst_n`` reaches them through the synchronizer's flop without a clock edge, within 528 ps of the pin at SS and 353 ps at FF, and a falling ``csr_rst_n`` takes ``csr_ack`` low within 439 ps at SS (the timer with asynchronous set and clear arcs enabled, which sign-off leaves off, on the eco2 database of record 28 and the flow's extraction). Every register stays on its scan chain: the 17 chains hold 14,552 scan flops, as in release 1.2, and the only storage cells outside scan are the four flops of the two reset synchronizers (``make scan-shift`` on the eco2 database of record 28). The power targets are judged at SS (below), and most data cells are RVT after the leakage recovery of every database, so the Liberty models and the GDS hold the RVT cells.
 
 Release 1.2
 -----------
@@ -217,7 +217,7 @@ Both clocks must run during a reset. In functional mode ``test_mode`` and ``scan
 Scan chains
 -----------
 
-The block has 17 chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. They shift at 100 MHz and never mix clocks, so no lockup latch is needed between them at the top. The ASAP7 scan flop has only an inverted output, so a chain with an odd number of inversions delivers the complement of what was shifted in.
+The block has 17 chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``. They shift at 100 MHz and never mix clocks, so no lockup latch is needed between them at the top. The ASAP7 scan flop has only an inverted output, so a chain with an odd number of inversions delivers the complement of what was shifted in. Every functional register is on a chain; only the four flops of the reset synchronizers are not.
 
 .. list-table::
    :header-rows: 1

@@ -253,7 +253,7 @@ Hold is repaired with the flow constraints, which leave ``scan_en`` and ``test_m
 Resets
 ------
 
-``rst_n`` and ``csr_rst_n`` each pass their own ``rem_reset_sync`` (asserted asynchronously, released after two flops) and then reset every register of their domain synchronously, since ASAP7 has no scan flop with an asynchronous reset. The exceptions are the twelve registers that drive a handshake output: every ready, ``tx_pending``, every ``txL_tvalid`` and ``csr_ack``. They take the synchronizer's output as an asynchronous reset, so that each of these outputs is low from the assertion of its reset, before any clock edge and at power-up, and no transfer completes at an edge while the logic behind it is in reset. They are DFFASRHQNx1 flops outside the scan chains, which close over them, and their reset release is timed as recovery and removal against their own clock. Only the reset synchronizers see a raw reset. They come in through the second ECO (``eco/reset_assert_rtl.patch``), on the routed database of release 1.2. The minimum lengths, 16 ``clk`` cycles and 4 ``csr_clk`` cycles, cover the two synchronizer flops, the gate latch and one reset edge with margin, and for ``csr_rst_n`` the core side of the handshake seeing the request fall.
+``rst_n`` and ``csr_rst_n`` each pass their own ``rem_reset_sync`` (asserted asynchronously, released after two flops) and then reset every register of their domain synchronously, since ASAP7 has no scan flop with an asynchronous reset. Only the reset synchronizers see a raw reset, and their four flops are the only storage cells outside the scan chains. The twelve outputs that can complete a handshake (every ready, ``tx_pending``, every ``txL_tvalid`` and ``csr_ack``) are each their register gated by the synchronizer's output, for ``desc_ready`` the register AND NOT ``rst``, so that each is low from the assertion of its reset, before any clock edge and at power-up, and no transfer completes at an edge while the logic behind it is in reset. In the layout that gate is a NOR2 of the register's inverted output and the nearest net of the synchronizer's buffer tree, the one gate between the register and the pin; the core reads the register itself, whose synchronous reset is unchanged. The path from the synchronizer's flop through the gate to the pin is timed against the output budget like the register's own. The assertion's path from the raw reset pin through the synchronizer flop's asynchronous pin is not timed, since the timer does not follow asynchronous set and clear arcs by default; the integration notes give its delay. The gates come in through the second ECO (``eco/reset_gate_rtl.patch``), on the routed database of release 1.2. The minimum lengths, 16 ``clk`` cycles and 4 ``csr_clk`` cycles, cover the two synchronizer flops, the gate latch and one reset edge with margin, and for ``csr_rst_n`` the core side of the handshake seeing the request fall.
 
 Modes and scan
 --------------

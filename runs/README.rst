@@ -263,4 +263,14 @@ One row per run that decided something. Setup is at SS and hold at FF. Up to ``0
      - 0 router markers; deck passes
      - 33,047 base, 33,072 eco1, 33,074 eco2
 
-Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed eco2 database of ``27_eco2_names_clean_build`` drawn without fill by ``flow/picture.py`` (``make picture PICTURE_ODB=build/eco2/6_final.odb``), and ``eco2_routed.png`` the same database with eco2's cells in red (``make eco-picture ECO_NAME=eco2``). ``eco1_routed.png`` is the ECO database of ``25_release_1_2`` with eco1's cells in red. ``clock_tree.png`` is the clock tree of ``19_release_1_1`` drawn by ``flow/clock_picture.py`` (``make clock-picture``) from ``build/rem/6_final.odb`` of that record.
+   * - ``28_eco2_reset_gate``
+     - ea286af in one clean clone with an empty build folder: one ``make signoff`` at 8 threads built the base, eco1 and eco2 and ran every sign-off and own check; eco2's sign-off, stopped by the out-of-memory killer, ran again alone at 4 threads on the same database
+     - GDS of the base, eco1 and eco2, full sign-off: ``SIGNOFF OPEN rem`` (26 passed), ``SIGNOFF OPEN rem_eco1`` (27 passed), ``SIGNOFF OPEN rem_eco2`` (27 passed) (ir open); own checks 6 of 8 on each (idle power at SS, ``model-check``)
+     - +3.4 ps base, +2.8 ps eco1, +2.9 ps eco2 (sign-off)
+     - 0
+     - +12.8 ps on each (sign-off)
+     - 0
+     - 0 router markers; deck passes
+     - 33,067 base, 33,091 eco1, 33,094 eco2
+
+Areas include the 23,194 um2 of the 18 macros. ``placed.png`` is the placed design of ``03_placement``. ``routed.png`` is the routed eco2 database of ``28_eco2_reset_gate`` drawn without fill by ``flow/picture.py`` (``make picture PICTURE_ODB=build/eco2/6_final.odb``), and ``eco2_routed.png`` the same database with eco2's cells in red (``make eco-picture ECO_NAME=eco2``). ``eco1_routed.png`` is the ECO database of ``25_release_1_2`` with eco1's cells in red. ``clock_tree.png`` is the clock tree of ``19_release_1_1`` drawn by ``flow/clock_picture.py`` (``make clock-picture``) from ``build/rem/6_final.odb`` of that record.

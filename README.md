@@ -4,7 +4,7 @@ Caminha-REM is the resource-element mapper and grid assembler of a 5G distribute
 
 ![layout without fill](runs/routed.png)
 
-The picture is the routed eco2 database of runs record `27_eco2_names_clean_build`, drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/eco2_routed.png` marks eco2's cells in the same picture and `runs/eco1_routed.png` those of eco1 (release 1.2). `runs/clock_tree.png` draws the clock tree of release 1.1 over the floorplan (`make clock-picture`); the ECOs add their registers on existing leaves.
+The picture is the routed eco2 database of runs record `28_eco2_reset_gate`, drawn without fill: macros in blue, standard cells in grey, clock-tree cells in orange, hold buffers in purple, pins in black. `runs/eco2_routed.png` marks eco2's cells in the same picture and `runs/eco1_routed.png` those of eco1 (release 1.2). `runs/clock_tree.png` draws the clock tree of release 1.1 over the floorplan (`make clock-picture`); the ECOs add their registers on existing leaves.
 
 ## Releases
 
@@ -14,15 +14,15 @@ The picture is the routed eco2 database of runs record `27_eco2_names_clean_buil
 | 1.1 | 197decd | `SIGNOFF PASS rem: 27 passed`, own checks 8 of 8, `--release` 28 passed; four of its own targets missed (below) | `19_release_1_1` |
 | 1.2 | 885cdaa | base `SIGNOFF PASS rem: 27 passed`, ECO `SIGNOFF PASS rem_eco1: 28 passed`, own checks 8 of 8 on both, in one clean `make signoff`; `--release`: base 28 passed, ECO 29 passed | `25_release_1_2` |
 
-**The current build is runs record `27_eco2_names_clean_build` (commits 5b9fba7 to 0bdac10), and it is not signed off.** Sign-off gives `SIGNOFF OPEN` on the base (26 passed), eco1 and eco2 (27 passed each), with only the static drop on VSS open, and the project's idle-power check fails on each database. Both misses are targets of the specification, judged at SS (0.63 V, 100 C), the corner of the targets, as the locked limits ask: the static drop on VSS is 3.12% against 3%, and the idle standard-cell power is 15.10% to 15.12% of full load against 15%. Both stand in `signoff/pending` after three attempts each (below). Every other check of sign-off and every other own check passes on every database. Release 1.2 (885cdaa) stays the latest release, and at SS it gives 3.14% and 19.38%.
+**The current build is runs record `28_eco2_reset_gate` (commit ea286af), and it is not signed off.** Sign-off gives `SIGNOFF OPEN` on the base (26 passed), eco1 (27 passed) and eco2 (27 passed), with only the static drop on VSS open: 3.12% against 3% at SS (0.63 V, 100 C), the corner of the targets, as the locked limits ask. Two of the project's own checks fail on every database: the idle standard-cell power at SS is 15.09% to 15.21% of full load against 15% (`make idle-power`), and the timing model's `csr_clk` latency at FF is 5.2 ps from the block's against 5 ps (`make model-check`, part of `make views-checks`). All three stand in `signoff/pending` (below); the model's miss is new in this build, whose route differs, and needs a new base. Every other check of sign-off and every other own check passes on every database. Release 1.2 (885cdaa) stays the latest release, and at SS it gives 3.14% and 19.38%.
 
 This build adds three things to release 1.2:
 
-- A second functional ECO (`eco/reset_assert_rtl.patch`, `eco/reset_assert_test.patch`, `flow/eco_async_reset.py`, `signoff/rem_eco2.toml`) on eco1's routed database. Every ready, `tx_pending`, every `txL_tvalid` and `csr_ack` is now low from the assertion of its reset, before any clock edge and at power-up: their twelve registers take the reset synchronizer's output as an asynchronous reset. The bench run `reset_assert` and a four-state check of the first assertion fail on release 1.2 (`make eco2-test-on-release`) and pass on the ECO. The scan chains close over the twelve flops through a buffer in each one's place. The ECO's synthesized netlist keeps the database's register names, so sign-off's `equiv` pairs every register with its own function. In record 27 eco2 took 42.7 min from its edit script to its GDS (target 60 min at 8 threads), with two routes of the changed nets, since the first stopped on a pin without access (DRT-1231), and with `cells_added` 43 against 600 and `nets_rerouted` 112 against 2,000.
-- A leakage recovery on every database (`flow/leakage.tcl`, stages `5_6_leakage` and `5_7_close`): data cells with setup slack to spare go one threshold step up in place, which took the idle share at SS from 19.38% to 15.10% on the base and the VSS drop from 3.14% to 3.12%.
+- A second functional ECO (`eco/reset_gate_rtl.patch`, `eco/reset_assert_test.patch`, `flow/eco_reset_gate.py`, `signoff/rem_eco2.toml`) on eco1's routed database. Every ready, `tx_pending`, every `txL_tvalid` and `csr_ack` is low from the assertion of its reset, before any clock edge and at power-up: each is its register gated by the reset synchronizer's output, a NOR2 of the register's inverted output and the reset, which is the one gate between the register and the pin. The registers keep their scan flops and their synchronous reset, so every functional register is on a scan chain: 14,552 scan flops, and only the four flops of the reset synchronizers outside scan (`make scan-shift`). The bench run `reset_assert` and a four-state check of the first assertion fail on release 1.2 (`make eco2-test-on-release`) and pass on the ECO. In record 28 eco2 took 53.5 min from its patched copy to its GDS (target 60 min at 8 threads), with one route of its 51 changed nets and a closing stage that mended -4.75 ps on the reset's path to `tx0_tvalid` with five threshold swaps; `cells_added` is 28 against 600 and `nets_rerouted` 82 against 2,000.
+- A leakage recovery on every database (`flow/leakage.tcl`, stages `5_6_leakage` and `5_7_close`): data cells with setup slack to spare go one threshold step up in place, which took the idle share at SS from 19.38% to about 15.1% and the VSS drop from 3.14% to 3.12%.
 - The strap share counted with the kit's spacing table: a track is taken where a minimum-width wire on it would break the layer's spacing to a strap. The M7 share over the west region is 28.2% (25.6% by the plain spacing), against 30%.
 
-Record 27 built the base from an empty folder (`make final`, 99.2 min at 8 threads, one full detailed route) and then ran `make signoff` in that folder, which kept the base's stages, built eco1 and eco2 and signed off all three. eco2's sign-off there failed the slew limit at SS on one scan net (324.0 ps against 320), which the scan bypass buffer mends (0bdac10); eco2 was then built again from its edit script in the same folder and signed off again with its own checks (the record says how).
+Record 28 is one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone of ea286af with an empty build folder: it built the base, eco1 and eco2, each stage once, and ran every sign-off and own check on all three. The out-of-memory killer stopped eco2's sign-off in that run; it ran again alone on the same database, nothing rebuilt (the record says how). The RTL patch and edit script of the earlier eco2, which rebuilt the twelve registers as DFFASRHQNx1 flops outside the scan chains (`eco/reset_assert_rtl.patch`, `flow/eco_async_reset.py`), stay in the tree outside the build and CI; they run at commit 171ab48.
 
 **Release 1.2 is commit 885cdaa, and the base and the ECO are signed off: `SIGNOFF PASS rem: 27 passed` and `SIGNOFF PASS rem_eco1: 28 passed`.** All 8 of the project's own checks pass on each database (`make signoff`: `18 passed, 0 failed`). The release record is runs record `25_release_1_2`: a clean clone of that commit with an empty build folder ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` once, from synthesis to sign-off and the own checks. The base's GDS took 98.0 min, with one full detailed route, and the ECO 22.6 min more. `signoff run ... --release` then ran on the same build for both configurations and gave `SIGNOFF PASS rem: 28 passed` and `SIGNOFF PASS rem_eco1: 29 passed`, each with its 24 figures equal to those recorded in `runs/signoff.csv`.
 
@@ -36,29 +36,30 @@ Two clean builds of 885cdaa ran side by side (runs record `25_release_1_2`). The
 
 Release 1.2 adds the register `DESC_DROP` as a functional ECO on the routed base (`eco/desc_drop.patch`, `eco/desc_drop_fix.sv`, `flow/eco.mk`, `signoff/rem_eco1.toml`). `make signoff` builds the base and then the ECO from a clean checkout and signs off both. In the release build the ECO took 22.6 min from the base's GDS to its own and routed only changed nets. It created 183 cells, renamed 3 registers in place and added 19 hold cells, so `cells_added` is 205 against 600. It rerouted 498 nets against 2,000 and moved no base cell. The read path takes a correction written by hand (`eco/desc_drop_fix.sv`), where copying its cones took 1,069 cells. The configuration registers keep their base names: the patch stores the banks in vectors named as the base's synthesis names their words. In record 24, with the banks named by bit, sign-off counted 2,083 renamed registers as added (2,288 in all; runs records `21_eco_import_trials`, `23_eco_desc_drop` and `25_release_1_2`). The interface specification describes the current build, eco2 on release 1.2.
 
-The figures below are those of the eco2 database of runs record `27_eco2_names_clean_build`, the current build; release 1.2's stand in record `25_release_1_2`, and release 1.1's in record `19_release_1_1` and in the second table.
+The figures below are those of the eco2 database of runs record `28_eco2_reset_gate`, the current build; release 1.2's stand in record `25_release_1_2`, and release 1.1's in record `19_release_1_1` and in the second table.
 
-| target (specification) | limit | eco2 database, record 27 | run |
+| target (specification) | limit | eco2 database, record 28 | run |
 |---|---|---|---|
-| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +1.77 ps at SS, +98.71 ps at TT, +148.99 ps at FF in `func`; +441.69 ps at SS in `shift` (sign-off) | `27_eco2_names_clean_build` |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | +22.43 ps at SS, +19.48 ps at TT, +12.79 ps at FF, both modes (sign-off) | `27_eco2_names_clean_build` |
-| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **113.4 ps** at SS (73.0 ps in the base; eco1's 19 registers behind its new gate arrive at up to 519.9 ps), 52.5 ps at FF (extracted, `make clock-report`) | `27_eco2_names_clean_build` |
-| port registers near the mean clock arrival | 47 ps | 42.4 ps worst at SS, 28.6 ps at TT, 26.0 ps at FF, 0 of 2,043 outside (sign-off) | `27_eco2_names_clean_build` |
-| clock-pin slew at TT | 60 ps | 46.4 ps worst (sign-off) | `27_eco2_names_clean_build` |
-| data slew at SS | 320 ps | 316.7 ps worst, 0 pins over (sign-off) | `27_eco2_names_clean_build` |
-| placed cells | about 48,000 | **59,185** standard cells without taps, 5,561 of them hold cells named `hold*` (`make clock-report`) | `27_eco2_names_clean_build` |
+| core clock, setup at SS, TT and FF, 5% OCV, 28 ps uncertainty | 0.943 ns, slack >= 0 | +2.87 ps at SS, +99.11 ps at TT, +144.54 ps at FF in `func`; +441.09 ps at SS in `shift` (sign-off) | `28_eco2_reset_gate` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | +18.33 ps at SS, +17.21 ps at TT, +12.83 ps at FF, both modes (sign-off) | `28_eco2_reset_gate` |
+| spread of the `clk` register arrivals | about 60 ps at SS (closure plan) | **110.4 ps** at SS (69.2 ps in the base; eco1's 19 registers behind its new gate arrive at up to 517.7 ps), 50.5 ps at FF (extracted, `make clock-report`) | `28_eco2_reset_gate` |
+| port registers near the mean clock arrival | 47 ps | 41.8 ps worst at SS, 28.0 ps at TT, 20.2 ps at FF, 0 of 2,044 outside (sign-off) | `28_eco2_reset_gate` |
+| clock-pin slew at TT | 60 ps | 46.6 ps worst (sign-off) | `28_eco2_reset_gate` |
+| data slew at SS | 320 ps | 298.7 ps worst, 0 pins over (sign-off) | `28_eco2_reset_gate` |
+| placed cells | about 48,000 | **59,373** standard cells without taps, 5,725 of them hold cells named `hold*` (`make clock-report`) | `28_eco2_reset_gate` |
 | positions per cycle | 4 to 8 | 4 | `01_trial_synthesis` |
-| cell-symbol in, 4-position build scaled to 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `27_eco2_names_clean_build` |
-| cell-symbol out, 4-position build scaled to 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `27_eco2_names_clean_build` |
-| start latency | <= 6 cycles | 2 | `27_eco2_names_clean_build` |
-| handshake outputs in reset | low while the logic behind them is in reset | low from the assertion of each reset (bench run `reset_assert`, `make four-state`); release 1.2 holds them up to the next clock edge (`make eco2-test-on-release`) | `27_eco2_names_clean_build` |
-| SLVT share of placed cells | <= 35% | 2.1% of 59,185 (`make slvt-share`) | `27_eco2_names_clean_build` |
-| static IR drop per rail, at SS | <= 3% | VDD 2.62%, **VSS 3.12%** (19.6 mV at a grid macro of the field), sign-off ir at SS fed at the planned M7 feed points, workload activity | `27_eco2_names_clean_build`, feed points of `signoff/rem.sources.toml` |
-| strap share of M6 and M7 tracks, by the spacing table | <= 30% | M6 15.5%, M7 18.9% (28.2% west, 16.2% field), routed block (`make strap-share`) | `27_eco2_names_clean_build` |
-| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `27_eco2_names_clean_build` |
-| idle standard-cell power, at SS | <= 15% of full load | **15.12%**, 2.517 of 16.64 mW at SS over the quiet part of the idle run (`make idle-power`) | `27_eco2_names_clean_build` |
-| timing model against the block | within 5 ps | within 5 ps at every port group and corner; `csr_clk` latency +4.9 ps at FF, the closest (`make model-check`) | `27_eco2_names_clean_build` |
-| DRC, LVS, routing | clean | clean (sign-off) | `27_eco2_names_clean_build` |
+| cell-symbol in, 4-position build scaled to 8 positions | <= 440 cycles | 821 x 4 / 8 = 410.5 | `28_eco2_reset_gate` |
+| cell-symbol out, 4-position build scaled to 8 positions | <= 440 cycles | 819 x 4 / 8 = 409.5 | `28_eco2_reset_gate` |
+| start latency | <= 6 cycles | 2 | `28_eco2_reset_gate` |
+| handshake outputs in reset | low while the logic behind them is in reset | low from the assertion of each reset (bench run `reset_assert`, `make four-state`); release 1.2 holds them up to the next clock edge (`make eco2-test-on-release`) | `28_eco2_reset_gate` |
+| full scan | every functional register in a scan chain | 14,552 scan flops in 17 chains; outside scan only the four flops of the reset synchronizers (`make scan-shift`) | `28_eco2_reset_gate` |
+| SLVT share of placed cells | <= 35% | 2.2% of 59,373 (`make slvt-share`) | `28_eco2_reset_gate` |
+| static IR drop per rail, at SS | <= 3% | VDD 2.61%, **VSS 3.12%** (19.6 mV at a grid macro of the field), sign-off ir at SS fed at the planned M7 feed points, workload activity | `28_eco2_reset_gate`, feed points of `signoff/rem.sources.toml` |
+| strap share of M6 and M7 tracks, by the spacing table | <= 30% | M6 15.5%, M7 18.9% (28.2% west, 16.2% field), routed block (`make strap-share`) | `28_eco2_reset_gate` |
+| no shape above M7 in the GDS | none | none, 38 layers (`make gds-layers`) | `28_eco2_reset_gate` |
+| idle standard-cell power, at SS | <= 15% of full load | **15.21%**, 2.535 of 16.67 mW at SS over the quiet part of the idle run (`make idle-power`) | `28_eco2_reset_gate` |
+| timing model against the block | within 5 ps | **`csr_clk` latency +5.2 ps at FF**, and `csr_rdata[11]` setup at FF 5.0 ps apart; every other port group and corner within 5 ps (`make model-check` fails) | `28_eco2_reset_gate` |
+| DRC, LVS, routing | clean | clean (sign-off) | `28_eco2_reset_gate` |
 | die area (locked goal) | 66,004.0 to 66,004.5 um2 | 66,004.24 um2 (325.080 x 203.040 um) | `06_first_full_pass` |
 | starting utilization, aspect | 48%, 1.6:1 | 48.0%, 1.614:1 (320.76 x 198.72 um core) | `06_first_full_pass` |
 
@@ -76,10 +77,10 @@ The targets that release 1.1 set itself, against release 1.0:
 | placed cells without taps | at most 55,000 | **58,952** | 61,135 |
 | standard-cell power at TT, workload | below 21.51 mW | 21.07 mW (sign-off power) | 21.51 mW |
 | idle standard-cell power | at most 15% | 13.05% (`make idle-power`) | 13.93% |
-| port registers near the mean clock arrival | 47 ps | 42.4 ps worst at SS, 28.6 ps at TT, 26.0 ps at FF, 0 of 2,043 outside (sign-off) | `27_eco2_names_clean_build` |
-| clock-pin slew at TT | 60 ps | 46.4 ps worst (sign-off) | `27_eco2_names_clean_build` |
-| SLVT share of placed cells | <= 35% | 2.1% of 59,185 (`make slvt-share`) | `27_eco2_names_clean_build` |
-| timing model against the block | within 5 ps | within 5 ps at every port group and corner; `csr_clk` latency +4.9 ps at FF, the closest (`make model-check`) | `27_eco2_names_clean_build` |
+| port registers near the mean clock arrival | 47 ps | 41.8 ps worst at SS, 28.0 ps at TT, 20.2 ps at FF, 0 of 2,044 outside (sign-off) | `28_eco2_reset_gate` |
+| clock-pin slew at TT | 60 ps | 46.6 ps worst (sign-off) | `28_eco2_reset_gate` |
+| SLVT share of placed cells | <= 35% | 2.2% of 59,373 (`make slvt-share`) | `28_eco2_reset_gate` |
+| timing model against the block | within 5 ps | **`csr_clk` latency +5.2 ps at FF**, and `csr_rdata[11]` setup at FF 5.0 ps apart; every other port group and corner within 5 ps (`make model-check` fails) | `28_eco2_reset_gate` |
 | full detailed routes per build | one | one (21.0 min), and two routes of the ECO's changed nets (6.5 min each) | two (91.2 and 86.0 min) |
 
 The spread, the group means, the hold cells and the placed cells missed their targets in three attempts (runs records `16_clock_tree_pilot`, `17_clock_tree_second_attempt` and `18_release_1_1_candidate`), and release 1.1 went on from the best routed database that signs off; they stand in `signoff/pending`.
@@ -99,19 +100,18 @@ The height is a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the macros o
 
 ## Open items
 
-Release 1.2 (885cdaa) is signed off and is the latest release. Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed in release 1.1: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, one full detailed route per build, and the timing model of the new clock pin (`make model-check`). Closed in release 1.2: a closing stage that holds its targets on the database that it hands on, and the ECO's targets, `cells_added` included (205 against 600). Closed in record 26: the handshake outputs low from the assertion of each reset (eco2), and the strap share by the spacing table. Closed in record 27: eco2's `equiv` (the ECO's netlist under the database's register names). Open, the first four items in `signoff/pending`:
+Release 1.2 (885cdaa) is signed off and is the latest release. Closed since the first full pass: setup and hold at every corner and mode, the port-register window and clock-pin slew (sign-off), every port's buffer at its pin and data slew, idle power, the hold ECO's routing, the IR drop at the planned feed points, and mutants 30 and 97. Closed in release 1.1: hold of at least +5 ps at every corner, the mean `clk` insertion delay, standard-cell power below release 1.0's, one full detailed route per build, and the timing model of the new clock pin (`make model-check`). Closed in release 1.2: a closing stage that holds its targets on the database that it hands on, and the ECO's targets, `cells_added` included (205 against 600). Closed in record 26: the handshake outputs low from the assertion of each reset (eco2), and the strap share by the spacing table. Closed in record 27: eco2's `equiv` (the ECO's netlist under the database's register names). Closed in record 28: every functional register of eco2 on a scan chain, and one clean `make signoff` of all three databases. Open, the first five items in `signoff/pending`:
 
 - The static drop on VSS at SS is 3.12% against 3%, in a grid macro of the macro field, after three attempts (runs record `26_eco2_power_at_ss`): the leakage recovery, and on the placed design wider M7 straps over the field (no gain in the estimate) and feed points at a 25 um pitch (1.06% against 2.49% in the same estimate). Only a change of the power grid meets it: feed points at a 25 um pitch over the macro field, which is the chip's bump plan.
-- The idle standard-cell power at SS is 15.10% of full load on the base, 15.11% on eco1 and 15.12% on eco2, against 15% (record 27), after three attempts (record 26): the leakage recovery by slack (15.12% on the base), the same without give-backs on clock nets (15.09%), and with the clock tree's 3,156 buffers in RVT as well (14.30%, but setup -100.3 ps at SS on the root gates' enables). The leakage left in idle is mostly the LVT clock tree, so it needs a tree built and balanced in RVT, in a new base.
+- The idle standard-cell power at SS is 15.09% of full load on the base, 15.19% on eco1 and 15.21% on eco2, against 15% (record 28), after three attempts (record 26): the leakage recovery by slack (15.12% on the base), the same without give-backs on clock nets (15.09%), and with the clock tree's 3,156 buffers in RVT as well (14.30%, but setup -100.3 ps at SS on the root gates' enables). The leakage left in idle is mostly the LVT clock tree, so it needs a tree built and balanced in RVT, in a new base.
 
 - The `clk` spread is 73.0 ps at SS against 60 ps (114.0 ps with the ECO's registers), and the group means lie 28.6 ps apart against 15 ps, after three attempts. The balance aims every group at a mean of its SS arrival and its FF arrival scaled to SS, and groups differ in their share of wire delay, so groups balanced in that measure stay up to 20 ps apart at SS (design review, finding T7). The port window holds (42.4 ps against 47.2 ps).
 - 5,539 hold cells against 3,000, and 58,952 placed cells without taps against 55,000 (planned 48,000), after three attempts (5,558 and 59,154 with the ECO); most hold cells come from the repair after the tree.
-- The timing model's `csr_clk` latency at FF is 4.8 to 4.9 ps later than the block's in the release build, against 5.0 ps (`make model-check` passes), and 5.1 ps in the 4-thread builds of records 22 and 25, where `make model-check` fails. The `csr_clk` root buffer stands 111 um from its pin, and the Liberty model lumps that wire's 21.9 fF into the pin, so the model runs 3.2 to 5.1 ps late in every build; the fix is a root buffer at the pin in a later base.
-- Setup at SS passes by 1.8 ps on eco2, 1.3 ps on eco1 and 1.9 ps on the base (record 27), on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_` (finding F3). The closing stage swaps threshold voltages on a path under 2 ps and sizes or buffers only under zero, since `repair_timing` judges on placement estimates and its changes to this path read 13 ps better there than once routed (record 23).
+- The timing model's `csr_clk` latency at FF is 5.2 ps later than the block's on the base, eco1 and eco2 of record 28, against 5.0 ps, and `make model-check` fails on all three (with `csr_rdata[11]` setup at FF 5.0 ps apart); it was 4.8 to 4.9 ps in the release build and record 27, where the check passes, and 5.1 ps in the 4-thread builds of records 22 and 25. It stands in `signoff/pending`. The `csr_clk` root buffer stands 111 um from its pin, and the Liberty model lumps that wire's 21.9 fF into the pin, so the model runs 3.2 to 5.1 ps late in every build; the fix is a root buffer at the pin in a later base.
+- Setup at SS passes by 2.9 ps on eco2, 2.8 ps on eco1 and 3.4 ps on the base (record 28), on the paths from `tx0_tready` into `u_reader.g_layer[0]` and the inferred clock gate `_75704_` (finding F3). The closing stage swaps threshold voltages on a path under 2 ps and sizes or buffers only under zero, since `repair_timing` judges on placement estimates and its changes to this path read 13 ps better there than once routed (record 23).
 - Mutant 108 survives (109 in the ECO's draw): it delays the last layer-0 grid write of a cell-symbol until the next grid clock edge, which no port shows. The specification states the rule at the macro clock pins, but sign-off's design check fails a bench that reaches inside the design, so the bench does not check it.
 - Review findings E3, E12 and E16 (`doc/design_review.rst`) are open. E12 shows in the ECO's clock report: its 19 registers behind the new gate arrive at up to 520.6 ps at SS, 41.0 ps after the base's latest.
 - The detailed route is not repeatable at a fixed thread count (records 22, 24 and 25), so a rebuild gives other wires; the closing stage keeps the targets, not the figures.
-- eco2's twelve registers on the asynchronous reset are DFFASRHQNx1 flops outside the scan chains, which close over them, so their scan coverage is gone. The base's floorplan check (`flow/check_floorplan.tcl`), which allows an asynchronous reset only in a reset synchronizer, judges the base and not the ECO.
 - The platform copy's stamp hashes the path of `flow/stack.tcl`, so a checkout in another folder rebuilds every stage; a stage's inputs are otherwise hashed by content.
 - In `flow/close.tcl` the hold repair names its cells in a loop that `insert_buffer` makes redundant, since the tool numbers them itself.
 - M6 is not widened over the west region; the west region holds 2.43% on VSS and 1.64% on VDD against 3% at the planned feed points in release 1.1 (2.42% in release 1.0), and the plan and review finding R8 say so. The worst nodes lie in the macro field: VSS (2.70%) in the lane 1 channel at x 148.9, y 126.4 um and VDD (2.31%) at x 199.5, y 92.6 um (sign-off ir).
@@ -140,7 +140,7 @@ It runs four steps side by side: `signoff run signoff/rem.toml --only lock,desig
 | `make ir` | static IR drop of the placed design at the planned feed points |
 | `make bench` | lock, design and bench checks of sign-off |
 | `make bench-other-positions` | the bench on a copy of the RTL at the other value of `POSITIONS` |
-| `make eco-final` | an ECO in `build/eco1` or, with `ECO_NAME=eco2`, `build/eco2`: patched copy, synthesis, import, route of changed nets, closing stage, leakage recovery, fill and GDS; eco1 (descriptor drop, release 1.2) starts from the base's closed database and eco2 (handshake outputs on the asynchronous reset) from eco1's |
+| `make eco-final` | an ECO in `build/eco1` or, with `ECO_NAME=eco2`, `build/eco2`: patched copy, synthesis, import, route of changed nets, closing stage, leakage recovery, fill and GDS; eco1 (descriptor drop, release 1.2) starts from the base's closed database and eco2 (handshake outputs gated by their reset) from eco1's |
 | `make eco-signoff` | `eco-final`, then `signoff run signoff/rem_ECO_NAME.toml` and the own checks on the ECO's database, with a closing count |
 | `make eco-picture` | the routed ECO database drawn without fill, its new cells marked, in `build/ECO_NAME/routed.png` |
 | `make eco-frozen` | writes the ECO's `[frozen]` exceptions from its import report into `signoff/rem_ECO_NAME.frozen.toml` (generated, committed) |
@@ -152,7 +152,7 @@ The project's own checks, each of which has a planted bad input under `tests/cas
 | target | checks |
 |---|---|
 | `make four-state` | Icarus, four-state: every clock gate passes edges during `rst_n`, and no control output is unknown after both resets at their minimum lengths; on eco2's copy also every handshake output low from the first assertion of its reset |
-| `make scan-shift` | traces the 17 chains in the final database and shifts a random pattern through all of them in Icarus on the netlist |
+| `make scan-shift` | traces the 17 chains in the final database and shifts a random pattern through all of them in Icarus on the netlist; fails on a storage cell outside the chains that is no reset synchronizer's flop |
 | `make gds-layers` | no shape above M7, and no unknown layer, in the final GDS |
 | `make strap-share` | supply straps take at most 30% of the M6 and M7 tracks, over the core, the west region and the macro field; a track is taken where a minimum-width wire on it would break the layer's spacing rules to a strap, its spacing table included |
 | `make slvt-share` | SLVT cells are at most 35% of the placed standard cells |
