@@ -244,7 +244,7 @@ Supplies and power
 
 The block has one supply pair, VDD and VSS, on 43 M7 straps each. The straps are 0.544 um wide, run from y 2.151 to 200.889 um, and repeat every 5.120 um over the west region (x below 72 um) and every 8.576 um over the macro field. The chip feeds each rail on those straps at a 50 um pitch, VDD offset by 25 um from VSS, and along every core edge at the same pitch. Run 06 places 48 VDD and 40 VSS feed points.
 
-The specification allows 3% of static drop per rail from the supply to the cells, at SS (0.63 V, 100 C), and the drop of the chip's grid and the block's grid add. Fed at the planned points (``signoff/rem.sources.toml``, written by ``make power-sources``), the sign-off drop of the block at the workload's power at SS is 2.62% on VDD (16.5 mV) and 3.12% on VSS (19.6 mV) on the base of runs record ``27_eco2_names_clean_build``, with the macros at the specification's one access per cycle. VSS misses the limit by itself, at a grid macro of the macro field (x 174.7, y 158.8 um), so the chip has no room left on VSS over the field. Feed points at a 25 um pitch over the macro field took the block's estimate on the placed design from 2.49% to 1.06% (record 26); that is the change that closes it, and it belongs to the chip's bump plan.
+The specification allows 3% of static drop per rail from the supply to the cells, at SS (0.63 V, 100 C), and the drop of the chip's grid and the block's grid add. Fed at the planned points (``signoff/rem.sources.toml``, written by ``make power-sources``), the sign-off drop of the block at the workload's power at SS is 2.61% on VDD (16.5 mV) and 3.12% on VSS (19.6 mV), with the macros at the specification's one access per cycle. VSS misses the limit by itself, at a grid macro of the macro field (x 174.7, y 158.8 um), so the chip has no room left on VSS over the field. Feed points at a 25 um pitch over the macro field took the block's estimate on the placed design from 2.49% to 1.06% (record 26); that is the change that closes it, and it belongs to the chip's bump plan.
 
 .. list-table::
    :header-rows: 1
@@ -254,15 +254,15 @@ The specification allows 3% of static drop per rail from the supply to the cells
      - SRAM macros (estimate)
      - standard cells
    * - full load (``test=workload``)
-     - 90.55 mW
+     - 90.59 mW
      - 73.92 mW
-     - 16.63 mW
+     - 16.67 mW
    * - idle (``test=idle``, its quiet part)
-     - 35.45 mW
+     - 35.47 mW
      - 32.94 mW
-     - 2.511 mW (15.10% of full load, against 15%)
+     - 2.535 mW (15.21% of full load, against 15%)
 
-The figures are from the base of runs record ``27_eco2_names_clean_build`` (sign-off power and ``make idle-power``), after the leakage recovery, which puts most data cells in RVT. The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``). The idle share misses its limit by 0.10 points, and most of the leakage left in idle is in the LVT clock tree.
+The drop, the power and the idle share are those of the handed-off database, eco2 of runs record ``28_eco2_reset_gate`` (sign-off ir and power, and ``make idle-power``), after the leakage recovery, which puts most data cells in RVT. The idle figure is taken over the quiet part of the idle run, between the ``idle_from_ns`` and ``idle_to_ns`` figures that the testbench prints (runs record ``04_bench_and_mutants``). The idle share misses its limit by 0.21 points, and most of the leakage left in idle is in the LVT clock tree.
 
 Views
 -----

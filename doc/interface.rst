@@ -386,7 +386,7 @@ Idle
 
 The block is idle when it holds no descriptors, no stream offers a beat, every beat that it has taken has been used or dropped, and no cell-symbol is being written, waiting or streaming, with both clocks running. ``STATUS`` then reads zero, and ``tx_pending`` and every ``txL_tvalid`` are low. Register accesses may go on. With no source offering anything, the block is idle at most 100 cycles after the last word of its last cell-symbol has been sent on every output.
 
-In idle the standard-cell power must be at most 15% of that at full load, the sustained workload of the testbench, both at SS (0.63 V, 100 C), the corner of the targets, with the extracted parasitics that sign-off uses for power. At SS the block measures 15.10% (2.511 of 16.63 mW on the base of runs record ``27_eco2_names_clean_build``, ``make idle-power``), so it misses this limit by 0.10 points; the rest is mostly the leakage of the clock tree, whose buffers are LVT. The testbench's idle run marks its quiet part with ``FIGURE idle_from_ns``, more than 100 cycles after its last cell-symbol has left, and ``FIGURE idle_to_ns`` at its end. It checks that nothing is offered and no output is valid in between, and the idle measurement counts power over that part only. The idle part holds a configuration bank write, a bitmap write and register reads.
+In idle the standard-cell power must be at most 15% of that at full load, the sustained workload of the testbench, both at SS (0.63 V, 100 C), the corner of the targets, with the extracted parasitics that sign-off uses for power. ``make idle-power`` measures the share. The current build misses this limit at SS; the README gives its share in the targets table and the cause under its open items. The testbench's idle run marks its quiet part with ``FIGURE idle_from_ns``, more than 100 cycles after its last cell-symbol has left, and ``FIGURE idle_to_ns`` at its end. It checks that nothing is offered and no output is valid in between, and the idle measurement counts power over that part only. The idle part holds a configuration bank write, a bitmap write and register reads.
 
 The limit rests on the root clock gates, instances of ``rem_clock_gate`` in ``rem_top``, which are closed in idle. Each gate must also be open in every cycle in which a register behind it must change, including the cycles that complete work after its cause has gone, such as dropping surplus beats or moving the last write of a cell-symbol into its macro. Synthesis also adds gates for register banks with a common enable, most of them below the root gates. Every gate is open while its reset is asserted and in scan shift.
 

@@ -321,7 +321,7 @@ Power grid
 
 The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over every macro (at least two on each macro's M4 supply pins), M6 horizontal and M7 vertical straps. The statement of work caps the straps at 30% of the tracks on M6 and on M7, because the buses need the rest. We keep them near 16% over the macro field and widen M7 to about 28% over the west region, where most cells sit. A track counts as taken where a minimum-width wire on it would break the layer's spacing to a strap. Beside a 0.544 um strap the kit's spacing table asks 0.072 um, so a track centre must lie 0.088 um or more from the strap's edge, and each M7 strap takes 11 tracks. M6 keeps one pitch over the whole core, because pdngen cannot narrow a horizontal strap set to part of one grid, and the drop below shows that the west region holds its limit without a wider M6. The M6 and M7 vias use a cut pitch that keeps the deck's via spacing.
 
-.. list-table:: Strap share of the routed design by the spacing table (``make strap-share``, runs record ``27_eco2_names_clean_build``)
+.. list-table:: Strap share of the routed design by the spacing table (``make strap-share``, eco2 of runs record ``28_eco2_reset_gate``)
    :header-rows: 1
 
    * - layer
@@ -336,7 +336,7 @@ The grid uses the M1 and M2 rails of the rows, M5 straps over the cells and over
 
 Each rail is fed on its M7 straps on a 50 um grid, VDD offset by 25 um from VSS, and along every core edge at the same pitch. That gives 48 feed points on VDD and 40 on VSS, and no point of the core is more than 35.8 um from a feed of either rail. ``make power-sources`` reads the straps from the routed database and writes the points to ``signoff/rem.sources.toml``, which the sign-off configuration includes as ``[power] sources``. The generator stops without writing when a rail has no M7 strap or a feed target has no strap of its rail within 25 um, and ``make power-sources-fault`` shows both cases. The file must be made again and committed after any change of the grid or the outline. ``flow/pdn.tcl`` writes the same points into the build folder for the estimate on the placed design (``make ir``).
 
-The sign-off ir check runs at these feed points at SS (0.63 V, 100 C), the corner of the targets. It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work. The figures below are those of the base in runs record ``27_eco2_names_clean_build``, after the leakage recovery (90.55 mW), and the west region's worst point is read from the check's per-node voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
+The sign-off ir check runs at these feed points at SS (0.63 V, 100 C), the corner of the targets. It takes the activity of the ``test=workload`` run on the final netlist with extracted parasitics and gives each macro its Liberty power plus the 1.8 mW or 0.9 mW of the statement of work. The figures below are those of eco2 in runs record ``28_eco2_reset_gate``, the handed-off database, after the leakage recovery (90.59 mW), and the west region's worst point is read from the check's per-node voltages (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The west region runs from the core's west edge to the westmost grid macro (x below 72.16 um).
 
 .. list-table:: Static drop at SS, 0.63 V, limit 3%
    :header-rows: 1
@@ -346,9 +346,9 @@ The sign-off ir check runs at these feed points at SS (0.63 V, 100 C), the corne
      - where
      - west region
    * - VDD
-     - 16.5 mV (2.62%)
+     - 16.5 mV (2.61%)
      - clock buffer ``clkbuf_0__42571_`` in the macro field (199.5, 92.6)
-     - 12.5 mV (1.99%) at the bitmap table macro
+     - 12.6 mV (1.99%) at the bitmap table macro
    * - VSS
      - 19.6 mV (3.12%)
      - grid macro ``u_grid1.u_sram1`` in the macro field (174.7, 158.8)

@@ -19,7 +19,7 @@ The picture is the routed eco2 database of runs record `28_eco2_reset_gate`, dra
 This build adds three things to release 1.2:
 
 - A second functional ECO (`eco/reset_gate_rtl.patch`, `eco/reset_assert_test.patch`, `flow/eco_reset_gate.py`, `signoff/rem_eco2.toml`) on eco1's routed database. Every ready, `tx_pending`, every `txL_tvalid` and `csr_ack` is low from the assertion of its reset, before any clock edge and at power-up: each is its register gated by the reset synchronizer's output, a NOR2 of the register's inverted output and the reset, which is the one gate between the register and the pin. The registers keep their scan flops and their synchronous reset, so every functional register is on a scan chain: 14,552 scan flops, and only the four flops of the reset synchronizers outside scan (`make scan-shift`). The bench run `reset_assert` and a four-state check of the first assertion fail on release 1.2 (`make eco2-test-on-release`) and pass on the ECO. In record 28 eco2 took 53.5 min from its patched copy to its GDS (target 60 min at 8 threads), with one route of its 51 changed nets and a closing stage that mended -4.75 ps on the reset's path to `tx0_tvalid` with five threshold swaps; `cells_added` is 28 against 600 and `nets_rerouted` 82 against 2,000.
-- A leakage recovery on every database (`flow/leakage.tcl`, stages `5_6_leakage` and `5_7_close`): data cells with setup slack to spare go one threshold step up in place, which took the idle share at SS from 19.38% to about 15.1% and the VSS drop from 3.14% to 3.12%.
+- A leakage recovery on every database (`flow/leakage.tcl`, stages `5_6_leakage` and `5_7_close`): data cells with setup slack to spare go one threshold step up in place, which took the idle share at SS from 19.38% to 15.09% on the base and 15.21% on eco2, and the VSS drop from 3.14% to 3.12%.
 - The strap share counted with the kit's spacing table: a track is taken where a minimum-width wire on it would break the layer's spacing to a strap. The M7 share over the west region is 28.2% (25.6% by the plain spacing), against 30%.
 
 Record 28 is one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone of ea286af with an empty build folder: it built the base, eco1 and eco2, each stage once, and ran every sign-off and own check on all three. The out-of-memory killer stopped eco2's sign-off in that run; it ran again alone on the same database, nothing rebuilt (the record says how). The RTL patch and edit script of the earlier eco2, which rebuilt the twelve registers as DFFASRHQNx1 flops outside the scan chains (`eco/reset_assert_rtl.patch`, `flow/eco_async_reset.py`), stay in the tree outside the build and CI; they run at commit 171ab48.
